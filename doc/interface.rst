@@ -96,8 +96,7 @@ Port                    Dir    Width  Description
 ``cfg_slot``            in     8      standard slot of output k at bits 2k+1 to 2k
 ``cfg_fade_step``       in     64     fade step of output k at bits 16k+15 to 16k
 ``stat_fade``           out    4      output k has a fade running
-``stat_armed``          out    4      output k's pending source differs from its active one, or it waits
-                                              for its first sub-stream 0 word after a commit
+``stat_armed``          out    4      output k has a switch outstanding, as SWITCHING
 ``stat_underflow``      out    4      one-cycle pulse, output k's FIFO underflowed
 ``stat_overflow``       out    4      one-cycle pulse, output k's FIFO overflowed
 ======================  =====  =====  ==============================================================
@@ -215,18 +214,18 @@ Audio packet
 
 An audio packet is a packet whose DID is that of a group and whose DC word is 218 (24 user words).
 
-=======  ==================  =========================================
-Word     Name                Content
-=======  ==================  =========================================
-0 to 2   ADF                 000 3FF 3FF
-3        DID                 group 1 2E7, group 2 1E6, group 3 1E5, group 4 2E4
-4        DBN                 data block number 1 to 255, then 1
-5        DC                  218
-6, 7     CLK0, CLK1          audio clock phase, never changed
-8 to 23  channel words       four words X0 to X3 for each of the group's four channels
-24 to 29 ECC0 to ECC5        error correction code
-30       CS                  checksum
-=======  ==================  =========================================
+========  ==============  ====================================================
+Word      Name            Content
+========  ==============  ====================================================
+0 to 2    ADF             000 3FF 3FF
+3         DID             group 1 2E7, group 2 1E6, group 3 1E5, group 4 2E4
+4         DBN             data block number 1 to 255, then 1
+5         DC              218
+6, 7      CLK0, CLK1      audio clock phase, never changed
+8 to 23   channel words   four words X0 to X3 for each of the group's channels
+24 to 29  ECC0 to ECC5    error correction code
+30        CS              checksum
+========  ==============  ====================================================
 
 Group g (1 to 4) carries channels 4(g-1) to 4(g-1)+3 of the input. In every user word, bit 8 is the even parity of
 bits 7 to 0 and bit 9 its inverse. The channel words hold the 24-bit sample S, the AES3 bits V, U, C and P, and the
@@ -288,7 +287,8 @@ channels of its 8 inputs in one horizontal blanking interval, 128 writes. Each d
 samples until they are written, and each input's samples are granted within 8 cycles each when all eight contend,
 so a packet drains in at most 32 cycles, before the next packet of that input can complete its first channel
 (at least 48 cycles later). The read demand is two reads per faded sample, 16 outputs x 4 groups x 4 channels x 2,
-at most 512 reads per audio sample period, about 0.03 of each SRAM's cycles.
+at most 512 reads per audio sample period, shared by the two SRAMs, which is about 0.02 of each SRAM's cycles at
+48 kHz.
 
 Crossfade
 ~~~~~~~~~
@@ -348,7 +348,8 @@ Registers
 ---------
 
 The AHB-Lite slave is 32 bits wide on ``hclk``. Transfers with ``ahb_hsize`` other than 2 or an address that is not
-a multiple of 4 get a two-cycle ERROR response. Reads and writes otherwise complete with no wait state. A write takes
+a multiple of 4 get a two-cycle ERROR response. Other reads and writes complete with no wait state, except a COMMIT
+or CLEAR while a handshake runs and any transfer while the slave is in reset (see `Commit`_ and `Resets`_). A write takes
 effect at the end of its data phase, so a read that follows it returns the new value. Unmapped addresses read as
 zero and ignore writes.
 
@@ -363,14 +364,16 @@ Address    Name             Type  Fields                                        
 200        CONTROL          RW    COMMIT [0], CLEAR [1] (write 1 to act), BUSY [0] on read     0
 204        STATUS           RO    BUSY [0], CORE_RESET [1], CORE_IN_RESET [2]                  see text
 208        FADE             RO    output o has a fade running, bit o                           0
-20C        ARMED            RO    output o's pending source differs from its active one, or    0
-                                  it waits for its first sub-stream 0 word, bit o
+20C        SWITCHING        RO    output o has a switch outstanding, bit o (see below)         0
 210        DEEMBED_ERROR    RO    sticky, input i had a de-embedding error, bit i              0
 214        UNDERFLOW        RO    sticky, output o: FIFO underflow at bit o, overflow at 16+o  0
 218        ID               RO    4D585054                                                     4D585054
 =========  ===============  ====  ===========================================================  ======================
 
-Fields not listed read as zero. The OUTPUT and SLOT registers are the pending configuration.
+Fields not listed read as zero. The OUTPUT and SLOT registers are the pending configuration. SWITCHING bit o is set
+while output o's pending source differs from its active one, whether or not a fade keeps it from arming, and while
+it waits for its first sub-stream 0 word after a commit, so a switch is complete when SWITCHING and FADE are both
+clear.
 
 Commit
 ~~~~~~
@@ -415,21 +418,22 @@ No port accepts a transfer while the logic behind it is in reset:
 Where requests meet
 -------------------
 
-========================================  =============================================================================
-Requests                                  Outcome
-========================================  =============================================================================
-register write and COMMIT                 a write before the COMMIT is in the hold register; one after it is not
-two COMMITs                               the second waits for the first handshake to end
-COMMIT and a switching window             loads before the window: this frame; within 64 cycles of its opening: free
-arming and the end of a fade              the output arms in the cycle after the fade ends
-de-embedder write and fade read           the write goes first; reads wait; a note follows its write
-two partitions reading one SRAM           round robin; each partition's requests return in order
-write notes of both SRAMs in one cycle    both are taken; each lane keeps a queue per channel
-FIFO write and re-embedder read           the read goes first; the lane's write waits a cycle
-FIFO write and occupancy check in a cycle the write counts first
-sticky status set and CLEAR               the bit stays set
-old and new sample within 512 cycles      either pairing can happen (see `Crossfade`_)
-========================================  =============================================================================
+=============================================  ===================================================================
+Requests                                       Outcome
+=============================================  ===================================================================
+register write and COMMIT                      a write before the COMMIT is in the hold register, one after it is not
+two COMMITs                                    the second waits for the first handshake to end
+COMMIT and a switching window                  a load before the window counts for it, within 64 cycles of its
+                                               opening the outcome is free
+arming and the end of a fade                   the output arms in the cycle after the fade ends
+de-embedder write and fade read                the write goes first, reads wait, a note follows its write
+two partitions reading one SRAM                round robin, each partition's requests return in order
+write notes of both SRAMs in one cycle         both are taken, each lane keeps a queue per channel
+FIFO write and re-embedder read                the read goes first, the lane's write waits a cycle
+FIFO write and occupancy check in one cycle    the write counts first
+sticky status set and CLEAR                    the bit stays set
+old and new sample within 512 cycles           either pairing can happen (see `Crossfade`_)
+=============================================  ===================================================================
 
 Test
 ----

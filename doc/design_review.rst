@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan in :doc:`specification` was reviewed before any design work by reviewers who had no part in it and who
+had only the block implementation specification and the plan. They worked concrete cases through it and reported
+only faults that they could show. Findings 1 to 10 came from that review and were fixed in the plan before the RTL
+was written. Findings 11 and 12 were found in later work. Each failing case describes the plan as it stood before
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Output 0 is on input 9, which has no cable, and a switch to input 4 waits for ever for an EAV that never comes.
+       The same happens after a core reset whose default source is dark.
+     - high
+     - The generator opens a commit window, and an output whose source shows no EAV inside it commits at the
+       window's end.
+     - bench run ``test=dark``
+   * - 2
+     - A source whose EAV leads the reference by more than about 19 cycles commits on the line after the switching
+       line. With the line count stepping at the strobe, its LN is one low on every line.
+     - medium
+     - The window opens a programmed offset before the nominal EAV and spans about a line. The slot's line number
+       steps half a line before each nominal EAV and is written at the output's own next EAV.
+     - bench run ``test=offset``
+   * - 3
+     - A commit after sub-stream 0's XYZ (word 12 of the 32-word EAV group) makes a new source one word ahead lose
+       sub-stream 1's XYZ, and one word behind repeat sub-stream 0's XYZ.
+     - medium
+     - The output commits after the old source's sub-stream 3 CR1 and keeps valid low until the new source presents a
+       sub-stream 0 word. A tolerance of 16 words either way is specified.
+     - bench run ``test=switch``
+   * - 4
+     - Group 1 packets in sub-streams 0 and 1 both write the same ring entries, so an output channel alternates
+       between two programs.
+     - medium
+     - Only sub-stream 0, which carries the input's 16 channels, is de-embedded and re-embedded. Audio in sub-streams
+       1 to 3 passes unchanged.
+     - bench run ``test=audio``
+   * - 5
+     - ``hresetn`` alone resets the slot definitions while traffic runs. A live write of a slot's line from 7 to 569
+       can be sampled half-changed as 57 and fire a spurious window.
+     - high
+     - Every value that the core uses sits in ``core_clk`` shadow registers loaded only by the commit handshake, and
+       ``hresetn`` alone changes no output.
+     - bench runs ``test=hreset`` and ``test=ahb``
+   * - 6
+     - A write one edge after ``hresetn`` rises completes with OKAY while the slave is still in reset, and is lost. A
+       commit while ``core_rst_n`` is held never gets its acknowledge and hangs the fabric.
+     - medium
+     - The slave inserts wait states until its synchronized reset releases. A commit during a core reset gets ERROR
+       and cancels any handshake in flight, and a status bit reports a core reset since the last commit.
+     - bench runs ``test=creset`` and ``test=hreset``
+   * - 7
+     - A second commit at g = 0.33 of an A to B fade restarts the lane at g = 0 with B as the old source, so the
+       output jumps by 0.67(A - B).
+     - medium
+     - An output does not arm while its fade runs. Its pending selection takes the first switching line after the
+       fade ends, and the status shows the fade running.
+     - bench run ``test=fade``
+   * - 8
+     - The plan's own breakdown gives about 28,800 cells at ``FADE_GROUPS`` = 4 with the hold buffers, 60% of a
+       127 x 63 um strip sized for 26,000 before the padding rule.
+     - medium
+     - Strips of about 136 x 63 um and an outline of about 210 x 260 um. The first synthesis sets ``FADE_GROUPS``
+       and the strip size, and the outline is fixed at RTL freeze.
+     - the cell count per unit at first synthesis and the utilization of the first placed partition, in the run
+       records under ``runs/``
+   * - 9
+     - At about 1.35 W/mm\ :sup:`2`, one source point per bump gives about 2.3% of drop at the top against a 2%
+       share, while a partition uses about 0.2% of its 1%.
+     - medium
+     - The limit is split 0.5% to each partition and 2.5% to the top, and each bump is modelled as source points
+       spread over its pad.
+     - the sign-off ``ir`` check at both levels
+   * - 10
+     - With every south-edge pin on M5, the clock root nets have wiring on M5, which the top's M6 and M7 clock rule
+       forbids.
+     - medium
+     - ``core_clk`` and ``hclk`` are on M7 at the south edge, off the kept-free tracks, each partition's
+       ``core_clk`` pin is on M6, and the clock root nets are limited to the rule's layers.
+     - the technology-rule report's clock-layer count on both routed databases
+   * - 11
+     - With two chains in each partition, the eight planned scan chains leave the ``hclk`` flip-flops no chain of
+       their own, so one chain would mix the two clock domains.
+     - medium
+     - A ninth chain holds the ``hclk`` flip-flops. Chains 0 to 7 run through the partitions' chains and then the
+       top's ``core_clk`` flip-flops.
+     - the floorplan and scan check in CI, and the scan shift simulation through all nine chains
+   * - 12
+     - AHB-Lite asks for HREADYOUT high during reset, which contradicts holding transfers off until the slave's
+       synchronized reset releases.
+     - low
+     - None to the behaviour. The block holds ``ahb_hreadyout`` low while its slave is in reset, because no port may
+       accept a transfer then, and :doc:`integration` tells the chip team.
+     - bench run ``test=hreset``
