@@ -158,7 +158,8 @@ line strobe at or before t:
   ``t - t0`` stops at 65,535.
 - the window opens for the word that enters ``OPEN`` cycles after the line strobe of the line before the switching
   line (the line for which ``next(N)`` is ``SWITCH_LINE``), and stays open for ``LENGTH`` consecutive cycles,
-  whatever strobes come in between. A window of length 0 never opens.
+  whatever strobes come in between. A window of length 0 never opens. If OPEN is longer than a line, a second such
+  strobe before the window opens starts the count again, and windows that overlap merge into one.
 
 LINES, SWITCH_LINE, HALF, OPEN and LENGTH are the slot's registers (see `Registers`_). With OPEN equal to HALF and
 LENGTH one line, the window spans half a line either side of the switching line's nominal EAV, so a source can lead
@@ -169,9 +170,9 @@ Commit and splice
 
 For an armed output, with W the window of its slot:
 
-1. Inside W, the output commits just after the sub-stream 3 CR1 word of its active source. That is the first valid
-   word of sub-stream 3 after the fourth valid word of sub-stream 3 following an EAV XYZ of sub-stream 3
-   (XYZ, LN0, LN1, CR0, CR1). The CR1 word itself is still taken from the old source.
+1. Inside W, the output commits just after the sub-stream 3 CR1 word of its active source, which is the fourth valid
+   word of sub-stream 3 after an EAV XYZ of sub-stream 3 (LN0, LN1, CR0, CR1). The CR1 word itself is still taken
+   from the old source.
 2. If no such word enters while W is open (a dark, unlocked or far-off source), the output commits just after the
    word that enters in the first cycle after W closes, valid or not.
 3. After a commit, the output takes words from the new source and keeps valid low until a valid word of
@@ -192,14 +193,18 @@ The block rewrites every output's line numbers, line CRCs and ANC checksums so t
 - LN0 and LN1 are the first and second words of a sub-stream after its EAV XYZ in the output. Both channels are
   rewritten with the line number of the output's slot taken when that XYZ word entered the block.
 - CR0 and CR1 are the third and fourth words after the EAV XYZ. Each channel's CRC is CRC-18 with polynomial
-  x^18 + x^5 + x^4 + 1, zero initial value, ten bits per word taken least significant bit first. It covers every
-  word of that channel and sub-stream as sent, from the word after an SAV XYZ through LN1 of the next EAV. If no
-  SAV came since reset or since the last CR1, the CRC covers nothing and is zero. Words after LN1 up to the next
-  SAV XYZ are not covered. A repeated CR0 or CR1 position carries the same value again.
+  x^18 + x^5 + x^4 + 1. The register C[17:0] starts at zero and takes the ten bits of each word from bit 0 to bit
+  9. For each bit d, ``f = d ^ C[0]`` and then ``C = {f, C[17:1]} ^ (f ? 18'h03000 : 0)``, so the feedback enters
+  bits 17, 13 and 12 and C[0] is the first bit sent in CR0. The CRC covers every word of that channel and
+  sub-stream as sent, from the word after an SAV XYZ through LN1 of the next EAV. If no SAV came since reset or
+  since the last CR1, the CRC covers nothing and is zero. Words after LN1 up to the next SAV XYZ are not covered.
+- Word positions count from the output's own TRS, so LN and CRC words that a lagging new source repeats after the
+  splice come after CR1 and pass unchanged.
 - An ANC packet starts with the ancillary data flag 000 3FF 3FF in one channel of one sub-stream, followed by DID,
   SDID or DBN, DC, DC[7:0] user words and the checksum. Its checksum word is rewritten as the sum of bits 8 to 0 of
   DID through the last user word, modulo 512, with bit 9 the inverse of bit 8. The flag is looked for only outside a
-  packet. This applies to every packet in every sub-stream, both channels.
+  packet, in the words as sent after the LN rewrite. This applies to every packet in every sub-stream, both
+  channels.
 
 Audio
 -----
@@ -384,10 +389,14 @@ cycle, and those shadows are all that the core uses. Writing 1 to CLEAR clears t
 same handshake, together with a commit or alone. While the handshake runs, BUSY reads 1 and register writes go on to
 the pending configuration without waiting.
 
+- A write to CONTROL while BUSY is 1 or while the core is in reset gets one wait state first, because the slave
+  sees the write data only in the data phase. Writing 0 to both bits then ends with OKAY and does nothing.
 - A COMMIT or CLEAR write while BUSY is 1 gets wait states until the handshake ends, then starts its own.
-- A COMMIT or CLEAR write while the core is in reset (CORE_IN_RESET) gets an ERROR response and starts nothing.
+- A COMMIT or CLEAR write while the core is in reset (CORE_IN_RESET) gets that wait state and then the two-cycle ERROR
+  response, and starts nothing.
   A handshake that is in flight when the core enters reset is cancelled, and its configuration is not loaded.
-- The shadows load between 2 and 8 core cycles plus 3 hclk cycles after the COMMIT data phase ends. Which switching
+- The shadows load between 2 and 8 core cycles plus 3 hclk cycles after the COMMIT data phase ends. BUSY stays 1
+  until the core's acknowledge has fallen again, which can also follow an ``hresetn`` alone. Which switching
   line takes a commit that loads within 64 cycles of a window's opening is free.
 - A sticky bit that is set in the cycle in which CLEAR acts stays set.
 
@@ -396,11 +405,12 @@ Status bits reach the registers through two-flop synchronizers, so they lag the 
 Resets
 ------
 
-``hresetn`` alone resets the register file, the hold register and the handshake's hclk side, and nothing else. The
+``hresetn`` alone resets the register file and the handshake's hclk side, and nothing else. The
 core keeps its shadow registers, and traffic, switching and fades run on. A handshake in flight is cancelled.
 
 ``core_rst_n`` alone resets the core: shadows return to the reset values in the table above (output o from input o),
-the audio buffer rings, FIFOs, fades and rewriting state are emptied, and CORE_RESET is set until the next commit.
+the audio buffer rings, FIFOs, fades and rewriting state are emptied, and CORE_RESET is set until the next commit
+(a CLEAR alone leaves it set). CORE_RESET also reads 1 after power-on.
 The register file keeps its contents. Within three core cycles after ``core_rst_n`` falls, all sixteen
 ``sdi_out_valid`` bits are low. Stream words that enter while the core is in reset are ignored. If edge k is the first
 rising edge of ``core_clk`` at which ``core_rst_n`` is high, the first word taken is the one sampled at edge k+2, and
