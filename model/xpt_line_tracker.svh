@@ -1,0 +1,45 @@
+// TRS and line position tracker of one stream
+class xpt_line_tracker;
+  logic [9:0] newest[4];
+  logic [9:0] middle[4];
+  logic [9:0] oldest[4];
+  int position[4];
+  bit xyz;
+  bit eav;
+  bit sav;
+  int word_position;
+
+  function new();
+    reset();
+  endfunction
+
+  function void reset();
+    for (int s = 0; s < 4; s++) begin
+      newest[s] = 10'h155;
+      middle[s] = 10'h155;
+      oldest[s] = 10'h155;
+      position[s] = -1;
+    end
+    xyz = 0;
+    eav = 0;
+    sav = 0;
+    word_position = -1;
+  endfunction
+
+  // Take the Y word of one valid word of sub-stream sub
+  function void update(int sub, logic [9:0] y);
+    xyz = (oldest[sub] == TRS_ONES) && (middle[sub] == TRS_ZERO) && (newest[sub] == TRS_ZERO);
+    eav = xyz && y[6];
+    sav = xyz && !y[6];
+    if (eav)
+      position[sub] = 0;
+    else if (sav)
+      position[sub] = -1;
+    else if (position[sub] >= 0 && position[sub] < 100000)
+      position[sub]++;
+    word_position = position[sub];
+    oldest[sub] = middle[sub];
+    middle[sub] = newest[sub];
+    newest[sub] = y;
+  endfunction
+endclass

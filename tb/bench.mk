@@ -1,0 +1,37 @@
+# Build the testbench with Verilator and run every bench run
+BENCH_BUILD ?= build/tb
+BENCH_RTL ?= $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_RTL_PKG ?= $(wildcard rtl/*_pkg.sv)
+BENCH_MODELS ?= tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+BENCH_FILES = model/xpt_model_pkg.sv tb/xpt_tb_pkg.sv tb/xpt_ahb_master.sv tb/xpt_tb.sv
+BENCH_PERIOD ?= 0.941
+BENCH_JOBS ?= 8
+BENCH_RUNS ?= basic offset fade creset workload
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BUILD)/obj/Vxpt_tb
+
+$(BENCH_BUILD)/obj/Vxpt_tb: $(BENCH_RTL_PKG) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard model/*.svh tb/*.svh)
+	verilator --binary --timing -j $(BENCH_JOBS) --output-split 20000 -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD --top-module xpt_tb \
+		-Imodel -Itb --Mdir $(BENCH_BUILD)/obj -o Vxpt_tb \
+		$(BENCH_RTL_PKG) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+		|| (tail -40 $(BENCH_BUILD)/verilator.log; exit 1)
+
+# Run each test and report its verdict from the last line of its log
+bench: bench-build
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_BUILD)/obj/Vxpt_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -v "^- " $(BENCH_BUILD)/$$run.log | tail -n 1); \
+		if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.log; then \
+			status=1; \
+			printf '%-10s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; \
+		else \
+			printf '%-10s PASS %6.1f s\n' $$run $$seconds; \
+		fi; \
+	done; \
+	exit $$status

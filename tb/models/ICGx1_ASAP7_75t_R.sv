@@ -1,0 +1,17 @@
+// Behavioural model of the integrated clock gate cell
+module ICGx1_ASAP7_75t_R (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  // Latch the enable while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule

@@ -1,0 +1,315 @@
+// 12G-SDI test source with four interleaved sub-streams
+class xpt_source;
+  localparam int VIDEO = 0;
+  localparam int DARK = 1;
+  localparam int NO_TRS = 2;
+  localparam int SAMPLE_RANDOM = 0;
+  localparam int SAMPLE_CONSTANT = 1;
+  localparam int INJECT_NONE = 0;
+  localparam int INJECT_CHECKSUM = 1;
+  localparam int INJECT_ECC = 2;
+  localparam int INJECT_DBN = 3;
+
+  int index;
+  int mode;
+  int per_sub;
+  int hanc;
+  int words_per_line;
+  int line_cycles;
+  longint offset;
+  xpt_pacer pacer;
+  xpt_genlock genlock;
+  xpt_config plan;
+  longint sent;
+  longint line_index;
+  bit line_built;
+  logic [9:0] y_words[4][];
+  logic [9:0] c_words[4][];
+  bit audio_enable;
+  logic [3:0] audio_subs;
+  int audio_offset;
+  int groups_per_line;
+  int audio_span;
+  int sample_mode;
+  bit extra_anc;
+  int dbn[4][4];
+  longint sample_count[16];
+  int inject[4];
+  int injected;
+  int packets;
+  int unsigned state;
+
+  function new(int input_index, int words_in_sub, int hanc_words, int cycles_per_line, xpt_pacer valid_pattern, int seed);
+    index = input_index;
+    mode = VIDEO;
+    per_sub = words_in_sub;
+    hanc = hanc_words;
+    words_per_line = 4 * words_in_sub;
+    line_cycles = cycles_per_line;
+    offset = 0;
+    pacer = valid_pattern;
+    genlock = null;
+    plan = null;
+    sent = 0;
+    line_built = 0;
+    audio_enable = 1;
+    audio_subs = 4'b0001;
+    audio_offset = 2;
+    groups_per_line = 2;
+    audio_span = cycles_per_line;
+    sample_mode = SAMPLE_RANDOM;
+    extra_anc = 1;
+    state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ (input_index * 32'hC2B2_AE35);
+    if (state == 0)
+      state = 1;
+    for (int s = 0; s < 4; s++)
+      for (int g = 0; g < 4; g++)
+        dbn[s][g] = 1 + int'(random() % 255);
+    for (int c = 0; c < 16; c++)
+      sample_count[c] = 0;
+    for (int g = 0; g < 4; g++)
+      inject[g] = INJECT_NONE;
+    injected = 0;
+    packets = 0;
+  endfunction
+
+  function int unsigned random();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // Draw a data word that is never 000 or 3FF
+  function logic [9:0] data_word();
+    return 10'h004 + 10'(random() % 1016);
+  endfunction
+
+  function logic [9:0] parity_word();
+    return user_word(8'(random()));
+  endfunction
+
+  function logic [9:0] xyz_word(bit h);
+    logic [9:0] value;
+    value = {1'b1, 2'(random()), h, 6'(random())};
+    if (value == 10'h3FF)
+      value = 10'h3DF;
+    return value;
+  endfunction
+
+  // Give the word of cycle t
+  function void next(longint t, output bit valid, output logic [1:0] sub, output logic [19:0] data);
+    longint position;
+    longint line;
+    int word;
+    valid = 0;
+    sub = 0;
+    data = '0;
+    if (mode == DARK)
+      return;
+    if (!pacer.valid(t))
+      return;
+    valid = 1;
+    if (mode == NO_TRS) begin
+      sub = 2'(sent % 4);
+      data = {data_word(), data_word()};
+      sent++;
+      return;
+    end
+    position = sent + offset;
+    line = (position >= 0) ? position / words_per_line : -((-position + words_per_line - 1) / words_per_line);
+    word = int'(position - line * words_per_line);
+    if (!line_built || line != line_index)
+      build_line(line, t);
+    sub = 2'(word % 4);
+    data = {y_words[word % 4][word / 4], c_words[word % 4][word / 4]};
+    sent++;
+  endfunction
+
+  function sample_t next_sample(int channel);
+    sample_t x;
+    longint n;
+    n = sample_count[channel];
+    sample_count[channel]++;
+    if (sample_mode == SAMPLE_CONSTANT) begin
+      x.s = 24'((index + 1) * 24'h0A3D71 + channel * 24'h011111);
+      x.v = channel[0];
+      x.u = channel[1];
+      x.c = index[0];
+      x.z = 0;
+    end else begin
+      x.s = 24'(random());
+      x.v = random() % 8 == 0;
+      x.u = random() % 8 == 0;
+      x.c = random() % 2 == 0;
+      x.z = (n % 192) == 0;
+    end
+    x.p = ^{x.s, x.v, x.u, x.c};
+    if (sample_mode != SAMPLE_CONSTANT && random() % 4 == 0)
+      x.p = ~x.p;
+    return x;
+  endfunction
+
+  // Write an ST 299 audio packet of group g into channel words at position at
+  function void put_audio(ref logic [9:0] words[], input int at, input int s, input int g);
+    logic [9:0] packet[31];
+    logic [9:0] ecc_input[24];
+    logic [7:0] ecc[6];
+    logic [8:0] sum;
+    sample_t x;
+    int kind;
+    kind = (s == 0) ? inject[g - 1] : INJECT_NONE;
+    if (kind == INJECT_DBN)
+      dbn[s][g - 1] = next_dbn(dbn[s][g - 1]);
+    packet[0] = TRS_ZERO;
+    packet[1] = TRS_ONES;
+    packet[2] = TRS_ONES;
+    packet[3] = did_of_group(g);
+    packet[4] = user_word(8'(dbn[s][g - 1]));
+    packet[5] = AUDIO_DC;
+    packet[6] = parity_word();
+    packet[7] = parity_word();
+    for (int c = 0; c < 4; c++) begin
+      if (s == 0) begin
+        x = next_sample(4 * (g - 1) + c);
+      end else begin
+        x.s = 24'(random());
+        x.v = random() % 2 == 0;
+        x.u = random() % 2 == 0;
+        x.c = random() % 2 == 0;
+        x.p = random() % 2 == 0;
+        x.z = 0;
+      end
+      packet[8 + 4 * c] = user_word({x.s[3:0], x.z, 3'(random() % 2 == 0 ? 0 : random())});
+      packet[9 + 4 * c] = channel_word(x, 1);
+      packet[10 + 4 * c] = channel_word(x, 2);
+      packet[11 + 4 * c] = channel_word(x, 3);
+    end
+    for (int i = 0; i < 24; i++)
+      ecc_input[i] = packet[i];
+    ecc_bytes(ecc_input, ecc);
+    for (int k = 0; k < 6; k++)
+      packet[24 + k] = user_word(ecc[k]);
+    if (kind == INJECT_ECC) begin
+      int k;
+      k = 24 + int'(random() % 6);
+      packet[k] = user_word(packet[k][7:0] ^ 8'h01);
+    end
+    sum = '0;
+    for (int i = 3; i < 30; i++)
+      sum = sum + packet[i][8:0];
+    packet[30] = checksum_word(sum);
+    if (kind == INJECT_CHECKSUM)
+      packet[30] = packet[30] ^ 10'h001;
+    if (kind != INJECT_NONE) begin
+      inject[g - 1] = INJECT_NONE;
+      injected++;
+    end
+    for (int i = 0; i < 31; i++)
+      words[at + i] = packet[i];
+    dbn[s][g - 1] = next_dbn(dbn[s][g - 1]);
+    packets++;
+  endfunction
+
+  // Write another ANC packet with a wrong checksum
+  function int put_other(ref logic [9:0] words[], input int at, input int limit, input logic [9:0] did);
+    int count;
+    count = 1 + int'(random() % 6);
+    if (at + 7 + count > limit)
+      return at;
+    words[at] = TRS_ZERO;
+    words[at + 1] = TRS_ONES;
+    words[at + 2] = TRS_ONES;
+    words[at + 3] = did;
+    words[at + 4] = parity_word();
+    words[at + 5] = user_word(8'(count));
+    for (int i = 0; i < count; i++)
+      words[at + 6 + i] = parity_word();
+    words[at + 6 + count] = parity_word();
+    return at + 7 + count;
+  endfunction
+
+  function void build_line(longint line, longint t);
+    int own;
+    int hanc_end;
+    int at;
+    int groups[$];
+    bit audio_now;
+    logic [9:0] eav;
+    logic [9:0] sav;
+    line_index = line;
+    line_built = 1;
+    own = int'(((line % 1125) + 1125) % 1125) + 1;
+    hanc_end = 8 + hanc;
+    audio_now = audio_enable &&
+                (genlock == null || plan == null || !genlock.window_near(t - 20, t + audio_span + 820, plan));
+
+    // Choose the groups of this line so that each group's packets stay 1,024 cycles apart
+    groups.delete();
+    for (int g = 1; g <= 4; g++) begin
+      if (groups_per_line == 4 ||
+          (groups_per_line == 2 && ((line % 2 == 0) == (g <= 2))) ||
+          (groups_per_line == 1 && ((line % 4 + 4) % 4) == g - 1))
+        groups.push_back(g);
+    end
+    for (int s = 0; s < 4; s++) begin
+      y_words[s] = new[per_sub];
+      c_words[s] = new[per_sub];
+      eav = xyz_word(1);
+      sav = xyz_word(0);
+
+      // Write the EAV group with the source's own line number and CRC words
+      y_words[s][0] = TRS_ONES;
+      y_words[s][1] = TRS_ZERO;
+      y_words[s][2] = TRS_ZERO;
+      y_words[s][3] = eav;
+      c_words[s][0] = TRS_ONES;
+      c_words[s][1] = TRS_ZERO;
+      c_words[s][2] = TRS_ZERO;
+      c_words[s][3] = eav;
+      y_words[s][4] = ln0_word(own);
+      y_words[s][5] = ln1_word(own);
+      c_words[s][4] = ln0_word(own);
+      c_words[s][5] = ln1_word(own);
+      y_words[s][6] = parity_word();
+      y_words[s][7] = parity_word();
+      c_words[s][6] = parity_word();
+      c_words[s][7] = parity_word();
+
+      // Fill blanking, SAV and active picture
+      for (int j = 8; j < hanc_end; j++) begin
+        y_words[s][j] = 10'h040;
+        c_words[s][j] = 10'h200;
+      end
+      y_words[s][hanc_end] = TRS_ONES;
+      y_words[s][hanc_end + 1] = TRS_ZERO;
+      y_words[s][hanc_end + 2] = TRS_ZERO;
+      y_words[s][hanc_end + 3] = sav;
+      c_words[s][hanc_end] = TRS_ONES;
+      c_words[s][hanc_end + 1] = TRS_ZERO;
+      c_words[s][hanc_end + 2] = TRS_ZERO;
+      c_words[s][hanc_end + 3] = sav;
+      for (int j = hanc_end + 4; j < per_sub; j++) begin
+        y_words[s][j] = data_word();
+        c_words[s][j] = data_word();
+      end
+
+      // Place audio packets and other ANC packets in the C channel
+      at = 8 + ((s == 0) ? audio_offset : 2);
+      if (audio_now && audio_subs[s]) begin
+        foreach (groups[k]) begin
+          if (at + 31 <= hanc_end) begin
+            put_audio(c_words[s], at, s, groups[k]);
+            at += 31;
+          end
+        end
+      end
+      if (extra_anc) begin
+        at = put_other(c_words[s], at + 1, hanc_end, (s == 0 && line % 4 == 3) ? 10'h2E7 : 10'h241);
+        void'(put_other(y_words[s], 8 + 3, hanc_end, 10'h162));
+        if (line % 3 == 1 && s == 1)
+          void'(put_other(y_words[s], hanc_end + 6, per_sub, 10'h260));
+      end
+    end
+  endfunction
+endclass

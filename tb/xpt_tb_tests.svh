@@ -1,0 +1,661 @@
+// Test sequences of the testbench
+
+  // Build sixteen sources and the genlock strobes
+  task automatic setup_streams(int rate_numerator, int rate_denominator, int words_in_sub, int hanc_words,
+                               int burst, bit shared, int groups = 2);
+    xpt_pacer pacer;
+    per_sub = words_in_sub;
+    hanc = hanc_words;
+    frame_lines = 8;
+    switch_absolute = 5;
+    line_period = 4 * per_sub * rate_denominator / rate_numerator;
+    genlock = new(0, line_period, frame_lines);
+    genlock.frame_phase[0] = 2;
+    genlock.frame_phase[1] = 3;
+    genlock.frame_phase[2] = 0;
+    genlock.frame_phase[3] = 1;
+    plan = make_plan(line_period / 2, line_period, line_period / 2);
+    shared_pacer = new(rate_numerator, rate_denominator, burst, seed);
+    for (int i = 0; i < INPUTS; i++) begin
+      if (shared)
+        pacer = shared_pacer;
+      else
+        pacer = new(rate_numerator, rate_denominator, burst, seed * 31 + i);
+      sources[i] = new(i, per_sub, hanc, line_period, pacer, seed);
+      sources[i].genlock = genlock;
+      sources[i].plan = plan;
+      sources[i].groups_per_line = groups;
+      sources[i].audio_span = (8 + hanc) * 4 * rate_denominator / rate_numerator + 2 * burst + 8;
+    end
+    stream_ready = 1;
+    $display("[%s] streams: %0d words per sub-stream line, %0d HANC words, line of %0d cycles, %0d lines a frame",
+             test_name, per_sub, hanc, line_period, frame_lines);
+  endtask
+
+  // Define the slots so that every slot switches at the same line of each frame
+  function automatic xpt_config make_plan(int open, int length, int half);
+    xpt_config c;
+    c = new();
+    for (int o = 0; o < OUTPUTS; o++)
+      c.slot[o] = o % SLOTS;
+    for (int s = 0; s < SLOTS; s++) begin
+      c.lines[s] = (s == 3) ? frame_lines - 3 : frame_lines;
+      c.switch_line[s] = genlock.switch_line_for(s, switch_absolute, c.lines[s]);
+      c.half[s] = half;
+      c.open[s] = open;
+      c.length[s] = length;
+      if (genlock.windows_per_frame(s, c.lines[s], c.switch_line[s]) != 1)
+        fail($sformatf("slot %0d plan opens %0d windows a frame", s, genlock.windows_per_frame(s, c.lines[s], c.switch_line[s])));
+    end
+    return c;
+  endfunction
+
+  function automatic longint frame_cycles();
+    return longint'(line_period) * frame_lines;
+  endfunction
+
+  // Release both resets and load the plan
+  task automatic start(xpt_config c);
+    #(5.0 * HCLK_PERIOD);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    @(negedge hclk);
+    hresetn = 1;
+    repeat (3) @(posedge hclk);
+    check_register_map();
+    write_config(c);
+
+    // Let every slot see its first frame strobe, so that each line has its steady number
+    wait_until(4 * line_period);
+    commit();
+    $display("[%s] plan loaded at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Wait until the switching windows of the next frame have closed
+  task automatic wait_frame_switch();
+    longint target;
+    target = ((cycle / frame_cycles()) + 1) * frame_cycles() + longint'(switch_absolute) * line_period + line_period;
+    if (target - cycle < line_period)
+      target += frame_cycles();
+    wait_until(target);
+  endtask
+
+  function automatic bit outputs_settled(logic [15:0] mask);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (mask[o] && (model.outputs[o].pending != model.outputs[o].active || model.outputs[o].fade_state(cycle) != 0))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic expect_active(xpt_config c, string step);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].active != c.source[o])
+        fail($sformatf("%s: output %0d has not switched to input %0d in the model (active %0d, pending %0d, slot %0d, fade %0d, commits %0d)",
+                       step, o, c.source[o], model.outputs[o].active, model.outputs[o].pending, model.outputs[o].slot,
+                       model.outputs[o].fade_state(cycle), model.outputs[o].commits));
+  endtask
+
+  task automatic switch_to(xpt_config c, string step);
+    write_outputs(c);
+    commit();
+    check_status();
+    wait_frame_switch();
+    check_status();
+    expect_active(c, step);
+    $display("[%s] %s done at core cycle %0d", test_name, step, cycle);
+  endtask
+
+  // Identity map on all inputs with every rewrite checked
+  task automatic test_basic();
+    xpt_config c;
+    setup_streams(3, 4, 63, 40, 4, 0, 1);
+    c = plan.copy();
+
+    // Give slots 1 and 2 frames of one line and of no line; their windows never open
+    c.lines[1] = 1;
+    c.lines[2] = 0;
+    c.switch_line[1] = 3;
+    c.switch_line[2] = 3;
+    start(c);
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(frame_cycles() / 2);
+      check_status();
+    end
+    check_register_map();
+  endtask
+
+  // Switch between sources up to about half a line early or late
+  task automatic test_offset();
+    xpt_config c;
+    setup_streams(3, 4, 63, 40, 3, 0, 1);
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].offset = longint'((real'(i) - 7.5) / 7.5 * 0.42 * real'(4 * per_sub));
+    c = plan.copy();
+    start(c);
+    wait_frame_switch();
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (o + 8) % 16;
+    switch_to(c, "switch to input o+8");
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = 15 - o;
+    switch_to(c, "switch to input 15-o");
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].window_commits < 2)
+        fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
+  endtask
+
+  // Switch outputs between sources within 16 words of each other, twice, without fades
+  task automatic part_switch(xpt_config c);
+    int first[16] = '{15, 11, 10, -1, 9, 7, 4, -1, -1, 3, 2, 0, -1, -1, -1, -1};
+    int second[16] = '{5, 6, 7, -1, 8, 10, 11, -1, -1, 2, 3, 4, -1, -1, -1, -1};
+    for (int o = 0; o < OUTPUTS; o++)
+      if (first[o] >= 0)
+        c.source[o] = first[o];
+    switch_to(c, "switch between sources up to 16 words apart");
+    for (int o = 0; o < OUTPUTS; o++)
+      if (second[o] >= 0)
+        c.source[o] = second[o];
+    switch_to(c, "switch again between sources up to 16 words apart");
+    for (int o = 0; o < OUTPUTS; o++)
+      if (first[o] >= 0 && model.outputs[o].window_commits < 2)
+        fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
+  endtask
+
+  // Inject one de-embedder error of each kind and read DEEMBED_ERROR after each
+  task automatic part_audio(xpt_config c);
+    int injected_before;
+    sources[2].inject[0] = xpt_source::INJECT_CHECKSUM;
+    sources[5].inject[2] = xpt_source::INJECT_ECC;
+    sources[9].inject[1] = xpt_source::INJECT_DBN;
+    injected_before = sources[2].injected + sources[5].injected + sources[9].injected;
+    while (sources[2].injected + sources[5].injected + sources[9].injected < injected_before + 3)
+      wait_cycles(100);
+    wait_cycles(2 * line_period);
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    sources[11].inject[3] = xpt_source::INJECT_CHECKSUM;
+    while (sources[11].injected == 0)
+      wait_cycles(100);
+    wait_cycles(2 * line_period);
+    check_status();
+    $display("[%s] de-embedder errors done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Raise the ramp step limit to one step of a fade between two inputs of constant audio
+  function automatic void note_ramp(int from, int to, int step);
+    longint a;
+    longint b;
+    longint d;
+    for (int ch = 0; ch < 16; ch++) begin
+      a = longint'($signed(24'((from + 1) * 24'h0A3D71 + ch * 24'h011111)));
+      b = longint'($signed(24'((to + 1) * 24'h0A3D71 + ch * 24'h011111)));
+      d = (b > a ? b - a : a - b) * step / 65536 + 2;
+      if (d > ramp_limit)
+        ramp_limit = int'(d);
+    end
+  endfunction
+
+  // Fade outputs 0 to 2 and 4 to 6 with constant audio, and commit new sources to outputs 0, 1 and 4 while they fade
+  task automatic part_fades(xpt_config c);
+    longint started;
+    logic [15:0] faded;
+    faded = 16'h0077;
+    ramp_limit = 0;
+    for (int o = 0; o < 8; o++) begin
+      if (!faded[o])
+        continue;
+      c.fade_step[o] = 21846;
+      note_ramp(model.outputs[o].active, o + 1, 21846);
+      c.source[o] = o + 1;
+      if (o == 0 || o == 1 || o == 4)
+        note_ramp(o + 1, o + 2, 21846);
+    end
+    ramp_mask = faded;
+    ramp_check = 1;
+    write_outputs(c);
+    commit();
+    wait_frame_switch();
+    check_status();
+    started = cycle;
+    c.source[0] = 2;
+    c.source[1] = 3;
+    c.source[4] = 6;
+    write_outputs(c);
+    commit();
+    check_status();
+    while (!outputs_settled(faded)) begin
+      wait_cycles(line_period);
+      check_status();
+      if (cycle - started > 16 * frame_cycles())
+        fail("fades did not end within sixteen frames in the model");
+    end
+    expect_active(c, "switch after the fade");
+    ramp_check = 0;
+    if (ramp_steps < 32)
+      fail($sformatf("only %0d faded samples were compared with the sample before them", ramp_steps));
+    $display("[%s] fades and the commit during a fade done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Switch outputs 12 to 14 away from the dark input 13 and the unlocked input 14
+  task automatic part_dark(xpt_config c);
+    c.source[12] = 4;
+    c.source[13] = 5;
+    c.source[14] = 6;
+    switch_to(c, "switch away from the dark and the unlocked input");
+
+    // The first packets of the new inputs find the FIFOs of outputs 12 to 14 empty
+    wait_frame_switch();
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+  endtask
+
+  // Reset the AHB side alone while outputs wait for their window, then write without a commit
+  task automatic part_host_reset(xpt_config c);
+    xpt_config other;
+    c.source[9] = 0;
+    c.source[10] = 11;
+    c.source[11] = 10;
+    c.fade_step[10] = 32768;
+    write_outputs(c);
+    commit();
+    wait_cycles(line_period);
+    host_reset(5);
+
+    // Access in the first cycle after hresetn rises
+    set_op(0, 1, 12'h014, output_value(c, 5));
+    ahb_run(1);
+    if (u_ahb.result_error[0] || u_ahb.address_waits < 1 || u_ahb.address_waits > 4)
+      fail($sformatf("first access after hresetn: %s after %0d wait states, expected OKAY after 1 to 4",
+                     u_ahb.result_error[0] ? "ERROR" : "OKAY", u_ahb.address_waits));
+    registers.write(12'h014, output_value(c, 5));
+    check_register_map();
+    wait_frame_switch();
+    expect_active(c, "switch across the AHB reset");
+
+    // Write another configuration without a commit; nothing may change
+    other = c.copy();
+    other.source[9] = 3;
+    other.source[11] = 0;
+    other.lines[0] = 3;
+    other.half[1] = 10;
+    other.open[2] = 5;
+    write_config(other);
+    wait_frame_switch();
+    check_register_map();
+    expect_active(c, "register writes without a commit");
+
+    // Load the plan with the new sources to show that the writes were held
+    c.source[9] = 3;
+    c.source[11] = 0;
+    write_config(c);
+    commit();
+    wait_frame_switch();
+    expect_active(c, "commit after the AHB reset");
+    check_status();
+  endtask
+
+  // Register map, responses, wait states and sticky bits, in mid-traffic
+  task automatic part_registers(xpt_config c);
+    logic [11:0] unmapped[7] = '{12'h040, 12'h0FC, 12'h140, 12'h1FC, 12'h21C, 12'h800, 12'hFFC};
+    logic [11:0] misaligned[4] = '{12'h001, 12'h002, 12'h103, 12'h206};
+    logic [2:0] sizes[4] = '{3'd0, 3'd1, 3'd3, 3'd5};
+    logic [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h0000_0000};
+
+    // Write patterns to every register and read them back
+    foreach (patterns[p]) begin
+      for (int a = 0; a < 16; a++)
+        set_op(a, 1, 12'(4 * a), patterns[p] ^ 32'(a));
+      run_plain(16);
+      for (int a = 0; a < 16; a++)
+        set_op(a, 1, 12'h100 + 12'(4 * a), patterns[p] ^ 32'(a << 8));
+      run_plain(16);
+      check_register_map();
+    end
+    foreach (unmapped[k]) begin
+      set_op(0, 1, unmapped[k], 32'hFFFF_FFFF);
+      set_op(1, 0, unmapped[k], '0);
+      run_plain(2);
+    end
+    for (int k = 0; k < 7; k++)
+      set_op(k, 1, 12'h204 + 12'(4 * k), 32'hFFFF_FFFF);
+    run_plain(7);
+    set_op(0, 1, 12'h200, 32'h0);
+    run_plain(1);
+    check_register_map();
+
+    // Bad sizes and addresses get a two-cycle ERROR and change nothing
+    foreach (sizes[k]) begin
+      set_op(0, 1, 12'h008, 32'h0000_000F, sizes[k]);
+      set_op(1, 0, 12'h008, '0, sizes[k]);
+      ahb_run(2);
+      for (int j = 0; j < 2; j++)
+        if (!u_ahb.result_error[j] || !u_ahb.result_error_first[j] || u_ahb.result_waits[j] != 1)
+          fail($sformatf("transfer of size %0d: expected a two-cycle ERROR", sizes[k]));
+    end
+    foreach (misaligned[k]) begin
+      set_op(0, 1, misaligned[k], 32'h0000_000F);
+      set_op(1, 0, misaligned[k], '0);
+      ahb_run(2);
+      for (int j = 0; j < 2; j++)
+        if (!u_ahb.result_error[j] || !u_ahb.result_error_first[j] || u_ahb.result_waits[j] != 1)
+          fail($sformatf("transfer at %03h: expected a two-cycle ERROR", misaligned[k]));
+    end
+    check_register_map();
+
+    // A read right after a write returns the new value
+    set_op(0, 1, 12'h03C, 32'h1234_0025);
+    set_op(1, 0, 12'h03C, '0);
+    set_op(2, 1, 12'h10C, 32'h0000_4321);
+    set_op(3, 0, 12'h10C, '0);
+    set_op(4, 0, 12'h03C, '0);
+    run_plain(5);
+
+    // Restore the configuration, then COMMIT twice back to back
+    c.source[13] = 9;
+    write_config(c);
+    commit();
+    set_op(0, 1, 12'h200, 32'h1);
+    set_op(1, 0, 12'h204, '0);
+    ahb_run(2);
+    if (u_ahb.result_error[0] || u_ahb.result_waits[0] < 1 || u_ahb.result_waits[0] > 40)
+      fail($sformatf("COMMIT while BUSY: %0d wait states, expected 1 to 40", u_ahb.result_waits[0]));
+    host.accept_commit(registers.pending(), 1, 0, u_ahb.result_time[0], u_ahb.result_cycle[0]);
+    if (host.read_problem(12'h204, u_ahb.result_rdata[1], u_ahb.result_time[1]) != "")
+      fail(host.read_problem(12'h204, u_ahb.result_rdata[1], u_ahb.result_time[1]));
+    wait_frame_switch();
+    expect_active(c, "COMMIT twice");
+    check_status();
+
+    // Clear the sticky bits, set one by an ECC error, and clear it with a commit
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    sources[6].inject[1] = xpt_source::INJECT_ECC;
+    while (sources[6].injected == 0)
+      wait_cycles(100);
+    wait_cycles(line_period);
+    check_status();
+    commit(1, 1);
+    wait_cycles(100);
+    check_status();
+    check_register_map();
+    $display("[%s] register checks done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Switching, audio, fades, the fade timeout, dark and unlocked inputs, the AHB reset alone and the register map
+  task automatic test_fade();
+    xpt_config c;
+    longint timeout_commit;
+    longint limit;
+    int timed[4] = '{3, 7, 8, 15};
+    logic [3:0] ended;
+    setup_streams(3, 4, 63, 40, 4, 1, 1);
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].offset = (-8 * 15 + 16 * i + (i < 8 ? -7 : 7)) / 15;
+      sources[i].sample_mode = xpt_source::SAMPLE_CONSTANT;
+      sources[i].audio_subs = 4'b1111;
+    end
+    sources[12].audio_enable = 0;
+    sources[13].mode = xpt_source::DARK;
+    sources[14].mode = xpt_source::NO_TRS;
+    c = plan.copy();
+    c.source[12] = 13;
+    c.source[13] = 14;
+    for (int k = 0; k < 4; k++) begin
+      c.source[timed[k]] = 12;
+      c.fade_step[timed[k]] = 16384;
+    end
+    start(c);
+    trs_mask = 16'h0FFF;
+    trs_check = 1;
+
+    // Outputs 3, 7, 8 and 15 fade to the input without audio, so only the timeout ends their fades
+    wait_frame_switch();
+    expect_active(c, "switch to the silent, dark and unlocked inputs");
+    timeout_commit = model.outputs[timed[0]].fade_commit;
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    part_switch(c);
+    part_fades(c);
+    part_audio(c);
+    part_dark(c);
+    part_host_reset(c);
+    part_registers(c);
+
+    // Read FADE until the design ends the four fades, and hold the model to what it read
+    wait_until(timeout_commit + TIMEOUT_MIN - 2000);
+    check_status();
+    limit = timeout_commit + TIMEOUT_MAX + 4000;
+    ended = '0;
+    while (ended != 4'hF) begin
+      wait_cycles(1000);
+      set_op(0, 0, 12'h208, '0);
+      run_plain(1);
+      for (int k = 0; k < 4; k++) begin
+        if (!ended[k] && !u_ahb.result_rdata[0][timed[k]]) begin
+          model.outputs[timed[k]].observe_fade_end(u_ahb.result_cycle[0]);
+          ended[k] = 1;
+          $display("[%s] fade of output %0d timed out %0d cycles after its commit", test_name, timed[k],
+                   u_ahb.result_cycle[0] - model.outputs[timed[k]].fade_commit);
+        end
+      end
+      if (cycle > limit)
+        fail("FADE still reads 1 after the fade timeout");
+    end
+    c.source[3] = 9;
+    c.source[7] = 10;
+    c.source[8] = 11;
+    c.source[15] = 1;
+    switch_to(c, "switch after the fade timeouts");
+    wait_frame_switch();
+    check_status();
+  endtask
+
+  // Core reset alone in mid-traffic; output 3's default input is dark
+  task automatic test_creset();
+    xpt_config c;
+    setup_streams(3, 4, 63, 40, 4, 0, 1);
+    sources[3].mode = xpt_source::DARK;
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++)
+      c.fade_step[o] = 16384;
+    start(c);
+    wait_cycles(frame_cycles());
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (o + 6) % 16;
+    write_outputs(c);
+    commit();
+    wait_frame_switch();
+    wait_cycles(2 * line_period);
+
+    // Assert the core reset while a commit is in flight
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (o + 1) % 16;
+    write_outputs(c);
+    wait_commit_quiet();
+    fork
+      commit();
+      begin
+        #(1.5 * HCLK_PERIOD);
+        core_reset_begin();
+      end
+    join
+    $display("[%s] core reset asserted at core cycle %0d", test_name, cycle);
+
+    // Commit during the reset, which starts nothing, and read the kept register file
+    wait_cycles(10 * hclk_in_core);
+    check_status();
+    commit();
+    check_status();
+    check_register_map();
+    wait_cycles(100);
+
+    // Read STATUS in the first cycle after the reset ends, then let two frames pass on the reset map
+    core_reset_end();
+    set_op(0, 0, 12'h204, '0);
+    run_plain(1);
+    $display("[%s] core reset released at core cycle %0d", test_name, cycle);
+    wait_cycles(40);
+    check_status();
+    wait_frame_switch();
+    check_status();
+    wait_frame_switch();
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+
+    // Switch from the reset map
+    commit();
+    wait_frame_switch();
+    expect_active(c, "switch after the core reset");
+    check_status();
+
+    // Reset briefly in mid-traffic, which empties the FIFOs, and clear the sticky bits straight after it
+    wait_cycles(frame_cycles() / 3);
+    core_reset(5);
+    wait_cycles(20);
+    commit(0, 1);
+    wait_cycles(frame_cycles());
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+  endtask
+
+  // Sustained workload: every output switches and fades
+  task automatic test_workload();
+    xpt_config c;
+    int unsigned pick;
+    longint run_end;
+    int switches;
+    setup_streams(9, 16, 72, 44, 8, 0, 1);
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++)
+      c.fade_step[o] = (o % 4 == 3) ? 0 : ((o % 4 == 1) ? 21846 : 32768);
+    start(c);
+    measure_from = cycle;
+    run_end = 50000;
+    pick = seed;
+    switches = 0;
+    while (cycle < run_end - frame_cycles()) begin
+      bit changed;
+      changed = 0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (model.outputs[o].pending == model.outputs[o].active && model.outputs[o].fade_state(cycle + 3000) == 0 &&
+            model.outputs[o].fade_state(cycle) == 0) begin
+          pick = pick * 1664525 + 1013904223;
+          c.source[o] = (c.source[o] + 1 + int'(pick % 15)) % 16;
+          changed = 1;
+          switches++;
+        end
+      end
+      if (changed) begin
+        write_outputs(c);
+        commit();
+      end
+      check_status();
+      wait_frame_switch();
+    end
+    wait_until(run_end);
+    measure_to = cycle;
+    $display("[%s] %0d switches committed", test_name, switches);
+  endtask
+
+  bit test_known;
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    test_known = 0;
+    $display("[%s] core clock period %0.3f ns, seed %0d", test_name, core_period, seed);
+    #1;
+    if (!test_known)
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  // Run the selected test in a process of its own
+  initial begin : run_basic
+    #0.5;
+    if (test_name == "basic") begin
+      test_known = 1;
+      test_basic();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_offset
+    #0.5;
+    if (test_name == "offset") begin
+      test_known = 1;
+      test_offset();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_fade
+    #0.5;
+    if (test_name == "fade") begin
+      test_known = 1;
+      test_fade();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_creset
+    #0.5;
+    if (test_name == "creset") begin
+      test_known = 1;
+      test_creset();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_workload
+    #0.5;
+    if (test_name == "workload") begin
+      test_known = 1;
+      test_workload();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    int routes;
+    if (failed)
+      return;
+    routes = 0;
+    for (int i = 0; i < INPUTS; i++)
+      for (int o = 0; o < OUTPUTS; o++)
+        routes += model.routes[i][o];
+    $display("[%s] %0d words matched on %0d routes, %0d register reads checked, %0d commits, %0d packets de-embedded, %0d dropped, %0d sets re-embedded, %0d underflows",
+             test_name, model.words_matched, routes, host.reads_checked, host.commits_done, model.packets_seen,
+             model.packets_dropped, model.sets_picked, model.underflows);
+    if (model.words_matched == 0)
+      fail("no output word was checked");
+
+    if (latency_max < 0)
+      fail("no output word gave a latency");
+    $display("FIGURE latency_cycles_max %0d", latency_max);
+    $display("FIGURE latency_cycles_min %0d", latency_min);
+    if (test_name == "workload") begin
+      $display("FIGURE output_words_per_cycle %0.4f", real'(measured_words) / (16.0 * real'(measure_to - measure_from)));
+      $display("FIGURE words_lost %0d", model.words_lost);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
