@@ -211,8 +211,8 @@ Audio
 
 Each input can carry 16 audio channels in ST 299 audio packets in the C channel of sub-stream 0. The block
 de-embeds them into the audio buffer, crossfades across a switch, and re-embeds the faded groups in the outputs.
-Audio in sub-streams 1 to 3 and packets of groups above ``FADE_GROUPS`` pass unchanged. ``FADE_GROUPS`` is 4 in this
-release.
+Audio in sub-streams 1 to 3 and packets of groups above ``FADE_GROUPS`` pass unchanged. ``FADE_GROUPS`` is 2 in this
+release, so groups 1 and 2 are faded and groups 3 and 4 pass unchanged. Every group is still de-embedded.
 
 Audio packet
 ~~~~~~~~~~~~
@@ -291,8 +291,8 @@ Sizing. A 1080-line 12G-SDI line lasts about 15,700 core cycles. The worst write
 channels of its 8 inputs in one horizontal blanking interval, 128 writes. Each de-embedder holds one packet's four
 samples until they are written, and each input's samples are granted within 8 cycles each when all eight contend,
 so a packet drains in at most 32 cycles, before the next packet of that input can complete its first channel
-(at least 48 cycles later). The read demand is two reads per faded sample, 16 outputs x 4 groups x 4 channels x 2,
-at most 512 reads per audio sample period, shared by the two SRAMs, which is about 0.02 of each SRAM's cycles at
+(at least 48 cycles later). The read demand is two reads per faded sample, 16 outputs x 2 groups x 4 channels x 2,
+at most 256 reads per audio sample period, shared by the two SRAMs, which is about 0.01 of each SRAM's cycles at
 48 kHz.
 
 Crossfade

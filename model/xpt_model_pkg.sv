@@ -4,7 +4,7 @@ package xpt_model_pkg;
   localparam int INPUTS = 16;
   localparam int OUTPUTS = 16;
   localparam int SLOTS = 4;
-  localparam int FADE_GROUPS = 4;
+  localparam int FADE_GROUPS = 2;
   localparam int LATENCY = 8;
   localparam int GAIN_ONE = 65536;
   localparam int SET_WRITE_MAX = 768;

@@ -3,7 +3,7 @@
 package xpt_pkg;
 
   // Sizing
-  parameter int FADE_GROUPS = 4;
+  parameter int FADE_GROUPS = 2;
   parameter int INPUTS = 16;
   parameter int OUTPUTS = 16;
   parameter int PARTITIONS = 4;

@@ -13,25 +13,27 @@ BENCH_RUNS ?= basic offset fade creset workload
 bench-build: $(BENCH_BUILD)/obj/Vxpt_tb
 
 $(BENCH_BUILD)/obj/Vxpt_tb: $(BENCH_RTL_PKG) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard model/*.svh tb/*.svh)
+	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j $(BENCH_JOBS) --output-split 20000 -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD --top-module xpt_tb \
 		-Imodel -Itb --Mdir $(BENCH_BUILD)/obj -o Vxpt_tb \
 		$(BENCH_RTL_PKG) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
 		|| (tail -40 $(BENCH_BUILD)/verilator.log; exit 1)
 
 # Run each test and report its verdict from the last line of its log
+# Verilator's own report lines follow $finish and start with a dash, so they are skipped.
 bench: bench-build
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
-		start=$$(date +%s.%N); \
+		start=$$(date +%s%N); \
 		$(BENCH_BUILD)/obj/Vxpt_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; \
 		code=$$?; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		tenths=$$(( ($$(date +%s%N) - $$start) / 100000000 )); \
 		verdict=$$(grep -v "^- " $(BENCH_BUILD)/$$run.log | tail -n 1); \
 		if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.log; then \
 			status=1; \
-			printf '%-10s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; \
+			printf '%-10s FAIL %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$(grep -m1 'BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; \
 		else \
-			printf '%-10s PASS %6.1f s\n' $$run $$seconds; \
+			printf '%-10s PASS %4d.%d s\n' $$run $$((tenths / 10)) $$((tenths % 10)); \
 		fi; \
 	done; \
 	exit $$status

@@ -6,6 +6,7 @@ class xpt_genlock;
   int line_offset[4];
   int frame_phase[4];
   bit enabled;
+  logic [3:0] guarded;
 
   function new(longint start_cycle, int line_period, int lines_per_frame);
     start = start_cycle;
@@ -16,6 +17,7 @@ class xpt_genlock;
       frame_phase[s] = (3 * s) % lines_per_frame;
     end
     enabled = 1;
+    guarded = 4'b1111;
   endfunction
 
   function longint line_of(int s, longint t);
@@ -59,7 +61,7 @@ class xpt_genlock;
     return n;
   endfunction
 
-  // Tell whether a switching window of any slot may meet [low, high] in steady state
+  // Tell whether a switching window of a guarded slot may meet [low, high] in steady state
   function bit window_near(longint low, longint high, xpt_config c);
     longint first;
     longint last;
@@ -67,6 +69,8 @@ class xpt_genlock;
     int n;
     int next;
     for (int s = 0; s < 4; s++) begin
+      if (!guarded[s])
+        continue;
       first = (low - start - c.open[s] - c.length[s]) / period - 2;
       last = (high - start) / period + 2;
       for (longint k = first; k <= last; k++) begin

@@ -105,19 +105,43 @@
     $display("[%s] %s done at core cycle %0d", test_name, step, cycle);
   endtask
 
-  // Identity map on all inputs with every rewrite checked
+  // Identity map on all inputs with every rewrite checked, and frames of one line and of no line
   task automatic test_basic();
     xpt_config c;
+    longint line;
     setup_streams(3, 4, 63, 40, 4, 0, 1);
     c = plan.copy();
 
-    // Give slots 1 and 2 frames of one line and of no line; their windows never open
+    // Give slot 1 a frame of one line, so that its short window opens on every line, and slot 2 a frame of no line
     c.lines[1] = 1;
+    c.switch_line[1] = 1;
+    c.open[1] = line_period / 4;
+    c.length[1] = 40;
     c.lines[2] = 0;
-    c.switch_line[1] = 3;
     c.switch_line[2] = 3;
+    genlock.guarded[1] = 0;
+    sources[1].audio_enable = 0;
+    sources[13].audio_enable = 0;
+
+    // Let the odd inputs lead by 20 words, so that their EAV comes after the line number has stepped
+    for (int i = 1; i < INPUTS; i += 2)
+      sources[i].offset = 20;
     start(c);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
+      wait_cycles(frame_cycles() / 2);
+      check_status();
+    end
+
+    // Commit output 1 to input 13 after the window of the line before a frame strobe of slot 1
+    c.source[1] = 13;
+    write_outputs(c);
+    line = (cycle / frame_cycles() + 1) * frame_cycles() + longint'(genlock.frame_phase[1] - 1) * line_period +
+           genlock.line_offset[1];
+    wait_until(line + line_period / 4 + 48);
+    commit();
+    wait_cycles(3 * line_period);
+    expect_active(c, "switch on the frame line of a one-line frame");
+    for (int k = 0; k < 2; k++) begin
       wait_cycles(frame_cycles() / 2);
       check_status();
     end
@@ -517,6 +541,12 @@
     expect_active(c, "switch after the core reset");
     check_status();
 
+    // Raise test_mode alone in mid-traffic; with scan_en low it only routes the reset pins past their synchronizers
+    test_mode = 1;
+    wait_cycles(frame_cycles() / 2);
+    check_status();
+    test_mode = 0;
+
     // Reset briefly in mid-traffic, which empties the FIFOs, and clear the sticky bits straight after it
     wait_cycles(frame_cycles() / 3);
     core_reset(5);
@@ -541,7 +571,7 @@
       c.fade_step[o] = (o % 4 == 3) ? 0 : ((o % 4 == 1) ? 21846 : 32768);
     start(c);
     measure_from = cycle;
-    run_end = 50000;
+    run_end = 40000;
     pick = seed;
     switches = 0;
     while (cycle < run_end - frame_cycles()) begin

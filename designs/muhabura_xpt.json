@@ -1,0 +1,105 @@
+{
+  "top": "muhabura_xpt",
+  "files": [
+    "rtl/xpt_pkg.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/anc_rebuilder.sv",
+    "rtl/audio_buffer.sv",
+    "rtl/audio_buffer_port.sv",
+    "rtl/audio_ecc.sv",
+    "rtl/audio_output.sv",
+    "rtl/audio_path.sv",
+    "rtl/audio_request_arbiter.sv",
+    "rtl/clock_gate.sv",
+    "rtl/config_crossing.sv",
+    "rtl/crossbar.sv",
+    "rtl/deembedder.sv",
+    "rtl/fade_lane.sv",
+    "rtl/line_crc.sv",
+    "rtl/muhabura_xpt.sv",
+    "rtl/output_pipeline.sv",
+    "rtl/read_queue.sv",
+    "rtl/reembedder.sv",
+    "rtl/register_file.sv",
+    "rtl/reset_sync.sv",
+    "rtl/round_robin_arbiter.sv",
+    "rtl/sram_2048x39.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/status_crossing.sv",
+    "rtl/switch_control.sv",
+    "rtl/switch_generator.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/trs_tracker.sv",
+    "rtl/xpt_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xpt_tb",
+    "files": [
+      "model/xpt_model_pkg.sv",
+      "tb/xpt_tb_pkg.sv",
+      "tb/xpt_ahb_master.sv",
+      "tb/xpt_tb.sv"
+    ],
+    "inc": [
+      "model",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=offset",
+      "+test=fade",
+      "+test=creset",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xpt_model_pkg.sv",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x32",
+    "xpt_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/muhabura_xpt/config.mk",
+    "sdc": [
+      "constraints/muhabura_xpt.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
