@@ -30,9 +30,24 @@ Decision
 over the estimate. No function was cut or padded to close the gap. Groups 3 and 4 pass unchanged, as the
 specification allows.
 
-The top synthesized separately. Its own logic is 16 de-embedders of about 950 cells each, the audio buffer with its
-arbiters and read queues, and the register file with the hold and shadow banks, which is about 24,000 cells
-against the top's estimate of 15,000. The locked ceiling for the top is 30,000 cells.
+The top was synthesized at the same commit with the partitions as black boxes: 33,752 cells against the
+top's estimate of 15,000 (the locked ceiling is 30,000, and the size check allows 1.5 times that).
+
+==================================  ==========
+Top unit (instances)                Cells
+==================================  ==========
+de-embedders (16)                   20,113
+ECC updates in them (16)            1,024
+switching-line generator            3,354
+hold and shadow banks               2,637
+register file                       2,377
+audio buffer ports, queues, rest    3,455
+own registers and glue              792
+**top total**                       **33,752**
+==================================  ==========
+
+The de-embedders are the largest overrun: each holds a packet's four samples, the ECC state of its eight bit
+lanes, the previous DBN of each group and the ring index, about 265 flip-flops, against 600 cells planned.
 
 What was not run
 ----------------
