@@ -15,6 +15,26 @@ sdc = ["constraints/xpt_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/xpt_partition.shift.sdc"]
 
+# Port budgets, derived from the top's in the specification (Budgets) and set in the partition constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+input_ns = [0.02, 0.6]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "abuf_req_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.6]
+
 [[macro]]
 name = "fakeram7_256x32"
 
