@@ -15,6 +15,18 @@ sdc = ["constraints/muhabura_xpt.func.sdc"]
 name = "shift"
 sdc = ["constraints/muhabura_xpt.shift.sdc"]
 
+# Scan and shift-mode budgets, which the specification's limits leave to the implementation
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+
 [[macro]]
 name = "fakeram7_2048x39"
 
