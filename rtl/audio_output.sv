@@ -54,6 +54,7 @@ module audio_output
   logic [1:0]                  select_channel;
   logic                        select_last;
   logic [28:0]                 select_data;
+  logic [3:0]                  select_pointer;
   logic                        write_any;
   logic                        fifo_write;
 
@@ -68,9 +69,10 @@ module audio_output
   logic                        check_silent;
   logic [3:0]                  check_set;
   logic [3:0]                  check_pointer;
+  logic [4:0]                  check_count;
   logic [4:0]                  check_occupancy;
   logic                        check_full;
-  logic                        check_done;
+  logic                        check_write_done;
 
   logic                        fifo_read;
   logic [7:0]                  fifo_read_address;
@@ -94,6 +96,7 @@ module audio_output
 
   assign old_source = commit ? previous_source : held_source;
 
+  // Show a fade while any lane fades
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fade_running <= 1'b0;
@@ -160,11 +163,13 @@ module audio_output
     select_channel = 2'd0;
     select_last = 1'b0;
     select_data = 29'd0;
+    select_pointer = 4'd0;
     for (int g = 0; g < FADE_GROUPS; g++) begin
       select_group = select_group | (write_select[g] ? 2'(g) : 2'd0);
       select_channel = select_channel | (write_select[g] ? write_channel[2 * g +: 2] : 2'd0);
       select_last = select_last | (write_select[g] && write_last[g]);
       select_data = select_data | (write_select[g] ? write_data[29 * g +: 29] : 29'd0);
+      select_pointer = select_pointer | (write_select[g] ? write_pointer[4 * g +: 4] : 4'd0);
     end
   end
 
@@ -173,23 +178,28 @@ module audio_output
   assign fifo_write = write_any && !fifo_read;
   assign write_grant = fifo_read ? '0 : write_select;
 
-  // Occupancy rule at the DC word, counting a set completed in the same cycle first
-  assign check_pointer = read_pointer[4 * check_group +: 4];
-  assign check_done = write_select[check_group] && write_last[check_group];
-  assign check_full = (occupancy[5 * check_group +: 5] == 5'd16);
-
+  // Occupancy rule at the DC word, counting a set completed in the same cycle first. A DC word never
+  // comes with a re-embedder read, so the selected lane's write is granted in that cycle.
   always_comb begin
-    if (check_done && !check_full) begin
-      check_occupancy = occupancy[5 * check_group +: 5] + 5'd1;
-    end else begin
-      check_occupancy = occupancy[5 * check_group +: 5];
+    check_pointer = 4'd0;
+    check_count = 5'd0;
+    check_write_done = 1'b0;
+    for (int g = 0; g < FADE_GROUPS; g++) begin
+      if (check_group == 2'(g)) begin
+        check_pointer = read_pointer[4 * g +: 4];
+        check_count = occupancy[5 * g +: 5];
+        check_write_done = write_select[g] && write_last[g];
+      end
     end
   end
 
-  // A DC word never comes with a re-embedder read, so the selected last write is granted in that cycle
+  assign check_full = (check_count == 5'd16);
+  assign check_occupancy = (check_write_done && !check_full) ? (check_count + 5'd1) : check_count;
+
+  // Discard the oldest sets until two remain, then take the older of them
   always_comb begin
     logic [3:0] oldest;
-    oldest = check_pointer + ((check_done && check_full) ? 4'd1 : 4'd0);
+    oldest = check_pointer + ((check_write_done && check_full) ? 4'd1 : 4'd0);
     check_silent = (check_occupancy == 5'd0);
     if (check_occupancy[4:1] == 4'd0) begin
       check_set = oldest;
@@ -246,7 +256,7 @@ module audio_output
   // Output FIFO, one access a cycle
   assign fifo_enable = fifo_read || fifo_write;
   assign fifo_address = fifo_read ? fifo_read_address
-                                  : {select_group, select_channel, write_pointer[4 * select_group +: 4]};
+                                  : {select_group, select_channel, select_pointer};
   assign fifo_write_data = {3'b000, select_data};
 
   sram_256x32 u_fifo (

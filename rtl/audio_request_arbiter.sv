@@ -22,7 +22,6 @@ module audio_request_arbiter #(
   logic                issue;
   logic [11:0]         grant_address;
   logic [TAG_BITS-1:0] grant_tag;
-  logic                response;
   logic [TAG_BITS-1:0] tags [4];
   logic [1:0]          tag_write;
   logic [1:0]          tag_read;
@@ -66,15 +65,13 @@ module audio_request_arbiter #(
     end
   end
 
-  // Ignore a response with nothing outstanding, such as one that was in flight at a reset
-  assign response = rsp_valid && (outstanding != 3'd0);
-
+  // Count the requests in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 3'd0;
-    end else if (issue && !response) begin
+    end else if (issue && !rsp_valid) begin
       outstanding <= outstanding + 3'd1;
-    end else if (response && !issue) begin
+    end else if (rsp_valid && !issue) begin
       outstanding <= outstanding - 3'd1;
     end
   end
@@ -88,7 +85,7 @@ module audio_request_arbiter #(
       if (issue) begin
         tag_write <= tag_write + 2'd1;
       end
-      if (response) begin
+      if (rsp_valid) begin
         tag_read <= tag_read + 2'd1;
       end
     end
@@ -102,7 +99,7 @@ module audio_request_arbiter #(
 
   always_comb begin
     lane_response = '0;
-    lane_response[tags[tag_read]] = response;
+    lane_response[tags[tag_read]] = rsp_valid;
   end
 
 endmodule

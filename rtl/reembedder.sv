@@ -39,7 +39,7 @@ module reembedder
   logic [3:0]  set_index;
 
   logic        rewrite_word;
-  logic [4:0]  channel_position;
+  logic [4:0]  read_position;
   logic        sample_step;
   logic        read_pending;
   logic        sample_clk;
@@ -152,10 +152,10 @@ module reembedder
 
   // Read each channel's sample two words before its X0, and keep X3 of the previous channel
   assign rewrite_word = packet_word && rewrite;
-  assign channel_position = position - 5'd8;
+  assign read_position = position - 5'd6;
   assign sample_step = rewrite_word && (position >= 5'd6) && (position <= 5'd22) && (position[1:0] == 2'd2);
   assign fifo_read = sample_step && (position != 5'd22) && !silent;
-  assign fifo_address = {group, channel_position[3:2] + 2'd1, set_index};
+  assign fifo_address = {group, read_position[3:2], set_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +185,7 @@ module reembedder
 
   // Format the channel word: X0 S[3:0] and Z, X1 S[11:4], X2 S[19:12], X3 P C U V S[23:20]
   always_comb begin
-    case (channel_position[1:0])
+    case (position[1:0])
       2'd0: channel_byte = {sample[3:0], sample[28], 3'b000};
       2'd1: channel_byte = sample[11:4];
       2'd2: channel_byte = sample[19:12];
