@@ -1,0 +1,129 @@
+# Physical flow for the partition and the top
+
+# Leave the including Makefile's default goal alone
+flow_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_BUILD     ?= build
+FLOW_THREADS   ?= 8
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+RTL_DIR        ?= $(CURDIR)/rtl
+RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOW_SCRIPTS   := flow/scripts
+
+PART           := $(FLOW_BUILD)/xpt_partition
+TOP            := $(FLOW_BUILD)/muhabura_xpt
+PART_SDC       := constraints/xpt_partition.func.sdc constraints/xpt_partition.common.sdc
+TOP_SDC        := constraints/muhabura_xpt.func.sdc constraints/muhabura_xpt.common.sdc
+
+# ORFS with a level's configuration, build folder and the project's own settings
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1))/orfs \
+  LEVEL_DIR=$(abspath $(FLOW_BUILD)/$(1)) \
+  RTL_DIR=$(RTL_DIR) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# One of the project's stages, run by openroad -exit through ORFS, which sets the kit's variables
+run_stage = QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) \
+  && cp $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base/$(3).log $(FLOW_BUILD)/$(1)/$(3).log
+
+# Hash a stage's inputs into LEVEL/STAGE.inputs, touching it only when a hash changes. Each stage depends on
+# that file rather than on the dates of its inputs, so it reruns only when the content of one of them changes.
+define stage_inputs
+$(1)/$(2).inputs: $(3) FORCE
+	@mkdir -p $(1)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): $(2) inputs changed"; fi
+endef
+
+.PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-abstract \
+  top-synth top-floorplan top-tech-rules top-pdn top-scan top-place
+FORCE:
+
+# Partition
+part-synth: $(PART)/1_synth.v
+part-floorplan: $(PART)/2_floorplan.odb
+part-tech-rules: $(PART)/3_tech_rules.odb
+part-pdn: $(PART)/4_pdn.odb
+part-scan: $(PART)/5_scan.odb
+part-place: $(PART)/6_place.odb
+part-abstract: $(PART)/xpt_partition.lef $(PART)/xpt_partition.lib
+
+$(eval $(call stage_inputs,$(PART),synth,$(RTL_FILES) flow/xpt_partition/config.mk $(PART_SDC)))
+$(PART)/1_synth.v: $(PART)/synth.inputs
+	$(call orfs,xpt_partition) clean_synth
+	$(call orfs,xpt_partition) $(abspath $(PART))/orfs/results/asap7/xpt_partition/base/1_2_yosys.v
+	cp $(PART)/orfs/results/asap7/xpt_partition/base/1_2_yosys.v $@
+	cp $(PART)/orfs/logs/asap7/xpt_partition/base/1_2_yosys.log $(PART)/1_synth.log
+
+$(eval $(call stage_inputs,$(PART),floorplan,$(PART)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl \
+  $(FLOW_SCRIPTS)/libraries.tcl flow/xpt_partition/config.mk $(PART_SDC)))
+$(PART)/2_floorplan.odb: $(PART)/floorplan.inputs
+	$(call run_stage,xpt_partition,floorplan,2_floorplan)
+
+$(eval $(call stage_inputs,$(PART),tech_rules,$(PART)/2_floorplan.odb $(FLOW_SCRIPTS)/tech_rules.tcl \
+  $(FLOW_SCRIPTS)/rules.tcl))
+$(PART)/3_tech_rules.odb: $(PART)/tech_rules.inputs
+	$(call run_stage,xpt_partition,tech_rules,3_tech_rules)
+
+$(eval $(call stage_inputs,$(PART),pdn,$(PART)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl))
+$(PART)/4_pdn.odb: $(PART)/pdn.inputs
+	$(call run_stage,xpt_partition,pdn,4_pdn)
+
+$(eval $(call stage_inputs,$(PART),scan,$(PART)/4_pdn.odb $(FLOW_SCRIPTS)/scan.tcl $(PART_SDC)))
+$(PART)/5_scan.odb: $(PART)/scan.inputs
+	$(call run_stage,xpt_partition,scan,5_scan)
+
+$(eval $(call stage_inputs,$(PART),place,$(PART)/5_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/rules.tcl \
+  flow/xpt_partition/config.mk $(PART_SDC)))
+$(PART)/6_place.odb: $(PART)/place.inputs
+	$(call run_stage,xpt_partition,place,6_place)
+
+$(eval $(call stage_inputs,$(PART),abstract,$(PART)/6_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(PART_SDC)))
+$(PART)/xpt_partition.lef $(PART)/xpt_partition.lib &: $(PART)/abstract.inputs
+	$(call run_stage,xpt_partition,abstract,7_abstract)
+
+# Top
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-tech-rules: $(TOP)/3_tech_rules.odb
+top-pdn: $(TOP)/4_pdn.odb
+top-scan: $(TOP)/5_scan.odb
+top-place: $(TOP)/6_place.odb
+
+$(eval $(call stage_inputs,$(TOP),synth,$(RTL_FILES) flow/muhabura_xpt/config.mk $(TOP_SDC)))
+$(TOP)/1_synth.v: $(TOP)/synth.inputs
+	$(call orfs,muhabura_xpt) clean_synth
+	$(call orfs,muhabura_xpt) $(abspath $(TOP))/orfs/results/asap7/muhabura_xpt/base/1_2_yosys.v
+	@# Drop the generate index that the HDL frontend leaves as a parameter on the partition's black box,
+	@# because OpenROAD's Verilog reader takes no parameters and the partition has none.
+	perl -0pe 's/xpt_partition #\(\s*\.\w+\([^()]*\)\s*\)/xpt_partition/g' \
+	  $(TOP)/orfs/results/asap7/muhabura_xpt/base/1_2_yosys.v > $@
+	cp $(TOP)/orfs/logs/asap7/muhabura_xpt/base/1_2_yosys.log $(TOP)/1_synth.log
+
+$(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART)/xpt_partition.lef $(PART)/xpt_partition.lib \
+  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl \
+  flow/muhabura_xpt/config.mk $(TOP_SDC)))
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
+	$(call run_stage,muhabura_xpt,floorplan,2_floorplan)
+
+$(eval $(call stage_inputs,$(TOP),tech_rules,$(TOP)/2_floorplan.odb $(FLOW_SCRIPTS)/tech_rules.tcl \
+  $(FLOW_SCRIPTS)/rules.tcl))
+$(TOP)/3_tech_rules.odb: $(TOP)/tech_rules.inputs
+	$(call run_stage,muhabura_xpt,tech_rules,3_tech_rules)
+
+$(eval $(call stage_inputs,$(TOP),pdn,$(TOP)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl))
+$(TOP)/4_pdn.odb: $(TOP)/pdn.inputs
+	$(call run_stage,muhabura_xpt,pdn,4_pdn)
+
+$(eval $(call stage_inputs,$(TOP),scan,$(TOP)/4_pdn.odb $(FLOW_SCRIPTS)/scan.tcl $(TOP_SDC)))
+$(TOP)/5_scan.odb: $(TOP)/scan.inputs
+	$(call run_stage,muhabura_xpt,scan,5_scan)
+
+$(eval $(call stage_inputs,$(TOP),place,$(TOP)/5_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/rules.tcl \
+  flow/muhabura_xpt/config.mk $(TOP_SDC)))
+$(TOP)/6_place.odb: $(TOP)/place.inputs
+	$(call run_stage,muhabura_xpt,place,6_place)
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,52 @@
+# Top muhabura_xpt
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = muhabura_xpt
+export DESIGN_NICKNAME = muhabura_xpt
+export PLATFORM        = asap7
+export LEVEL_DIR      ?= $(PROJECT_DIR)/build/muhabura_xpt
+
+# Sources
+export RTL_DIR       ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES  = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/muhabura_xpt.func.sdc
+export FLOW_SDC_FILE  = $(SDC_FILE)
+
+# Macros and the placed partition's abstract
+# The FIFO macro's Liberty lets synthesis read the partition's sources, which it then keeps as a black box.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export PARTITION_LEF   = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lef
+export PARTITION_LIB   = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_BLACKBOXES       = xpt_partition
+# Keep every module, because the size threshold cannot cost the partition's black box.
+export SYNTH_MINIMUM_KEEP_SIZE =
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Floorplan
+export WEST_COLUMN_WIDTH = 70
+export EAST_STRIP_WIDTH  = 4
+export PARTITION_CHANNEL = 2
+export SRAM_MASTER       = fakeram7_2048x39
+export SRAM_LOGIC_COLUMN = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Technology rules
+export CLOCK_LAYERS = M6 M7
+
+# Scan
+export SCAN_CHAINS = 9
+
+# Placement
+export PLACE_DENSITY = 0.66
+# Let repair buffers that land over a partition reach the west column or the east strip, in sites and rows
+export DETAIL_PLACE_MAX_DISPLACEMENT = 2600 400

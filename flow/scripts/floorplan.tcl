@@ -1,0 +1,224 @@
+# Floorplan
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+if {[info exists ::env(PARTITION_LEF)]} {
+  read_lef $::env(PARTITION_LEF)
+}
+read_verilog $::env(LEVEL_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(FLOW_SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin [expr {4 * $row_height}]
+
+# Snap a coordinate down to a grid
+proc snap {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+# Fix a macro at a location in microns, exactly, since place_macro rounds to the rows
+proc fix_macro {inst x y orientation} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Instances of a master, sorted by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
+}
+
+if {$::env(DESIGN_NAME) eq "xpt_partition"} {
+  # Size the strip from the netlist area at the start utilization
+  set netlist_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  set core_width [expr {floor($::env(PARTITION_WIDTH) / $site_width) * $site_width}]
+  set core_height [expr {$netlist_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}]
+  set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+  puts [format "Netlist area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $netlist_area $core_width $core_height [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
+
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -site $::env(PLACE_SITE)
+  source $::env(MAKE_TRACKS)
+
+  # Place the FIFO macros in a row against the north edge, pins facing west to their re-embedders
+  set srams [instances_of $::env(SRAM_MASTER)]
+  set sram_master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+  set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+  set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+  set sram_y [expr {$margin + $core_height - $sram_height}]
+  set index 0
+  foreach sram $srams {
+    incr index
+    set center [expr {$margin + $core_width * $index / ([llength $srams] + 1.0)}]
+    set sram_x [snap [expr {$center - $sram_width / 2}] $margin $site_width]
+    fix_macro $sram $sram_x $sram_y R0
+  }
+} else {
+  # Outline from the partition strips, the west column and the east strip
+  set part_master [[ord::get_db] findMaster xpt_partition]
+  set part_width [expr {double([$part_master getWidth]) / $dbu}]
+  set part_height [expr {double([$part_master getHeight]) / $dbu}]
+  set column_width $::env(WEST_COLUMN_WIDTH)
+  set channel $::env(PARTITION_CHANNEL)
+  set die_width [expr {$column_width + $part_width + $::env(EAST_STRIP_WIDTH)}]
+  set die_height [expr {4 * $part_height + 3 * $channel + 2 * $margin}]
+  set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+  set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+  puts [format "Outline %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -site $::env(PLACE_SITE)
+  source $::env(MAKE_TRACKS)
+
+  # Stack the partitions from south to north, u_part0 at the south
+  set partitions [instances_of xpt_partition]
+  set part_x [snap $column_width $margin $site_width]
+  set part_y $margin
+  foreach partition $partitions {
+    place_macro -macro_name [$partition getName] -location [list $part_x [snap $part_y $margin $row_height]] \
+      -orientation R0
+    set part_y [expr {$part_y + $part_height + $channel}]
+  }
+
+  # Place the audio buffer macros face to face in the north of the west column
+  set srams [instances_of $::env(SRAM_MASTER)]
+  set sram_master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+  set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+  set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+  set sram_y [expr {$die_height - $margin - $sram_height}]
+  set left_x $margin
+  set right_x [snap [expr {$margin + $sram_width + $::env(SRAM_LOGIC_COLUMN)}] $margin $site_width]
+  fix_macro [lindex $srams 0] $left_x $sram_y MY
+  fix_macro [lindex $srams 1] $right_x $sram_y R0
+}
+
+# Taps
+source $::env(TAPCELL_TCL)
+
+# Spread pins evenly over a span of an edge in microns, alternating layers, each on a track of its layer
+proc spread_pins {names edge layers first last} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set step [expr {($last - $first) / double([llength $names])}]
+  set index 0
+  foreach name $names {
+    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set wanted [expr {($first + ($index + 0.5) * $step) * $dbu}]
+    set along [expr {($origin + round(($wanted - $origin) / $pitch) * $pitch) / double($dbu)}]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    switch $edge {
+      west {
+        place_pin -pin_name $name -layer $layer_name -location [list 0.15 $along] -pin_size [list 0.3 $width]
+      }
+      east {
+        set x [expr {[$die xMax] / double($dbu) - 0.15}]
+        place_pin -pin_name $name -layer $layer_name -location [list $x $along] -pin_size [list 0.3 $width]
+      }
+      south {
+        place_pin -pin_name $name -layer $layer_name -location [list $along 0.15] -pin_size [list $width 0.3]
+      }
+    }
+    incr index
+  }
+  puts "Placed [llength $names] pins on the $edge edge on [join $layers /]"
+}
+
+# Port names of a bus, from bit low to bit high
+proc bits {name low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Place the pins
+if {$::env(DESIGN_NAME) eq "xpt_partition"} {
+  # Bring the clock in on M6 at the middle of the west edge
+  place_pin -pin_name core_clk -layer M6 -location [list 0.15 [expr {$die_height / 2}]] -pin_size {0.3 0.032}
+
+  # Control, audio, switching and configuration pins on the south part of the west edge, then each input
+  # stream's word, valid and tag together and in order, from stream 0 at the south
+  set west [concat rst_n test_mode scan_en [bits scan_in 0 1] [bits scan_out 0 1] \
+    [bits abuf_note_valid 0 1] [bits abuf_note_input 0 7] [bits abuf_note_channel 0 7] [bits abuf_note_index 0 7] \
+    abuf_req_valid [bits abuf_req_addr 0 11] abuf_rsp_valid [bits abuf_rsp_data 0 38] \
+    [bits sw_window 0 3] [bits sw_line 0 43] [bits cfg_source 0 15] [bits cfg_slot 0 7] [bits cfg_fade_step 0 63] \
+    [bits stat_fade 0 3] [bits stat_armed 0 3] [bits stat_underflow 0 3] [bits stat_overflow 0 3]]
+  for {set stream 0} {$stream < 16} {incr stream} {
+    lappend west {*}[bits in_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] "in_valid\[$stream\]" \
+      {*}[bits in_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
+  }
+  set middle [expr {$die_height / 2}]
+  set half [expr {[llength $west] / 2}]
+  spread_pins [lrange $west 0 [expr {$half - 1}]] west {M4 M6} $margin [expr {$middle - 0.5}]
+  spread_pins [lrange $west $half end] west {M4 M6} [expr {$middle + 0.5}] [expr {$die_height - $margin}]
+
+  # Each output's word, valid and tag together on the east edge, output 0 at the south
+  set east {}
+  for {set stream 0} {$stream < 4} {incr stream} {
+    lappend east {*}[bits out_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] "out_valid\[$stream\]" \
+      {*}[bits out_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
+  }
+  spread_pins $east east {M4 M6} $margin [expr {$die_height - $margin}]
+} else {
+  # Bring both clocks in on M7 at the south edge of the west column, off the kept-free M7 tracks
+  source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
+  place_pin -pin_name core_clk -layer M7 -location [list [m7_signal_track_x 30] 0.15] -pin_size {0.032 0.3}
+  place_pin -pin_name hclk -layer M7 -location [list [m7_signal_track_x 40] 0.15] -pin_size {0.032 0.3}
+
+  # Stream inputs on the west edge and outputs on the east edge, each stream's bits together, stream 0 at the south
+  foreach {direction edge} {in west out east} {
+    set names {}
+    for {set stream 0} {$stream < 16} {incr stream} {
+      lappend names {*}[bits sdi_${direction}_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] \
+        "sdi_${direction}_valid\[$stream\]" {*}[bits sdi_${direction}_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
+    }
+    spread_pins $names $edge {M4 M6} $margin [expr {$die_height - $margin}]
+  }
+
+  # Resets, test, genlock and AHB-Lite on the south edge under the west column, clear of the clock pins
+  set south [concat core_rst_n hresetn test_mode scan_en [bits scan_in 0 8] [bits scan_out 0 8] \
+    [bits genlock_frame 0 3] [bits genlock_line 0 3] ahb_hsel [bits ahb_haddr 0 11] [bits ahb_htrans 0 1] \
+    ahb_hwrite [bits ahb_hsize 0 2] [bits ahb_hwdata 0 31] ahb_hready [bits ahb_hrdata 0 31] ahb_hreadyout ahb_hresp]
+  set half [expr {[llength $south] / 2}]
+  spread_pins [lrange $south 0 [expr {$half - 1}]] south M5 $margin 28
+  spread_pins [lrange $south $half end] south M5 42 [expr {$::env(WEST_COLUMN_WIDTH) - $margin}]
+}
+
+write_db $::env(LEVEL_DIR)/2_floorplan.odb
