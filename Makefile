@@ -9,17 +9,19 @@ CI_CHECKS   ?= lock,design,bench,mutants
 include flow/flow.mk
 include tb/bench.mk
 
-.PHONY: test ci-function ci-function-xpt_partition ci-function-muhabura_xpt ci-flow ci-floorplan ci-rule-tests ci-early
+.PHONY: test ci-function ci-function-part ci-function-top ci-flow ci-floorplan ci-rule-tests ci-early
 
 # Run what CI runs: function checks of both levels, the partition through placement, the early checks
 test: ci-function ci-flow ci-floorplan ci-rule-tests ci-early
 
 # Check the lock, design files, bench and mutants at each level
-ci-function: ci-function-xpt_partition ci-function-muhabura_xpt
+ci-function: ci-function-part ci-function-top
 
-ci-function-%:
-	@echo "== signoff $(CI_CHECKS): $*"
-	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.function
+ci-function-part:
+	signoff run signoff/xpt_partition.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/xpt_partition.function
+
+ci-function-top:
+	signoff run signoff/muhabura_xpt.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/muhabura_xpt.function
 
 # Take the partition through placement and synthesize the top
 ci-flow: part-place top-synth
