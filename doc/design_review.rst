@@ -22,7 +22,7 @@ its fix.
      - high
      - The generator opens a commit window, and an output whose source shows no EAV inside it commits at the
        window's end.
-     - bench run ``test=dark``
+     - bench runs ``test=fade`` (switches away from a dark input and from an input without TRS) and ``test=creset`` (first switch after a core reset, from a dark default input)
    * - 2
      - A source whose EAV leads the reference by more than about 19 cycles commits on the line after the switching
        line. With the line count stepping at the strobe, its LN is one low on every line.
@@ -36,28 +36,28 @@ its fix.
      - medium
      - The output commits after the old source's sub-stream 3 CR1 and keeps valid low until the new source presents a
        sub-stream 0 word. A tolerance of 16 words either way is specified.
-     - bench run ``test=switch``
+     - bench runs ``test=fade`` (two switch rounds between sources 16 words apart, every TRS checked) and ``test=basic``
    * - 4
      - Group 1 packets in sub-streams 0 and 1 both write the same ring entries, so an output channel alternates
        between two programs.
      - medium
      - Only sub-stream 0, which carries the input's 16 channels, is de-embedded and re-embedded. Audio in sub-streams
        1 to 3 passes unchanged.
-     - bench run ``test=audio``
+     - bench run ``test=fade`` (audio packets in all four sub-streams)
    * - 5
      - ``hresetn`` alone resets the slot definitions while traffic runs. A live write of a slot's line from 7 to 569
        can be sampled half-changed as 57 and fire a spurious window.
      - high
      - Every value that the core uses sits in ``core_clk`` shadow registers loaded only by the commit handshake, and
        ``hresetn`` alone changes no output.
-     - bench runs ``test=hreset`` and ``test=ahb``
+     - bench run ``test=fade`` (``hresetn`` alone in mid-traffic, a full configuration written without a commit)
    * - 6
      - A write one edge after ``hresetn`` rises completes with OKAY while the slave is still in reset, and is lost. A
        commit while ``core_rst_n`` is held never gets its acknowledge and hangs the fabric.
      - medium
      - The slave inserts wait states until its synchronized reset releases. A commit during a core reset gets ERROR
        and cancels any handshake in flight, and a status bit reports a core reset since the last commit.
-     - bench runs ``test=creset`` and ``test=hreset``
+     - bench runs ``test=creset`` (COMMIT during a core reset, access after it) and ``test=fade`` (transfer in the first cycle after ``hresetn``)
    * - 7
      - A second commit at g = 0.33 of an A to B fade restarts the lane at g = 0 with B as the old source, so the
        output jumps by 0.67(A - B).
@@ -93,11 +93,12 @@ its fix.
      - medium
      - A ninth chain holds the ``hclk`` flip-flops. Chains 0 to 7 run through the partitions' chains and then the
        top's ``core_clk`` flip-flops.
-     - the floorplan and scan check in CI, and the scan shift simulation through all nine chains
+     - the floorplan and scan check in CI, which traces each of the nine chains and its clock domain (the scan shift
+       simulation through the chains is not written yet)
    * - 12
      - AHB-Lite asks for HREADYOUT high during reset, which contradicts holding transfers off until the slave's
        synchronized reset releases.
      - low
      - None to the behaviour. The block holds ``ahb_hreadyout`` low while its slave is in reset, because no port may
        accept a transfer then, and :doc:`integration` tells the chip team.
-     - bench run ``test=hreset``
+     - bench runs ``test=fade`` and ``test=creset`` (transfers in the first cycle after each reset)

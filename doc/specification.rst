@@ -30,8 +30,9 @@ Partition  ``xpt_partition``  4, ``u_part0`` to ``u_part3``       28,800 each   
 
 Partition p serves outputs 4p to 4p+3. The partition is instantiated with no parameter override. Its only sizing
 parameter is ``FADE_GROUPS``, the number of audio groups faded per output, which lives in the package ``xpt_pkg`` and
-is 4 in this release. The block implementation specification (section Function) allows 2 to 4, and it is the
-parameter that moves the partition's size most (see `Cells and utilization`_).
+is 2 in this release. The block implementation specification (section Function) allows 2 to 4, and it is the
+parameter that moves the partition's size most. The first synthesis gave 29,074 cells at 2, 35,471 at 3 and 42,194
+at 4, so 2 is the setting nearest the estimate of about 26,000 (see `Cells and utilization`_).
 
 Memories, clock gates and synchronizers are reached only through wrappers, so that a change of kit touches only
 these files.
@@ -171,10 +172,11 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 210 x 260 um (aspect ratio 1.24), taller than wide, so that the two long edges
-carry the 368 stream inputs on the west and the 368 stream outputs on the east. This is a first estimate. The
-outline is fixed at RTL freeze from the counted cells, within the aspect ratio of 1.2 to 1.4 that the block
-implementation specification (section Targets) allows.
+The outline is a rectangle, taller than wide, so that the two long edges carry the 368 stream inputs on the west and
+the 368 stream outputs on the east. The first estimate was about 210 x 260 um. The first placement, with the
+partitions at 56% of their counted cells, gave 212.2 x 287.3 um (aspect ratio 1.354), and the outline is fixed at RTL
+freeze from the counted cells, within the aspect ratio of 1.2 to 1.4 that the block implementation specification
+(section Targets) allows.
 
 ::
 
@@ -209,8 +211,8 @@ The top's own region is a column along the west edge, about 70 um wide.
 Partition strips
 ~~~~~~~~~~~~~~~~
 
-The four partitions are horizontal strips of about 136 x 63 um (8,568 um\ :sup:`2`), stacked from south to north
-with ``u_part0`` at the south. Their sizes are rounded to whole sites (0.054 um) and rows (0.27 um), for example
+The four partitions are horizontal strips, planned at about 136 x 63 um (8,568 um\ :sup:`2`) and placed at
+136.0 x 67.5 um of core in the first placement, stacked from south to north with ``u_part0`` at the south. Their sizes are rounded to whole sites (0.054 um) and rows (0.27 um), for example
 136.08 x 63.18 um. Four strips of 63.18 um leave about 7 um of the 260 um height, so the channels between them are
 about 2 um, well inside the 10 um that the block implementation specification (section Targets) allows. A thin
 top-level strip of about 4 um along the east edge holds the 368 output port buffers.

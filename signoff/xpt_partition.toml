@@ -38,6 +38,10 @@ output_ns = [0.0, 0.6]
 [[macro]]
 name = "fakeram7_256x32"
 
+# The top's audio SRAMs, which the bench's copy of the top holds around the partition
+[[macro]]
+name = "fakeram7_2048x39"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
