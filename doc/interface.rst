@@ -203,8 +203,9 @@ The block rewrites every output's line numbers, line CRCs and ANC checksums so t
 - An ANC packet starts with the ancillary data flag 000 3FF 3FF in one channel of one sub-stream, followed by DID,
   SDID or DBN, DC, DC[7:0] user words and the checksum. Its checksum word is rewritten as the sum of bits 8 to 0 of
   DID through the last user word, modulo 512, with bit 9 the inverse of bit 8. The flag is looked for only outside a
-  packet, in the words as sent after the LN rewrite. This applies to every packet in every sub-stream, both
-  channels.
+  packet, in the words as sent after the LN rewrite. The CRC rewrite comes after the checksum rewrite, so a packet
+  that spans an EAV group sums its CR0 and CR1 words as received. This applies to every packet in every
+  sub-stream, both channels.
 
 Audio
 -----
@@ -409,7 +410,8 @@ Resets
 core keeps its shadow registers, and traffic, switching and fades run on. A handshake in flight is cancelled.
 
 ``core_rst_n`` alone resets the core: shadows return to the reset values in the table above (output o from input o),
-the audio buffer rings, FIFOs, fades and rewriting state are emptied, and CORE_RESET is set until the next commit
+the audio buffer rings, FIFOs, fades and rewriting state are emptied, the sticky DEEMBED_ERROR and UNDERFLOW bits
+are cleared, and CORE_RESET is set until the next commit
 (a CLEAR alone leaves it set). CORE_RESET also reads 1 after power-on.
 The register file keeps its contents. Within three core cycles after ``core_rst_n`` falls, all sixteen
 ``sdi_out_valid`` bits are low. Stream words that enter while the core is in reset are ignored. If edge k is the first

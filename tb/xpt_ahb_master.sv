@@ -33,6 +33,7 @@ module xpt_ahb_master (
   int served;
   int request_count;
   event done;
+  event first_done;
 
   initial begin
     hsel = 0;
@@ -93,6 +94,8 @@ module xpt_ahb_master (
           result_error[data] = hresp;
           result_time[data] = $realtime;
           result_cycle[data] = core_cycle;
+          if (data == 0)
+            -> first_done;
           data = -1;
         end else begin
           result_waits[data]++;

@@ -7,6 +7,7 @@ class xpt_genlock;
   int frame_phase[4];
   bit enabled;
   logic [3:0] guarded;
+  longint stop_from[4];
 
   function new(longint start_cycle, int line_period, int lines_per_frame);
     start = start_cycle;
@@ -15,6 +16,7 @@ class xpt_genlock;
     for (int s = 0; s < 4; s++) begin
       line_offset[s] = s;
       frame_phase[s] = (3 * s) % lines_per_frame;
+      stop_from[s] = -1;
     end
     enabled = 1;
     guarded = 4'b1111;
@@ -29,6 +31,8 @@ class xpt_genlock;
   function bit line_strobe(int s, longint t);
     longint d;
     d = t - start - line_offset[s];
+    if (stop_from[s] >= 0 && t >= stop_from[s])
+      return 0;
     return enabled && d >= 0 && (d % period) == 0;
   endfunction
 

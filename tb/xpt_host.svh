@@ -118,7 +118,7 @@ class xpt_host;
 
   function void accept_commit(xpt_config next, bit do_commit, bit do_clear, realtime at, longint cycle);
     model.commit(cycle, next, do_commit, do_clear, hclk_in_core);
-    busy_must_until = at + hclk_period;
+    busy_must_until = at + 1.5 * hclk_period;
     busy_may_until = at + 11.0 * core_period + 20.0 * hclk_period;
     commits_done++;
   endfunction

@@ -29,9 +29,11 @@ class xpt_source;
   logic [3:0] audio_subs;
   int audio_offset;
   int groups_per_line;
+  int group_phase;
   int audio_span;
   int sample_mode;
   bit extra_anc;
+  bit long_anc;
   int dbn[4][4];
   longint sample_count[16];
   int inject[4];
@@ -56,9 +58,11 @@ class xpt_source;
     audio_subs = 4'b0001;
     audio_offset = 2;
     groups_per_line = 2;
+    group_phase = 0;
     audio_span = cycles_per_line;
     sample_mode = SAMPLE_RANDOM;
     extra_anc = 1;
+    long_anc = 0;
     state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ (input_index * 32'hC2B2_AE35);
     if (state == 0)
       state = 1;
@@ -211,10 +215,49 @@ class xpt_source;
     packets++;
   endfunction
 
+  // Build a good audio packet of group 1 whose DBN breaks the group's sequence
+  function void build_probe(output logic [9:0] packet[31]);
+    logic [9:0] ecc_input[24];
+    logic [7:0] ecc[6];
+    logic [8:0] sum;
+    sample_t x;
+    packet[0] = TRS_ZERO;
+    packet[1] = TRS_ONES;
+    packet[2] = TRS_ONES;
+    packet[3] = did_of_group(1);
+    packet[4] = user_word(8'(1 + (dbn[0][0] + 100) % 255));
+    packet[5] = AUDIO_DC;
+    packet[6] = parity_word();
+    packet[7] = parity_word();
+    for (int c = 0; c < 4; c++) begin
+      x.s = 24'h5A_3C96 ^ 24'((index + 1) * 24'h01_0203 + c);
+      x.v = 1;
+      x.u = c[0];
+      x.c = 1;
+      x.z = 0;
+      x.p = ^{x.s, x.v, x.u, x.c};
+      for (int k = 0; k < 4; k++)
+        packet[8 + 4 * c + k] = channel_word(x, k);
+    end
+    for (int i = 0; i < 24; i++)
+      ecc_input[i] = packet[i];
+    ecc_bytes(ecc_input, ecc);
+    for (int k = 0; k < 6; k++)
+      packet[24 + k] = user_word(ecc[k]);
+    sum = '0;
+    for (int i = 3; i < 30; i++)
+      sum = sum + packet[i][8:0];
+    packet[30] = checksum_word(sum);
+  endfunction
+
   // Write another ANC packet with a wrong checksum
   function int put_other(ref logic [9:0] words[], input int at, input int limit, input logic [9:0] did);
     int count;
     count = 1 + int'(random() % 6);
+
+    // Make the packet longer than an audio packet where it fits, so that its checksum comes after word 31
+    if (long_anc && at + 7 + 30 <= limit)
+      count = 25 + int'(random() % 6);
     if (at + 7 + count > limit)
       return at;
     words[at] = TRS_ZERO;
@@ -248,8 +291,8 @@ class xpt_source;
     groups.delete();
     for (int g = 1; g <= 4; g++) begin
       if (groups_per_line == 4 ||
-          (groups_per_line == 2 && ((line % 2 == 0) == (g <= 2))) ||
-          (groups_per_line == 1 && ((line % 4 + 4) % 4) == g - 1))
+          (groups_per_line == 2 && (((line + group_phase) % 2 == 0) == (g <= 2))) ||
+          (groups_per_line == 1 && (((line + group_phase) % 4 + 4) % 4) == g - 1))
         groups.push_back(g);
     end
     for (int s = 0; s < 4; s++) begin
@@ -306,6 +349,12 @@ class xpt_source;
       end
       if (extra_anc) begin
         at = put_other(c_words[s], at + 1, hanc_end, (s == 0 && line % 4 == 3) ? 10'h2E7 : 10'h241);
+
+        // Break off a flag after 000 3FF in sub-stream 2
+        if (s == 2 && at + 3 < hanc_end) begin
+          c_words[s][at + 1] = TRS_ZERO;
+          c_words[s][at + 2] = TRS_ONES;
+        end
         void'(put_other(y_words[s], 8 + 3, hanc_end, 10'h162));
         if (line % 3 == 1 && s == 1)
           void'(put_other(y_words[s], hanc_end + 6, per_sub, 10'h260));

@@ -7,6 +7,7 @@ module xpt_tb;
 
   localparam real HCLK_PERIOD = 4.0;
   localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int SLOW_FADE_STEP = 2048;
 
   // Clocks and resets
   real core_period;

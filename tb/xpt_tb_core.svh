@@ -22,6 +22,10 @@
   logic [15:0] ramp_mask;
   int ramp_limit;
 
+  // Audio packet sent on every input as the core reset ends
+  longint probe_at;
+  logic [9:0] probe_words[INPUTS][31];
+
   // Figures
   longint measure_from;
   longint measure_to;
@@ -69,6 +73,7 @@
     ramp_mask = '0;
     ramp_limit = 0;
     ramp_steps = 0;
+    probe_at = -1;
     for (int o = 0; o < OUTPUTS; o++) begin
       latency_probes[o] = 0;
       for (int s = 0; s < 4; s++) begin
@@ -149,6 +154,11 @@
     if (stream_ready) begin
       for (int i = 0; i < INPUTS; i++) begin
         sources[i].next(cycle + 1, v, s, d);
+        if (probe_at >= 0 && cycle + 1 >= probe_at && cycle + 1 < probe_at + 31) begin
+          v = 1;
+          s = 0;
+          d = {10'h040, probe_words[i][int'(cycle + 1 - probe_at)]};
+        end
         next_valid[i] = v;
         next_sub[2 * i +: 2] = s;
         next_data[20 * i +: 20] = d;
@@ -202,6 +212,7 @@
   endfunction
 
   // Measure the latency as the one lag at which a seen word equals an input word of its source
+  // ANC packet words are left out, because their user words take only 256 values in each channel.
   task automatic probe_latency();
     int found;
     int lag;
@@ -215,7 +226,7 @@
         c = cycle - d;
         if (model.has_record(o, c) && model.ring[o][int'(c) & 15].valid && model.ring[o][int'(c) & 15].position_role == 0 &&
             !model.ring[o][int'(c) & 15].audio &&
-            model.ring[o][int'(c) & 15].anc_role[0] != ANC_CS && model.ring[o][int'(c) & 15].anc_role[1] != ANC_CS &&
+            model.ring[o][int'(c) & 15].anc_role[0] == ANC_NONE && model.ring[o][int'(c) & 15].anc_role[1] == ANC_NONE &&
             model.ring[o][int'(c) & 15].data == sdi_out_data[20 * o +: 20]) begin
           found++;
           lag = d;
@@ -319,10 +330,22 @@
     host.busy_must_until = $realtime;
   endtask
 
+  // Release the core reset, after which cycle numbers the first edge that sees core_rst_n high
   task automatic core_reset_end();
     @(negedge core_clk);
     core_rst_n = 1;
+    if (stream_ready)
+      arm_reset_probe();
   endtask
+
+  // Start an audio packet's flag in the last cycle that the core ignores
+  // The word sampled one edge after core_rst_n is seen high must be ignored, so no input may find the flag
+  // 000 3FF 3FF and the packet behind it. A design that takes that word writes the packet's samples.
+  function automatic void arm_reset_probe();
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].build_probe(probe_words[i]);
+    probe_at = cycle + 1;
+  endfunction
 
   task automatic core_reset(int length);
     core_reset_begin();

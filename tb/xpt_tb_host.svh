@@ -87,11 +87,30 @@
         break;
     end
     set_op(0, 1, 12'h200, {30'h0, do_clear, do_commit});
-    ahb_run(1);
-    problem = host.commit_result(next, do_commit, do_clear, u_ahb.result_error[0], u_ahb.result_waits[0],
-                                 u_ahb.result_time[0], u_ahb.result_cycle[0]);
-    if (problem != "")
-      fail(problem);
+    set_op(1, 0, 12'h200, '0);
+    set_op(2, 0, 12'h204, '0);
+
+    // Pass the command to the model as its data phase ends, before the core steps on
+    fork
+      ahb_run(3);
+      begin
+        @(u_ahb.first_done);
+        problem = host.commit_result(next, do_commit, do_clear, u_ahb.result_error[0], u_ahb.result_waits[0],
+                                     u_ahb.result_time[0], u_ahb.result_cycle[0]);
+        if (problem != "")
+          fail(problem);
+      end
+    join
+
+    // Read BUSY and STATUS in the transfers right behind it, which show whether a handshake started
+    for (int k = 1; k < 3; k++) begin
+      if (u_ahb.result_error[k] || u_ahb.result_waits[k] != 0)
+        fail($sformatf("read of %03h behind COMMIT or CLEAR: response %s with %0d wait states, expected OKAY with none",
+                       u_ahb.op_address[k], u_ahb.result_error[k] ? "ERROR" : "OKAY", u_ahb.result_waits[k]));
+      problem = host.read_problem(u_ahb.op_address[k], u_ahb.result_rdata[k], u_ahb.result_time[k]);
+      if (problem != "")
+        fail({problem, " (read behind COMMIT or CLEAR)"});
+    end
   endtask
 
   // Pulse the AHB reset and check that the slave holds HREADYOUT low meanwhile

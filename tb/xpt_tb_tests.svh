@@ -2,7 +2,7 @@
 
   // Build sixteen sources and the genlock strobes
   task automatic setup_streams(int rate_numerator, int rate_denominator, int words_in_sub, int hanc_words,
-                               int burst, bit shared, int groups = 2);
+                               int burst, bit shared, int groups = 2, bit phased = 0);
     xpt_pacer pacer;
     per_sub = words_in_sub;
     hanc = hanc_words;
@@ -25,6 +25,12 @@
       sources[i].genlock = genlock;
       sources[i].plan = plan;
       sources[i].groups_per_line = groups;
+
+      // Shift the audio groups of every other pair of inputs by two lines
+      // A fade between two such inputs then pairs each new sample with an old packet more than 512 cycles
+      // away, where the pairing is fixed, rather than with one whose order is free.
+      if (phased && i % 4 >= 2)
+        sources[i].group_phase = 2;
       sources[i].audio_span = (8 + hanc) * 4 * rate_denominator / rate_numerator + 2 * burst + 8;
     end
     stream_ready = 1;
@@ -105,11 +111,13 @@
     $display("[%s] %s done at core cycle %0d", test_name, step, cycle);
   endtask
 
-  // Identity map on all inputs with every rewrite checked, and frames of one line and of no line
+  // Identity map on all inputs with every rewrite checked, frames of one line and of no line, and short windows
   task automatic test_basic();
     xpt_config c;
     longint line;
     setup_streams(3, 4, 63, 40, 4, 0, 1);
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].long_anc = 1;
     c = plan.copy();
 
     // Give slot 1 a frame of one line, so that its short window opens on every line, and slot 2 a frame of no line
@@ -146,14 +154,22 @@
       check_status();
     end
     check_register_map();
+    part_short_windows(c);
   endtask
 
-  // Switch between sources up to about half a line early or late
+  // Switch between sources up to about half a line early or late, on line 2 in three of the slots
   task automatic test_offset();
     xpt_config c;
     setup_streams(3, 4, 63, 40, 3, 0, 1);
     for (int i = 0; i < INPUTS; i++)
       sources[i].offset = longint'((real'(i) - 7.5) / 7.5 * 0.42 * real'(4 * per_sub));
+
+    // Strobe the frame of slots 0 to 2 on the line before the switching line, which makes that line 2
+    for (int s = 0; s < 3; s++)
+      genlock.frame_phase[s] = 4;
+    plan = make_plan(line_period / 2, line_period, line_period / 2);
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].plan = plan;
     c = plan.copy();
     start(c);
     wait_frame_switch();
@@ -166,6 +182,45 @@
     for (int o = 0; o < OUTPUTS; o++)
       if (model.outputs[o].window_commits < 2)
         fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
+  endtask
+
+  // Open windows of one and two cycles at and after the line strobe, and one of no cycle
+  // No CR1 word enters in so short a window, so the outputs commit as the window closes. Every input is
+  // then in its EAV group and outside any ANC packet, and each output moves to an input of the same offset.
+  task automatic part_short_windows(xpt_config c);
+    for (int s = 0; s < SLOTS; s++) begin
+      c.lines[s] = plan.lines[s];
+      c.switch_line[s] = plan.switch_line[s];
+    end
+    c.open[0] = 0;
+    c.length[0] = 1;
+    c.open[1] = 1;
+    c.length[1] = 1;
+    c.open[2] = 0;
+    c.length[2] = 2;
+    c.open[3] = 1;
+    c.length[3] = 0;
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (c.source[o] + 2) % 16;
+    write_config(c);
+    commit();
+    wait_frame_switch();
+    check_status();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (o % SLOTS != 3 && model.outputs[o].active != c.source[o])
+        fail($sformatf("output %0d has not switched in a window of one or two cycles in the model", o));
+      if (o % SLOTS == 3 && model.outputs[o].active == c.source[o])
+        fail($sformatf("output %0d switched in the model although its window has no cycle", o));
+    end
+
+    // Give slot 3 a window of two cycles that opens one cycle after the strobe
+    c.length[3] = 2;
+    write_config(c);
+    commit();
+    wait_frame_switch();
+    expect_active(c, "switch in windows of one and two cycles");
+    check_status();
+    $display("[%s] short windows done at core cycle %0d", test_name, cycle);
   endtask
 
   // Switch outputs between sources within 16 words of each other, twice, without fades
@@ -185,25 +240,38 @@
         fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
   endtask
 
-  // Inject one de-embedder error of each kind and read DEEMBED_ERROR after each
+  function automatic int injected_total();
+    int total;
+    total = 0;
+    for (int i = 0; i < INPUTS; i++)
+      total += sources[i].injected;
+    return total;
+  endfunction
+
+  // Inject each kind of de-embedder error on every input with audio, and read DEEMBED_ERROR after each kind
+  // Each kind goes to another group of the input, so that a dropped packet leaves the DBN check of the next
+  // kind alone.
   task automatic part_audio(xpt_config c);
+    int kinds[3] = '{xpt_source::INJECT_CHECKSUM, xpt_source::INJECT_ECC, xpt_source::INJECT_DBN};
     int injected_before;
-    sources[2].inject[0] = xpt_source::INJECT_CHECKSUM;
-    sources[5].inject[2] = xpt_source::INJECT_ECC;
-    sources[9].inject[1] = xpt_source::INJECT_DBN;
-    injected_before = sources[2].injected + sources[5].injected + sources[9].injected;
-    while (sources[2].injected + sources[5].injected + sources[9].injected < injected_before + 3)
+    int count;
+    foreach (kinds[k]) begin
+      injected_before = injected_total();
+      count = 0;
+      for (int i = 0; i < INPUTS; i++) begin
+        if (!sources[i].audio_enable || sources[i].mode != xpt_source::VIDEO)
+          continue;
+        sources[i].inject[(i + k) % 4] = kinds[k];
+        count++;
+      end
+      while (injected_total() < injected_before + count)
+        wait_cycles(100);
+      wait_cycles(2 * line_period);
+      check_status();
+      commit(0, 1);
       wait_cycles(100);
-    wait_cycles(2 * line_period);
-    check_status();
-    commit(0, 1);
-    wait_cycles(100);
-    check_status();
-    sources[11].inject[3] = xpt_source::INJECT_CHECKSUM;
-    while (sources[11].injected == 0)
-      wait_cycles(100);
-    wait_cycles(2 * line_period);
-    check_status();
+      check_status();
+    end
     $display("[%s] de-embedder errors done at core cycle %0d", test_name, cycle);
   endtask
 
@@ -262,11 +330,35 @@
     $display("[%s] fades and the commit during a fade done at core cycle %0d", test_name, cycle);
   endtask
 
-  // Switch outputs 12 to 14 away from the dark input 13 and the unlocked input 14
+  // Fade outputs slowly, so that each lane still writes sets after the next fade time-out tick
+  // The time-out ticks are 65,536 cycles apart. A fade of this step outlasts that with a set on every
+  // frame, so a tick falls inside it, and the fade must run on across the tick.
+  // The outputs first move to input 12, which has no audio, so that the fade finds no old sample.
+  task automatic part_slow_fades(xpt_config c, logic [15:0] mask);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (!mask[o])
+        continue;
+      c.source[o] = 12;
+      c.fade_step[o] = 0;
+    end
+    switch_to(c, "switch to the input without audio");
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (!mask[o])
+        continue;
+      c.source[o] = (o + 7) % 12;
+      c.fade_step[o] = SLOW_FADE_STEP;
+    end
+    switch_to(c, "slow fades from the input without audio");
+  endtask
+
+  // Switch outputs 12 to 14 away from the dark input 13 and the unlocked input 14, with slow fades
   task automatic part_dark(xpt_config c);
     c.source[12] = 4;
     c.source[13] = 5;
     c.source[14] = 6;
+    c.fade_step[12] = SLOW_FADE_STEP;
+    c.fade_step[13] = SLOW_FADE_STEP;
+    c.fade_step[14] = SLOW_FADE_STEP;
     switch_to(c, "switch away from the dark and the unlocked input");
 
     // The first packets of the new inputs find the FIFOs of outputs 12 to 14 empty
@@ -283,7 +375,7 @@
     c.source[9] = 0;
     c.source[10] = 11;
     c.source[11] = 10;
-    c.fade_step[10] = 32768;
+    c.fade_step[10] = SLOW_FADE_STEP;
     write_outputs(c);
     commit();
     wait_cycles(line_period);
@@ -379,7 +471,7 @@
     run_plain(5);
 
     // Restore the configuration, then COMMIT twice back to back
-    c.source[13] = 9;
+    c.source[11] = 9;
     write_config(c);
     commit();
     set_op(0, 1, 12'h200, 32'h1);
@@ -411,6 +503,7 @@
   endtask
 
   // Switching, audio, fades, the fade timeout, dark and unlocked inputs, the AHB reset alone and the register map
+  // Slow fades run across a fade time-out tick, and slot 1 loses its line strobes for the second half.
   task automatic test_fade();
     xpt_config c;
     longint timeout_commit;
@@ -447,10 +540,17 @@
     check_status();
     part_switch(c);
     part_fades(c);
-    part_audio(c);
+    part_slow_fades(c, 16'h0077);
     part_dark(c);
     part_host_reset(c);
+
+    // Stop the line strobes of slot 1 for the rest of the run, longer than its line count can run
+    // The outputs of slot 1 switch no more, and their line number must hold at the next line once the
+    // count stops at 65,535.
+    genlock.stop_from[1] = cycle + 2;
+    $display("[%s] line strobes of slot 1 stop at core cycle %0d", test_name, cycle + 2);
     part_registers(c);
+    part_audio(c);
 
     // Read FADE until the design ends the four fades, and hold the model to what it read
     wait_until(timeout_commit + TIMEOUT_MIN - 2000);
@@ -484,7 +584,7 @@
   // Core reset alone in mid-traffic; output 3's default input is dark
   task automatic test_creset();
     xpt_config c;
-    setup_streams(3, 4, 63, 40, 4, 0, 1);
+    setup_streams(3, 4, 63, 40, 4, 0, 1, 1);
     sources[3].mode = xpt_source::DARK;
     c = plan.copy();
     for (int o = 0; o < OUTPUTS; o++)
@@ -565,10 +665,13 @@
     int unsigned pick;
     longint run_end;
     int switches;
-    setup_streams(9, 16, 72, 44, 8, 0, 1);
+    int turns[OUTPUTS];
+    setup_streams(9, 16, 72, 44, 8, 0, 1, 1);
     c = plan.copy();
-    for (int o = 0; o < OUTPUTS; o++)
+    for (int o = 0; o < OUTPUTS; o++) begin
+      turns[o] = 0;
       c.fade_step[o] = (o % 4 == 3) ? 0 : ((o % 4 == 1) ? 21846 : 32768);
+    end
     start(c);
     measure_from = cycle;
     run_end = 40000;
@@ -582,6 +685,11 @@
             model.outputs[o].fade_state(cycle) == 0) begin
           pick = pick * 1664525 + 1013904223;
           c.source[o] = (c.source[o] + 1 + int'(pick % 15)) % 16;
+
+          // Let the outputs that switch without a fade fade on every other switch
+          turns[o]++;
+          if (o % 4 == 3)
+            c.fade_step[o] = (turns[o] % 2 == 1) ? 32768 : 0;
           changed = 1;
           switches++;
         end
