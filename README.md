@@ -33,16 +33,21 @@ placed at 941 ps. Clock trees, routing, GDS and the full `signoff` runs are the 
 | Cells | about 26,000 per partition, 15,000 top | 29,098 and 33,752 after synthesis | run 01 |
 
 Layout figures come from commit d11b480 and the runs named, which are described in `runs/`. Bench figures come from
-`signoff run --only lock,design,bench,mutants` on commit e01b834 at both levels, where the workload run prints them
-as `FIGURE` lines. At that commit the bench passes at both levels and the top's mutants pass. The partition's mutant
-score is 25 of 30 (bar 26) and stands in `signoff/pending`.
+`signoff run --only lock,design,bench,mutants` at both levels on the bench of commit 7b924c3, where the workload run
+prints them as `FIGURE` lines. The bench passes at both levels, and so do the mutant checks: at the top, 29 of 30
+mutants over all modules and 17 of 20 in control logic are caught with the default draw, and 27 of 30 with
+`--seed 2`. Line coverage is 99.5% and branch coverage 98.9% (not yet in CI).
 
 What is closed: the interface specification, the RTL of both levels, the reference model and the bench (five runs,
 all passing), the constraints of both modes with their port budgets, the flow through placement at both levels with
 the floorplan and scan checks and the technology-rule report, and the early sign-off checks.
 
-What is open: clock trees, hold repair, routing, GDS and hand-off views, the full `signoff` runs, IR drop, coverage,
-the scan shift and four-state simulations, flat timing, and the items in `signoff/pending`.
+What is open: clock trees, hold repair, routing, GDS and hand-off views, the full `signoff` runs, IR drop, coverage
+in CI, the scan shift and four-state simulations, and flat timing. Known weaknesses of the bench: the model sums
+rewritten CRC words in an ANC packet that spans an EAV group after a splice, where the design sums the received ones,
+so the bench keeps splices out of ANC packets; FIFO overflow cannot be reached by any stream that the model follows,
+so its logic is not exercised; surviving mutants sit in logic whose effect the specification leaves free (pairing
+inside 512 cycles, set write times inside 768 cycles, read order) or in a long stamp counter.
 
 ## Tools
 
