@@ -36,7 +36,7 @@ Layout figures come from commit d11b480 and the runs named, which are described 
 `signoff run --only lock,design,bench,mutants` at both levels on the bench of commit 7b924c3, where the workload run
 prints them as `FIGURE` lines. The bench passes at both levels, and so do the mutant checks: at the top, 29 of 30
 mutants over all modules and 17 of 20 in control logic are caught with the default draw, and 27 of 30 with
-`--seed 2`. Line coverage is 99.5% and branch coverage 98.9% (not yet in CI).
+`--seed 2`. In the partition, 27 of 30 and 18 of 20 are caught. Line coverage is 99.5% and branch coverage 98.9% (not yet in CI).
 
 What is closed: the interface specification, the RTL of both levels, the reference model and the bench (five runs,
 all passing), the constraints of both modes with their port budgets, the flow through placement at both levels with
