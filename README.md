@@ -62,7 +62,8 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make part-place top-place # both levels through placement, databases in build/LEVEL/
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make test`.
+committed files. CI calls `.ci/run`, which runs `make -j3 test`; from an empty build folder that took about 15
+minutes on the 15-core development machine.
 
 ## Contents
 
