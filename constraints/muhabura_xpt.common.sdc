@@ -27,17 +27,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 # Drop hold on core_clk to hclk paths because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Asynchronous resets
+# Core reset
 # Bound core_rst_n to one core period because it is asynchronous; it reaches the core reset_sync
 # and, through its bypass in shift mode, the synchronous resets of the core.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # Drop hold on core_rst_n because its assertion is asynchronous and its release is synchronized.
 set_false_path -hold -from [get_ports core_rst_n]
-# Bound hresetn to one AHB period because it is asynchronous; it reaches the AHB reset_sync and,
-# through its bypass in shift mode, the synchronous resets of the AHB slave.
-set_max_delay -ignore_clock_latency $ahb_period -from [get_ports hresetn]
-# Drop hold on hresetn because its assertion is asynchronous and its release is synchronized.
-set_false_path -hold -from [get_ports hresetn]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
@@ -57,7 +52,9 @@ set_input_delay {*}$core_outside -max 470 [get_ports genlock_*]
 set_input_delay {*}$core_outside -min 0 [get_ports genlock_*]
 
 # AHB-Lite
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# Time hresetn as an AHB-Lite input, because it is released synchronously to hclk and the slave's address-phase
+# flops sample it directly. Its asynchronous assertion reaches only the clear of the AHB reset_sync.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
 set_input_delay {*}$ahb_outside -max 2000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]

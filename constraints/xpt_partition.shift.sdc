@@ -3,10 +3,9 @@ set core_period 10000
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_clk]
 
 # Case analysis
-# Hold test_mode high because the tester drives it high for the whole test.
-set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high because every scan flop takes SI while shifting.
 set_case_analysis 1 [get_ports scan_en]
 

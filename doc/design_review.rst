@@ -4,7 +4,8 @@ Design review
 The plan in :doc:`specification` was reviewed before any design work by reviewers who had no part in it and who
 had only the block implementation specification and the plan. They worked concrete cases through it and reported
 only faults that they could show. Findings 1 to 10 came from that review and were fixed in the plan before the RTL
-was written. Findings 11 and 12 were found in later work. Each failing case describes the plan as it stood before
+was written. Findings 11 and 12 were found in later work. Findings 13 to 16 came from a second reading of the plan
+against the requirements, with the RTL in place, and each was run as a directed test on the design as it stood. Each failing case describes the plan as it stood before
 its fix.
 
 .. list-table::
@@ -34,8 +35,9 @@ its fix.
      - A commit after sub-stream 0's XYZ (word 12 of the 32-word EAV group) makes a new source one word ahead lose
        sub-stream 1's XYZ, and one word behind repeat sub-stream 0's XYZ.
      - medium
-     - The output commits after the old source's sub-stream 3 CR1 and keeps valid low until the new source presents a
-       sub-stream 0 word. A tolerance of 16 words either way is specified.
+     - The output commits after a word of the old source's sub-stream 3 and keeps valid low until the new source
+       presents a sub-stream 0 word. The word was CR1 at first and is an active word since finding 13, and the
+       specified tolerance rose from 16 to 32 words either way.
      - bench runs ``test=fade`` (two switch rounds between sources 16 words apart, every TRS checked) and ``test=basic``
    * - 4
      - Group 1 packets in sub-streams 0 and 1 both write the same ring entries, so an output channel alternates
@@ -102,3 +104,45 @@ its fix.
      - None to the behaviour. The block holds ``ahb_hreadyout`` low while its slave is in reset, because no port may
        accept a transfer then, and :doc:`integration` tells the chip team.
      - bench runs ``test=fade`` and ``test=creset`` (transfers in the first cycle after each reset)
+   * - 13
+     - In 1125-line formats ST 299 allows audio in the HANC of switching line 7. With the commit just after the old
+       source's sub-stream 3 CR1, a new source 16 words ahead loses the ADF and DID of a packet that starts right
+       after its EAV group. The output carries a packet without its header, and the next packet of that group
+       drops one sample set.
+     - medium
+     - The output commits just after the eighth active word of the old source's sub-stream 3, in the active part of
+       the switching line. The switching line's HANC then comes whole from the old source and the next line's,
+       which carries no audio, from the new one. The tolerance is 32 words either way, and a window opened HALF
+       plus the EAV-to-commit cycles after the strobe is centred on the commit point.
+     - bench run ``test=offset`` (outputs 12 to 15 switch four times between sources 16 and 32 words ahead and
+       behind, each with a packet right after its EAV group on the switching line; packet roles, re-embedded
+       sample order, FIFO depth and every TRS checked). The test failed on the design before the fix.
+
+   * - 14
+     - An output fades to a source that carries group 1 only, so its second lane never gets a sample set. If the fade
+       ended only on the lanes' sets, it would run for ever, and since an output does not arm during a fade, the
+       output would stay on that source until a core reset.
+     - none
+     - No fault. Each lane also ends its fade after 131,072 cycles without a set, FADE reads 1 until the last lane
+       ends, and the output then arms and switches at the next switching line.
+     - bench run ``test=fade`` (outputs 8 and 15 fade to input 4, which has no group 2, and outputs 3, 7, 8 and 15 to
+       an input without audio; each fade times out and the following switch lands)
+   * - 15
+     - Another slave holds HREADY high as ``hresetn`` rises, and the manager addresses this block at the next
+       ``hclk`` edge. The synchronized reset still holds the slave, so the address phase is captured by no
+       flip-flop. The data phase then ends with OKAY, a write is lost and a read returns the value of address 0.
+     - high
+     - The slave's address-phase flip-flops are cleared by ``hresetn`` itself and keep a transfer captured during
+       the synchronized reset. Its data phase waits until the reset releases. ``hresetn`` must rise synchronously to
+       ``hclk`` and is timed as an AHB-Lite input.
+     - bench run ``test=fade`` on a bus with a default slave (a write, a read and a bad-size transfer in the cycle in
+       which ``hresetn`` rises, and a write and a read in the next cycle). The test failed on the design before the
+       fix.
+   * - 16
+     - COMMIT A is written, a map entry is changed in the next cycle and COMMIT B follows while A's handshake runs. If
+       B were dropped or merged into A, the new route would never go on air although the bus said OKAY.
+     - none
+     - No fault. A COMMIT or CLEAR while BUSY is 1 gets wait states until the handshake ends, then starts its own
+       with the configuration of its own time.
+     - bench run ``test=fade`` (back-to-back COMMIT, map write and COMMIT at two phases of ``hclk`` against
+       ``core_clk``, and a CLEAR behind a COMMIT)

@@ -22,7 +22,9 @@ Ports                                              Edge        Layers  Clock    
 ``ahb_*``                                          south       M5      ``hclk``                input and output
                                                                                                2.0 ns
 ``core_clk``, ``hclk``                             south       M7      clock
-``core_rst_n``, ``hresetn``                        south       M5      asynchronous
+``core_rst_n``                                     south       M5      asynchronous
+``hresetn``                                        south       M5      ``hclk``, asserted      input 2.0 ns
+                                                                       asynchronously
 ``test_mode``, ``scan_en``                         south       M5      static, shift
 ``scan_in[7:0]``, ``scan_out[7:0]``                south       M5      ``core_clk``, shift
 ``scan_in[8]``, ``scan_out[8]``                    south       M5      ``hclk``, shift
@@ -57,8 +59,10 @@ AHB-Lite while in reset
 -----------------------
 
 The block holds ``ahb_hreadyout`` low while its AHB-Lite slave is in reset, which includes the two ``hclk`` cycles
-after ``hresetn`` rises. An address phase to the block in those cycles is held and then served normally. This
-differs from the AHB-Lite habit of driving HREADYOUT high during reset. It is deliberate, because no port of the
+after ``hresetn`` rises. An address phase to the block that ends in those cycles is captured by flip-flops that
+``hresetn`` clears directly, and its data phase is held until the slave leaves reset and then served normally, even
+where another slave drove HREADY high. For this, ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite
+requires, and it is timed as an AHB-Lite input. This differs from the AHB-Lite habit of driving HREADYOUT high during reset. It is deliberate, because no port of the
 block accepts a transfer while the logic behind it is in reset.
 
 In a usual AHB-Lite interconnect, the response multiplexor forwards the block's HREADYOUT only for a data phase to

@@ -54,7 +54,7 @@ Port                 Dir    Width  Clock       Description
 ``core_clk``         in     1                  core clock
 ``hclk``             in     1                  AHB clock
 ``core_rst_n``       in     1      async       core reset, active low
-``hresetn``          in     1      async       AHB reset, active low
+``hresetn``          in     1      hclk        AHB reset, active low, asserted asynchronously
 ``test_mode``        in     1      static      test mode
 ``scan_en``          in     1      shift       scan enable
 ``scan_in``          in     9      shift       chains 0 to 7 in core_clk, chain 8 in hclk
@@ -72,7 +72,6 @@ Port                    Dir    Width  Description
 ======================  =====  =====  ==============================================================
 ``core_clk``            in     1      core clock
 ``rst_n``               in     1      synchronized core reset, active low
-``test_mode``           in     1      test mode
 ``scan_en``             in     1      scan enable
 ``scan_in``             in     2      chain inputs
 ``scan_out``            out    2      chain outputs
@@ -159,20 +158,24 @@ line strobe at or before t:
 - the window opens for the word that enters ``OPEN`` cycles after the line strobe of the line before the switching
   line (the line for which ``next(N)`` is ``SWITCH_LINE``), and stays open for ``LENGTH`` consecutive cycles,
   whatever strobes come in between. A window of length 0 never opens. If OPEN is longer than a line, a second such
-  strobe before the window opens starts the count again, and windows that overlap merge into one.
+  strobe before the window opens starts the count again, and windows that overlap merge into one. OPEN is taken as
+  it is at that strobe, so a commit that loads another OPEN does not move a window that is already counting.
 
-LINES, SWITCH_LINE, HALF, OPEN and LENGTH are the slot's registers (see `Registers`_). With OPEN equal to HALF and
-LENGTH one line, the window spans half a line either side of the switching line's nominal EAV, so a source can lead
-or lag the reference by up to half a line.
+LINES, SWITCH_LINE, HALF, OPEN and LENGTH are the slot's registers (see `Registers`_). The window should be centred
+on the commit point (see `Commit and splice`_) of a source that is in time with the reference. You get this with
+LENGTH one line and OPEN equal to HALF plus the cycles from the nominal EAV to the commit point, and a source can
+then lead or lag the reference by up to half a line. In the 1125-line format the commit point follows the 1,152nd
+word of the line, about 2,060 cycles after the nominal EAV, so OPEN is 9,930. The reset value of OPEN, equal to
+HALF, centres the window on the nominal EAV instead, which leaves a source about 5,800 cycles of lag.
 
 Commit and splice
 ~~~~~~~~~~~~~~~~~
 
 For an armed output, with W the window of its slot:
 
-1. Inside W, the output commits just after the sub-stream 3 CR1 word of its active source, which is the fourth valid
-   word of sub-stream 3 after an EAV XYZ of sub-stream 3 (LN0, LN1, CR0, CR1). The CR1 word itself is still taken
-   from the old source.
+1. Inside W, the output commits just after the commit word of its active source. This is the eighth valid word of
+   sub-stream 3 after an SAV XYZ of sub-stream 3, where none of the eight is an XYZ, so the commit falls in the
+   active part of the switching line. The commit word itself is still taken from the old source.
 2. If no such word enters while W is open (a dark, unlocked or far-off source), the output commits just after the
    word that enters in the first cycle after W closes, valid or not.
 3. After a commit, the output takes words from the new source and keeps valid low until a valid word of
@@ -180,10 +183,17 @@ For an armed output, with W the window of its slot:
 4. Commit and arming are judged on the word entering in a cycle: the output arms in the cycle after its pending
    source changes or its fade ends, and an output that arms while W is open can commit in the same window.
 
-A source whose EAV group is within 16 words of the active source's, either way, switches cleanly: a word lost or
-repeated at the splice is an LN, CRC or blanking word of the switching line, never a TRS word. Beyond 16 words a TRS
-word of the switching line can be lost or repeated, and the receiver may flag one errored line. A source beyond half
-a line commits at the window's end, which can break one line.
+A new source within 32 words of the active source, either way, switches cleanly. The words lost or repeated at the
+splice are then active words of the switching line, at most eight of each sub-stream, and never a TRS, LN, CRC or
+blanking word. The output takes the whole blanking interval of the switching line from the old source and that of
+the next line from the new source. ST 299 allows audio in the first and places none in the second, so no audio
+packet is cut, and every packet that the output carries keeps its header. A packet that a source places across the
+commit point in the active part of the switching line is cut.
+
+A longer lead loses more active words, and stays clean up to four times the number of active words of a sub-stream
+less 32 (7,648 words in the 1125-line format). A lag of more than 32 words can repeat an SAV or blanking word of the
+switching line, and the receiver may flag one errored line. A source beyond half a line commits at the window's
+end, which can break one line.
 
 Line number and CRC rewriting
 -----------------------------
@@ -309,7 +319,9 @@ previous active source) to the new one. The n-th sample set written after the co
 ``g = min(n x FADE_STEP, 65536)``. The lane's fade ends after it writes a set with g = 65536. It also ends if the lane
 writes no sample set for 131,072 cycles, and may then end as early as 65,536 cycles after its last set or the
 commit. Outside a fade g is 65536. With FADE_STEP 0 no fade starts and the new source passes at once. A set whose
-notes straddle a commit is incomplete and is overwritten by the next set.
+notes straddle a commit is incomplete and is overwritten by the next set. A set whose notes all came before the
+commit is the old source's and is written unfaded after the commit. It does not count in n, but its write restarts
+the 131,072-cycle count.
 
 The output sample is ``old + ((new - old) * g) >>> 16``, computed on 24-bit two's-complement samples with the
 difference taken to 25 bits and the shift arithmetic (rounding toward minus infinity). V, U, C and Z are the new
@@ -392,7 +404,9 @@ the pending configuration without waiting.
 
 - A write to CONTROL while BUSY is 1 or while the core is in reset gets one wait state first, because the slave
   sees the write data only in the data phase. Writing 0 to both bits then ends with OKAY and does nothing.
-- A COMMIT or CLEAR write while BUSY is 1 gets wait states until the handshake ends, then starts its own.
+- A COMMIT or CLEAR write while BUSY is 1 gets wait states until the handshake ends, then starts its own. It
+  copies the pending configuration as it stands when its data phase ends, so register writes made while it waited
+  are loaded with it.
 - A COMMIT or CLEAR write while the core is in reset (CORE_IN_RESET) gets that wait state and then the two-cycle ERROR
   response, and starts nothing.
   A handshake that is in flight when the core enters reset is cancelled, and its configuration is not loaded.
@@ -420,9 +434,16 @@ it leaves eight cycles later like any other.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- ``ahb_hreadyout`` is low while the slave's synchronized reset holds, which includes the two hclk cycles after
-  ``hresetn`` rises. An address phase in those cycles is held until the slave leaves reset and is then served
-  normally. Note that this differs from the AHB-Lite habit of driving HREADYOUT high during reset.
+- ``ahb_hreadyout`` is low while the slave's synchronized reset holds. It releases at the second rising edge of
+  ``hclk`` at which ``hresetn`` is high. Note that this differs from the AHB-Lite habit of driving HREADYOUT high
+  during reset.
+- An address phase that ends at the first or the second of those edges is kept, also when another slave drives
+  ``ahb_hready``. Its data phase gets wait states until the synchronized reset releases and is then served
+  normally, so a transfer whose address phase ends at the first edge gets one wait state and one that ends at the
+  second gets none. A transfer of a bad size or address gets its two-cycle ERROR response after that wait, with
+  ``ahb_hresp`` low during it. An address phase that ends while ``hresetn`` is low is ignored.
+- The slave samples ``hresetn`` at those edges directly, so ``hresetn`` must rise synchronously to ``hclk``, as
+  AHB-Lite requires. It may fall at any time.
 - A COMMIT or CLEAR while the core is in reset gets ERROR, as above.
 - The stream word sampled at edge k+2 above, the first cycle after the core's synchronized reset releases, is taken
   normally.
@@ -434,16 +455,22 @@ Where requests meet
 Requests                                       Outcome
 =============================================  ===================================================================
 register write and COMMIT                      a write before the COMMIT is in the hold register, one after it is not
-two COMMITs                                    the second waits for the first handshake to end
+two COMMITs, or a COMMIT and a CLEAR           the second waits for the first handshake to end, then starts
+                                               its own with the pending configuration of that time
 COMMIT and a switching window                  a load before the window counts for it, within 64 cycles of its
                                                opening the outcome is free
 arming and the end of a fade                   the output arms in the cycle after the fade ends
+fade ends of the lanes of one output           each lane ends by its own sets or its own timeout, and the
+                                               output's fade runs, and FADE reads 1, until the last lane ends
 de-embedder write and fade read                the write goes first, reads wait, a note follows its write
 two partitions reading one SRAM                round robin, each partition's requests return in order
 write notes of both SRAMs in one cycle         both are taken, each lane keeps a queue per channel
 FIFO write and re-embedder read                the read goes first, the lane's write waits a cycle
 FIFO write and occupancy check in one cycle    the write counts first
 sticky status set and CLEAR                    the bit stays set
+``hresetn`` rising and an address phase        one that ends at the first or second ``hclk`` edge with
+                                               ``hresetn`` high is served once the slave leaves reset (see
+                                               `Resets`_)
 old and new sample within 512 cycles           either pairing can happen (see `Crossfade`_)
 =============================================  ===================================================================
 

@@ -107,17 +107,25 @@ Switching
 
 The switching-line generator at the top keeps four standard slots. Each slot counts lines from its own genlock frame
 and line strobes, gives the line number that the ANC stage writes into LN0 and LN1, and opens a commit window around
-its programmed switching line. With the reset values the window spans half a line either side of the switching
-line's nominal EAV, so a source may lead or lag the reference by up to half a line.
+its programmed switching line. With OPEN set to HALF plus the cycles from the nominal EAV to the commit point, the
+window spans half a line either side of the commit point, so a source may lead or lag the reference by up to half a
+line.
 
 An output arms when its pending source differs from its active source and no fade is running on it. An armed output
-commits inside its window just after the old source's sub-stream 3 CR1 word, which closes the interleaved EAV, LN and
-CRC group of all four sub-streams. If the old source shows no such word while the window is open (a dark or unlocked
-input), the output commits when the window closes, so a dead source never holds an output. After the commit, the
-output's valid stays low until the new source presents a sub-stream 0 word. A source whose EAV group lies within 16
-words of the old source's, either way, switches cleanly.
+commits inside its window just after the eighth active word of the old source's sub-stream 3, in the active part of
+the switching line, where RP 168 places the switching point. The output thus takes the blanking interval of the
+switching line, which ST 299 allows to carry audio, whole from the old source, and that of the next line, which
+carries none, from the new source. If the old source shows no such word while the window is open (a dark or
+unlocked input), the output commits when the window closes, so a dead source never holds an output. After the
+commit, the output's valid stays low until the new source presents a sub-stream 0 word. A source within 32 words of
+the old source, either way, switches cleanly, since the words lost or repeated at the splice are then active words.
 
-The exact rules, including the timing of the slot's line number and window and the outcome beyond 16 words, are in
+An earlier plan committed just after the sub-stream 3 CR1 word, at the end of the EAV group. A new source that led
+by 16 words then lost the flag and DID of an audio packet placed right after its EAV group, so the output carried a
+packet without its header and the lane's set for that packet was never read, which cost one sample set at the next
+packet (design review, finding 13).
+
+The exact rules, including the timing of the slot's line number and window and the outcome beyond 32 words, are in
 the Switching section of :doc:`interface`.
 
 Audio path
@@ -158,7 +166,9 @@ acknowledge                      ``core_clk``  ``hclk``      ``sync_2ff``
 hold register to shadows         ``hclk``      ``core_clk``  data held stable, loaded on the synchronized
                                                              request only
 status bits                      ``core_clk``  ``hclk``      ``sync_2ff`` for each bit, levels only
-``core_rst_n``, ``hresetn``      pin           own domain    ``reset_sync``
+``core_rst_n``, ``hresetn``      pin           own domain    ``reset_sync``, and ``hresetn`` also directly
+                                                             into the AHB slave's address-phase flip-flops,
+                                                             because its release is synchronous to ``hclk``
 ===============================  ============  ============  ==============================================
 
 The sticky status bits (DEEMBED_ERROR, UNDERFLOW) are kept in the ``core_clk`` domain and cleared through the same

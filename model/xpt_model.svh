@@ -48,7 +48,7 @@ class xpt_model;
   bit in_valid[INPUTS];
   int in_sub[INPUTS];
   logic [19:0] in_data[INPUTS];
-  bit in_cr1[INPUTS];
+  bit in_commit_word[INPUTS];
   longint last_packet[INPUTS];
 
   string problems[$];
@@ -236,11 +236,11 @@ class xpt_model;
       in_valid[i] = valid[i];
       in_sub[i] = sub[2 * i +: 2];
       in_data[i] = data[20 * i +: 20];
-      in_cr1[i] = 0;
+      in_commit_word[i] = 0;
       if (!valid[i])
         continue;
       in_trackers[i].update(in_sub[i], in_data[i][19:10]);
-      in_cr1[i] = (in_sub[i] == 3) && (in_trackers[i].word_position == 4);
+      in_commit_word[i] = (in_sub[i] == 3) && (in_trackers[i].active_word == 8);
       if (in_sub[i] == 0) begin
         e = deembedders[i].step(in_data[i][9:0], t);
         if (e != null)
@@ -261,7 +261,7 @@ class xpt_model;
         line_other = slots[slot_other].line_number_with(next_config.half[slot_other], next_config.lines[slot_other]);
       end
       outputs[o].step(t, ring[o][int'(t) & 15], last_packet, slots[slot_now].is_open, slots[slot_now].closed_now, line_now, line_other,
-                      in_valid, in_sub, in_data, in_cr1);
+                      in_valid, in_sub, in_data, in_commit_word);
       if (outputs[o].picked_now && outputs[o].audio_set != null) begin
         if (!outputs[o].audio_set.resolved)
           resolve_set(outputs[o].audio_set);

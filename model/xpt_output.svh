@@ -235,6 +235,11 @@ class xpt_output;
         end_high[g] = -1;
         last_set_low[g] = t;
         last_set_high[g] = t;
+
+        // A set of the old source that is still to be written restarts the time-out when it is written
+        foreach (fifo[g][k])
+          if (fifo[g][k].write_high > last_set_high[g])
+            last_set_high[g] = fifo[g][k].write_high;
       end
       fade_commit = t;
       fade_old = old;
@@ -248,7 +253,7 @@ class xpt_output;
   function void step(longint t, ref out_word_t rec, ref longint last_packet[INPUTS], input bit window_open,
                      input bit window_closed, input int line_now, input int line_other,
                      ref bit in_valid[INPUTS], ref int in_sub[INPUTS], ref logic [19:0] in_data[INPUTS],
-                     ref bit in_cr1[INPUTS]);
+                     ref bit in_commit_word[INPUTS]);
     int fade_now;
     bit armed;
     bit commit;
@@ -265,7 +270,7 @@ class xpt_output;
     armed = (pending != active) && (fade_now == 0);
     if (pending != active && fade_now == 2 && (window_open || window_closed))
       problem = $sformatf("output %0d: fade end and switching window of cycle %0d meet", index, t);
-    commit = armed && ((window_open && in_cr1[active]) || window_closed);
+    commit = armed && ((window_open && in_commit_word[active]) || window_closed);
     if (commit && window_open)
       window_commits++;
 
@@ -343,10 +348,9 @@ class xpt_output;
       end
     end
 
-    // A packet whose notes or set may fall on either side of the commit leaves the order open
+    // A packet whose notes may fall on either side of the commit leaves the order open
     if (commit) begin
-      if (last_packet[pending] >= t - NOTE_DELAY_MAX ||
-          last_packet[active] >= t - ((fade_step != 0) ? SET_WRITE_MAX + NOTE_DELAY_MAX : NOTE_DELAY_MAX))
+      if (last_packet[pending] >= t - NOTE_DELAY_MAX || last_packet[active] >= t - NOTE_DELAY_MAX)
         problem = $sformatf("output %0d commits at cycle %0d next to an audio packet of input %0d or %0d", index, t,
                             active, pending);
       start_commit(t);

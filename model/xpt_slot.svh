@@ -10,6 +10,7 @@ class xpt_slot;
   int count;
   bit trigger;
   int trigger_count;
+  int trigger_open;
   int open_left;
   bit is_open;
   bit closed_now;
@@ -30,6 +31,7 @@ class xpt_slot;
     count = 0;
     trigger = 0;
     trigger_count = 0;
+    trigger_open = 0;
     open_left = 0;
     is_open = 0;
     closed_now = 0;
@@ -60,17 +62,18 @@ class xpt_slot;
       seen = 1;
       count = 0;
 
-      // Count OPEN from the latest strobe of a line before the switching line
+      // Count OPEN from the latest strobe of a line before the switching line, with OPEN as it is then
       if (next_line(n, lines) == switch_line) begin
         trigger = 1;
         trigger_count = 0;
+        trigger_open = open;
       end
     end else if (seen && count < 65535) begin
       count++;
     end
 
     // Open the window, merging it with one that is still open
-    if (trigger && trigger_count == open) begin
+    if (trigger && trigger_count == trigger_open) begin
       trigger = 0;
       if (length > open_left)
         open_left = length;

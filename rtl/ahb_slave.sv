@@ -2,6 +2,7 @@
 
 module ahb_slave (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst_n,
 
   // AHB-Lite
@@ -71,45 +72,50 @@ module ahb_slave (
   assign start_clear = command ? command_clear : hwdata[1];
 
   // Drive the response
+  // An ERROR captured before the reset releases waits with HRESP low, as any wait state must.
   assign hreadyout = rst_n & !control_hold & !error_first & !command_error & !command_wait;
-  assign hresp = error_first | error_second | command_error;
+  assign hresp = (error_first & rst_n) | error_second | command_error;
   assign write_enable = access & access_write;
   assign write_data = hwdata;
 
   // Step the transfer state
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      access <= 1'b0;
-      error_first <= 1'b0;
       error_second <= 1'b0;
       command <= 1'b0;
     end else begin
-      access <= 1'b0;
-      error_first <= 1'b0;
       error_second <= 1'b0;
       command <= 1'b0;
       if (control_hold || command_wait) begin
         command <= 1'b1;
       end else if (error_first || command_error) begin
         error_second <= 1'b1;
-      end else if (address_phase) begin
-        access <= !address_bad;
-        error_first <= address_bad;
       end
     end
   end
 
   // Capture the address phase
+  // hresetn clears these flops directly, and the synchronized reset does not, because another slave's
+  // HREADY can end an address phase to this slave while the synchronized reset still holds. The captured
+  // transfer then waits in its data phase until the reset releases. This needs hresetn to rise
+  // synchronously to hclk, as AHB-Lite releases it.
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!hresetn) begin
+      access <= 1'b0;
+      error_first <= 1'b0;
       address <= '0;
-    end else if (hreadyout && address_phase) begin
+    end else if (address_phase) begin
+      access <= !address_bad;
+      error_first <= address_bad;
       address <= haddr[11:2];
+    end else if (rst_n) begin
+      access <= 1'b0;
+      error_first <= 1'b0;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (hreadyout && address_phase) begin
+    if (address_phase) begin
       access_write <= hwrite;
     end
   end

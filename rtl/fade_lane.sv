@@ -84,6 +84,7 @@ module fade_lane #(
   logic        new_received;
   logic [3:0]  bit_count;
   logic        pair_seen;
+  logic [3:0]  pair_mask;
   logic [3:0]  pair_index;
   logic        old_needed;
   logic        last_response;
@@ -132,7 +133,7 @@ module fade_lane #(
   assign old_hit_mask = old_hit ? (4'b0001 << old_note_channel[1:0]) : 4'b0000;
 
   // Track the active and the old source; a commit hands the active record to the old source
-  assign cleared_notes = '{index: active_notes.index, mask: 4'b0000, earlier: 1'b0};
+  assign cleared_notes = {active_notes.index, 4'b0000, 1'b0};
 
   always_comb begin
     if (commit) begin
@@ -240,8 +241,9 @@ module fade_lane #(
   end
 
   // Sequence the channels of a set
-  assign pair_seen = pair_notes.mask[channel] || pair_notes.earlier;
-  assign pair_index = pair_notes.mask[channel] ? pair_notes.index : (pair_notes.index - 4'd1);
+  assign pair_mask = pair_notes.mask;
+  assign pair_seen = pair_mask[channel] || pair_notes.earlier;
+  assign pair_index = pair_mask[channel] ? pair_notes.index : (pair_notes.index - 4'd1);
   assign old_needed = blend && pair_seen;
   assign last_response = read_response && (new_received || !old_needed);
 

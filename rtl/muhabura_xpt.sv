@@ -141,6 +141,7 @@ module muhabura_xpt (
   // AHB-Lite slave and registers
   ahb_slave u_ahb_slave (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .rst_n         (rst_n_ahb),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
@@ -272,7 +273,6 @@ module muhabura_xpt (
   xpt_partition u_part0 (
     .core_clk          (core_clk),
     .rst_n             (rst_n_core),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1:0]),
     .scan_out          (part_scan_out[1:0]),
@@ -305,7 +305,6 @@ module muhabura_xpt (
   xpt_partition u_part1 (
     .core_clk          (core_clk),
     .rst_n             (rst_n_core),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:2]),
     .scan_out          (part_scan_out[3:2]),
@@ -338,7 +337,6 @@ module muhabura_xpt (
   xpt_partition u_part2 (
     .core_clk          (core_clk),
     .rst_n             (rst_n_core),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:4]),
     .scan_out          (part_scan_out[5:4]),
@@ -371,7 +369,6 @@ module muhabura_xpt (
   xpt_partition u_part3 (
     .core_clk          (core_clk),
     .rst_n             (rst_n_core),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:6]),
     .scan_out          (part_scan_out[7:6]),

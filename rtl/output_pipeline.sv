@@ -34,7 +34,7 @@ module output_pipeline (
   logic             source_valid;
   logic [1:0]       source_sub;
   logic             pass_valid;
-  logic             group_end;
+  logic             commit_word;
   logic [5:0]       stream_tag;
   logic [43:0]      line_capture;
   logic [5:0]       tag_stage4;
@@ -65,7 +65,7 @@ module output_pipeline (
     .slot            (slot),
     .window          (window),
     .window_previous (window_previous),
-    .group_end       (group_end),
+    .commit_word     (commit_word),
     .fade_enabled    (fade_enabled),
     .fade_running    (fade_running),
     .source_valid    (source_valid),
@@ -102,7 +102,7 @@ module output_pipeline (
     .word_sub     (stream_sub),
     .line_number  (line_of_slot[slot]),
     .word_tag     (stream_tag),
-    .group_end    (group_end),
+    .commit_word  (commit_word),
     .line_capture (line_capture)
   );
 

@@ -7,7 +7,7 @@ module switch_control (
   input  logic [1:0]  slot,
   input  logic [3:0]  window,
   input  logic [3:0]  window_previous,
-  input  logic        group_end,
+  input  logic        commit_word,
   input  logic        fade_enabled,
   input  logic        fade_running,
   input  logic        source_valid,
@@ -42,8 +42,8 @@ module switch_control (
   assign window_open = window[slot];
   assign window_closing = window_previous[slot] & ~window[slot];
 
-  // Commit after the group's last word or at the window end
-  assign commit = armed & ((window_open & group_end) | window_closing);
+  // Commit after the commit word or at the window end
+  assign commit = armed & ((window_open & commit_word) | window_closing);
   assign select = commit ? pending_select : active_select;
   assign next_source = commit ? pending_source : active_source;
 

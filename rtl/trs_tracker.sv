@@ -8,7 +8,7 @@ module trs_tracker (
   input  logic [1:0]  word_sub,
   input  logic [10:0] line_number,
   output logic [5:0]  word_tag,
-  output logic        group_end,
+  output logic        commit_word,
   output logic [43:0] line_capture
 );
 
@@ -38,6 +38,8 @@ module trs_tracker (
   logic             horizontal;
   logic [1:0]       next_preamble;
   logic [2:0]       next_position;
+  logic [3:0]       active_count;
+  logic [3:0]       next_active_count;
 
   assign current_preamble = preamble[word_sub];
   assign current_position = position[word_sub];
@@ -76,8 +78,27 @@ module trs_tracker (
   assign word_tag[TAG_CR0] = word_valid & ~is_xyz & (current_position == NEXT_CR0);
   assign word_tag[TAG_CR1] = word_valid & ~is_xyz & (current_position == NEXT_CR1);
 
-  // Flag sub-stream 3 CR1 straight from its own state, because it feeds the crossbar select
-  assign group_end = word_valid & (word_sub == 2'd3) & (position[3] == NEXT_CR1) & (preamble[3] != 2'd3);
+  // Number the words of sub-stream 3 after its SAV XYZ, up to the eighth
+  always_comb begin
+    if (is_xyz) begin
+      next_active_count = horizontal ? 4'd0 : 4'd1;
+    end else if ((active_count == 4'd0) | active_count[3]) begin
+      next_active_count = 4'd0;
+    end else begin
+      next_active_count = active_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_count <= '0;
+    end else if (word_valid & (word_sub == 2'd3)) begin
+      active_count <= next_active_count;
+    end
+  end
+
+  // Flag the eighth active word of sub-stream 3 straight from its own state, because it feeds the crossbar select
+  assign commit_word = word_valid & (word_sub == 2'd3) & active_count[3] & (preamble[3] != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

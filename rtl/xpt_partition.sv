@@ -3,9 +3,8 @@
 module xpt_partition (
   input  logic         core_clk,
   input  logic         rst_n,
-  // Leave test_mode and scan_in unconnected until the chains are stitched after synthesis
+  // Leave scan_in unconnected until the chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [1:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

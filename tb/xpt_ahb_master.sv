@@ -18,12 +18,14 @@ module xpt_ahb_master (
 
   // Transfers to run and their results
   bit          op_write[MAX_OPS];
+  bit          op_other[MAX_OPS];
   logic [11:0] op_address[MAX_OPS];
   logic [2:0]  op_size[MAX_OPS];
   logic [31:0] op_wdata[MAX_OPS];
   logic [31:0] result_rdata[MAX_OPS];
   bit          result_error[MAX_OPS];
   bit          result_error_first[MAX_OPS];
+  int          result_error_waits[MAX_OPS];
   int          result_waits[MAX_OPS];
   realtime     result_time[MAX_OPS];
   longint      result_cycle[MAX_OPS];
@@ -32,8 +34,10 @@ module xpt_ahb_master (
   int requested;
   int served;
   int request_count;
+  int last_done;
   event done;
   event first_done;
+  event transfer_done;
 
   initial begin
     hsel = 0;
@@ -45,6 +49,9 @@ module xpt_ahb_master (
     requested = 0;
     served = 0;
     request_count = 0;
+    last_done = -1;
+    for (int k = 0; k < MAX_OPS; k++)
+      op_other[k] = 0;
   end
 
   // Start transfers 0 to count-1; served counts up when they have ended
@@ -53,8 +60,9 @@ module xpt_ahb_master (
     requested++;
   endfunction
 
+  // Address this block, or with hsel low another slave of the bus
   task automatic drive_address(int k);
-    hsel <= 1;
+    hsel <= !op_other[k];
     haddr <= op_address[k];
     htrans <= NONSEQ;
     hwrite <= op_write[k];
@@ -85,6 +93,7 @@ module xpt_ahb_master (
       result_waits[k] = 0;
       result_error[k] = 0;
       result_error_first[k] = 0;
+      result_error_waits[k] = 0;
     end
     while (next < count || data >= 0) begin
       @(posedge hclk);
@@ -94,13 +103,17 @@ module xpt_ahb_master (
           result_error[data] = hresp;
           result_time[data] = $realtime;
           result_cycle[data] = core_cycle;
+          last_done = data;
+          -> transfer_done;
           if (data == 0)
             -> first_done;
           data = -1;
         end else begin
           result_waits[data]++;
-          if (hresp)
+          if (hresp) begin
             result_error_first[data] = 1;
+            result_error_waits[data]++;
+          end
         end
       end else if (!hready) begin
         address_waits++;

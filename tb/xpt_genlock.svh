@@ -90,6 +90,14 @@ class xpt_genlock;
     return 0;
   endfunction
 
+  // Tell whether line k is a switching line of a guarded slot
+  function bit switching_line(longint k, xpt_config c);
+    for (int s = 0; s < 4; s++)
+      if (guarded[s] && line_number_of(s, k, c.lines[s]) == c.switch_line[s])
+        return 1;
+    return 0;
+  endfunction
+
   // Choose SWITCH_LINE of slot s so that its window spans the start of absolute line a of each frame
   function int switch_line_for(int s, int a, int lines_limit);
     int n;

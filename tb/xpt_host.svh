@@ -74,13 +74,18 @@ class xpt_host;
   endfunction
 
   // Check transfers that must complete with OKAY and no wait state, and apply their writes
-  function string check_plain(int count, bit write[16], logic [11:0] address[16], logic [31:0] wdata[16],
-                              logic [31:0] rdata[16], bit error[16], int waits[16], realtime at[16]);
+  // A transfer to the other slave of the bus is only checked for its response.
+  function string check_plain(int count, bit other[16], bit write[16], logic [11:0] address[16],
+                              logic [31:0] wdata[16], logic [31:0] rdata[16], bit error[16], int waits[16],
+                              realtime at[16]);
     string problem;
     for (int k = 0; k < count; k++) begin
       if (error[k] || waits[k] != 0)
-        return $sformatf("%s of %03h: response %s with %0d wait states, expected OKAY with none",
-                         write[k] ? "write" : "read", address[k], error[k] ? "ERROR" : "OKAY", waits[k]);
+        return $sformatf("%s of %03h%s: response %s with %0d wait states, expected OKAY with none",
+                         write[k] ? "write" : "read", address[k], other[k] ? " at the other slave" : "",
+                         error[k] ? "ERROR" : "OKAY", waits[k]);
+      if (other[k])
+        continue;
       if (write[k]) begin
         registers.write(address[k], wdata[k]);
       end else begin
@@ -124,7 +129,8 @@ class xpt_host;
   endfunction
 
   // Tell whether a commit issued now loads away from every window and line strobe
-  function bit commit_quiet(xpt_config next, xpt_genlock genlock, longint cycle);
+  // Look extra cycles further ahead where a second commit waits for this one's handshake.
+  function bit commit_quiet(xpt_config next, xpt_genlock genlock, longint cycle, longint extra = 0);
     xpt_slot copy;
     xpt_config configs[2];
     longint horizon;
@@ -132,7 +138,7 @@ class xpt_host;
       return 1;
     configs[0] = model.shadow;
     configs[1] = next;
-    horizon = 3 * hclk_in_core + 8 + 3 * hclk_in_core + 3 + 72;
+    horizon = 3 * hclk_in_core + 8 + 3 * hclk_in_core + 3 + 72 + extra;
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < SLOTS; s++) begin
         copy = new();

@@ -5,6 +5,7 @@ class xpt_source;
   localparam int NO_TRS = 2;
   localparam int SAMPLE_RANDOM = 0;
   localparam int SAMPLE_CONSTANT = 1;
+  localparam int SAMPLE_COUNTED = 2;
   localparam int INJECT_NONE = 0;
   localparam int INJECT_CHECKSUM = 1;
   localparam int INJECT_ECC = 2;
@@ -31,6 +32,7 @@ class xpt_source;
   int groups_per_line;
   int group_phase;
   int audio_span;
+  bit window_guard;
   int sample_mode;
   bit extra_anc;
   bit long_anc;
@@ -60,6 +62,7 @@ class xpt_source;
     groups_per_line = 2;
     group_phase = 0;
     audio_span = cycles_per_line;
+    window_guard = 1;
     sample_mode = SAMPLE_RANDOM;
     extra_anc = 1;
     long_anc = 0;
@@ -141,6 +144,12 @@ class xpt_source;
       x.u = channel[1];
       x.c = index[0];
       x.z = 0;
+    end else if (sample_mode == SAMPLE_COUNTED) begin
+      x.s = {4'(index), 4'(channel), 16'(n)};
+      x.v = n[0];
+      x.u = n[1];
+      x.c = channel[0];
+      x.z = (n % 192) == 0;
     end else begin
       x.s = 24'(random());
       x.v = random() % 8 == 0;
@@ -149,7 +158,7 @@ class xpt_source;
       x.z = (n % 192) == 0;
     end
     x.p = ^{x.s, x.v, x.u, x.c};
-    if (sample_mode != SAMPLE_CONSTANT && random() % 4 == 0)
+    if (sample_mode == SAMPLE_RANDOM && random() % 4 == 0)
       x.p = ~x.p;
     return x;
   endfunction
@@ -278,14 +287,27 @@ class xpt_source;
     int at;
     int groups[$];
     bit audio_now;
+    bit splice_line;
     logic [9:0] eav;
     logic [9:0] sav;
     line_index = line;
     line_built = 1;
     own = int'(((line % 1125) + 1125) % 1125) + 1;
     hanc_end = 8 + hanc;
-    audio_now = audio_enable &&
-                (genlock == null || plan == null || !genlock.window_near(t - 20, t + audio_span + 820, plan));
+    audio_now = audio_enable;
+    splice_line = genlock != null && plan != null && genlock.switching_line(line, plan);
+
+    // Leave the line after a switching line without audio, as ST 299 does
+    if (genlock != null && plan != null && genlock.switching_line(line - 1, plan))
+      audio_now = 0;
+
+    // Keep audio away from the windows unless the test clears the guard
+    // The bench's lines are 30 to 50 times shorter than a 1125-line one, while a lane may take 768 cycles to
+    // write a set. A packet near a window can then leave open in the model whether a fade ends before the
+    // commit or whether a FIFO write meets the next packet after the splice, and a source far off the others
+    // can end a packet a few cycles before a commit.
+    if (window_guard && genlock != null && plan != null && genlock.window_near(t - 20, t + audio_span + 820, plan))
+      audio_now = 0;
 
     // Choose the groups of this line so that each group's packets stay 1,024 cycles apart
     groups.delete();
@@ -356,7 +378,9 @@ class xpt_source;
           c_words[s][at + 2] = TRS_ONES;
         end
         void'(put_other(y_words[s], 8 + 3, hanc_end, 10'h162));
-        if (line % 3 == 1 && s == 1)
+
+        // Keep the active part of the switching line free of packets, because the splice falls there
+        if (line % 3 == 1 && s == 1 && !splice_line)
           void'(put_other(y_words[s], hanc_end + 6, per_sub, 10'h260));
       end
     end

@@ -85,8 +85,19 @@ module xpt_tb;
     .hresp      (ahb_hresp)
   );
 
-  // A single slave: its HREADYOUT is the bus HREADY
-  assign ahb_hready = ahb_hreadyout;
+  // Drive HREADY from the slave that owns the data phase
+  // A default slave, always ready with OKAY, owns every data phase that is not this block's, so HREADY
+  // stays high while the block is idle or in reset, as on a shared bus.
+  logic ahb_owner;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      ahb_owner <= 1'b0;
+    else if (ahb_hready)
+      ahb_owner <= ahb_hsel;
+  end
+
+  assign ahb_hready = !ahb_owner | ahb_hreadyout;
 
   `include "xpt_tb_core.svh"
   `include "xpt_tb_host.svh"

@@ -1,7 +1,9 @@
 // AHB side of the testbench: register accesses, commits and the host reset
 
-  function automatic void set_op(int k, bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+  function automatic void set_op(int k, bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2,
+                                 bit other = 0);
     u_ahb.op_write[k] = write;
+    u_ahb.op_other[k] = other;
     u_ahb.op_address[k] = address;
     u_ahb.op_wdata[k] = data;
     u_ahb.op_size[k] = size;
@@ -17,8 +19,8 @@
   task automatic run_plain(int count);
     string problem;
     ahb_run(count);
-    problem = host.check_plain(count, u_ahb.op_write, u_ahb.op_address, u_ahb.op_wdata, u_ahb.result_rdata,
-                               u_ahb.result_error, u_ahb.result_waits, u_ahb.result_time);
+    problem = host.check_plain(count, u_ahb.op_other, u_ahb.op_write, u_ahb.op_address, u_ahb.op_wdata,
+                               u_ahb.result_rdata, u_ahb.result_error, u_ahb.result_waits, u_ahb.result_time);
     if (problem != "")
       fail(problem);
   endtask
@@ -114,7 +116,8 @@
   endtask
 
   // Pulse the AHB reset and check that the slave holds HREADYOUT low meanwhile
-  task automatic host_reset(int length);
+  // Without end_reset, hresetn is still low on return, at a falling edge of hclk.
+  task automatic host_reset(int length, bit end_reset = 1);
     @(negedge hclk);
     #(HCLK_PERIOD * 0.3);
     hresetn = 0;
@@ -127,5 +130,20 @@
       if (ahb_hreadyout !== 1'b0)
         fail("HREADYOUT is high while hresetn is low");
     end
-    hresetn = 1;
+    if (end_reset)
+      hresetn = 1;
   endtask
+
+  // Note the time of the latest core_clk edge
+  realtime core_edge_at = 0;
+
+  always @(posedge core_clk)
+    core_edge_at = $realtime;
+
+  // Give the time from the hclk edge that comes ahead cycles after now to the next core_clk edge, in core periods
+  function automatic real core_phase(int ahead);
+    real lag;
+    lag = ($realtime + real'(ahead) * HCLK_PERIOD - core_edge_at) / core_period;
+    lag = lag - $floor(lag);
+    return (lag == 0.0) ? 0.0 : 1.0 - lag;
+  endfunction

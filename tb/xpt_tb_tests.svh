@@ -1,11 +1,19 @@
 // Test sequences of the testbench
 
+  // Cycles from a line's nominal EAV to its commit point, by which OPEN exceeds HALF to centre the window
+  int splice_cycles;
+
   // Build sixteen sources and the genlock strobes
   task automatic setup_streams(int rate_numerator, int rate_denominator, int words_in_sub, int hanc_words,
                                int burst, bit shared, int groups = 2, bit phased = 0);
     xpt_pacer pacer;
-    per_sub = words_in_sub;
     hanc = hanc_words;
+
+    // Give the line at least 16 active words in each sub-stream, so that a source 32 words ahead loses only
+    // active words at the splice, and keep the line a whole number of cycles
+    per_sub = (words_in_sub < hanc + 28) ? hanc + 28 : words_in_sub;
+    while ((4 * per_sub * rate_denominator) % rate_numerator != 0)
+      per_sub++;
     frame_lines = 8;
     switch_absolute = 5;
     line_period = 4 * per_sub * rate_denominator / rate_numerator;
@@ -14,7 +22,10 @@
     genlock.frame_phase[1] = 3;
     genlock.frame_phase[2] = 0;
     genlock.frame_phase[3] = 1;
-    plan = make_plan(line_period / 2, line_period, line_period / 2);
+
+    // Place the commit point after the EAV group, the blanking, the SAV and eight active words
+    splice_cycles = 4 * (hanc + 20) * rate_denominator / rate_numerator;
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
     shared_pacer = new(rate_numerator, rate_denominator, burst, seed);
     for (int i = 0; i < INPUTS; i++) begin
       if (shared)
@@ -80,7 +91,8 @@
   // Wait until the switching windows of the next frame have closed
   task automatic wait_frame_switch();
     longint target;
-    target = ((cycle / frame_cycles()) + 1) * frame_cycles() + longint'(switch_absolute) * line_period + line_period;
+    target = ((cycle / frame_cycles()) + 1) * frame_cycles() + longint'(switch_absolute) * line_period + line_period +
+             splice_cycles;
     if (target - cycle < line_period)
       target += frame_cycles();
     wait_until(target);
@@ -158,34 +170,233 @@
   endtask
 
   // Switch between sources up to about half a line early or late, on line 2 in three of the slots
+  // Inputs 0 to 11 are spread over most of a line, and outputs 0 to 11 switch among them. Inputs 12 to 15
+  // share one valid pattern and stand 0 words, 16 words ahead, 32 words ahead and 32 words behind, and
+  // outputs 12 to 15 switch among them with the splice checks.
   task automatic test_offset();
     xpt_config c;
-    setup_streams(3, 4, 63, 40, 3, 0, 1);
-    for (int i = 0; i < INPUTS; i++)
-      sources[i].offset = longint'((real'(i) - 7.5) / 7.5 * 0.42 * real'(4 * per_sub));
+    int commits[OUTPUTS];
+    longint lead[4] = '{0, 16, 32, -32};
+    setup_streams(3, 4, 72, 40, 3, 0, 1);
+    for (int i = 0; i < 12; i++)
+      sources[i].offset = longint'((real'(i) - 5.5) / 5.5 * 0.42 * real'(4 * per_sub));
+    for (int i = 12; i < INPUTS; i++) begin
+      sources[i].offset = lead[i - 12];
+      sources[i].pacer = sources[12].pacer;
+      sources[i].audio_offset = 0;
+      sources[i].group_phase = 3;
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+    end
 
     // Strobe the frame of slots 0 to 2 on the line before the switching line, which makes that line 2
     for (int s = 0; s < 3; s++)
       genlock.frame_phase[s] = 4;
-    plan = make_plan(line_period / 2, line_period, line_period / 2);
-    for (int i = 0; i < INPUTS; i++)
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
+
+    // Let only the inputs within 32 words of each other carry audio next to the windows
+    for (int i = 0; i < INPUTS; i++) begin
       sources[i].plan = plan;
+      sources[i].window_guard = (i < 12);
+    end
     c = plan.copy();
     start(c);
     wait_frame_switch();
-    for (int o = 0; o < OUTPUTS; o++)
-      c.source[o] = (o + 8) % 16;
-    switch_to(c, "switch to input o+8");
-    for (int o = 0; o < OUTPUTS; o++)
-      c.source[o] = 15 - o;
-    switch_to(c, "switch to input 15-o");
-    for (int o = 0; o < OUTPUTS; o++)
-      if (model.outputs[o].window_commits < 2)
-        fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
+    for (int o = 0; o < 12; o++)
+      commits[o] = model.outputs[o].window_commits;
+    for (int o = 0; o < 12; o++)
+      c.source[o] = (o + 6) % 12;
+    switch_to(c, "switch to input o+6");
+    for (int o = 0; o < 12; o++)
+      c.source[o] = 11 - o;
+    switch_to(c, "switch to input 11-o");
+    for (int o = 0; o < 12; o++)
+      if (model.outputs[o].window_commits - commits[o] != 2)
+        fail($sformatf("output %0d committed %0d times at its commit word, expected 2", o,
+                       model.outputs[o].window_commits - commits[o]));
+    part_splice(c);
+  endtask
+
+  // Switch outputs 12 to 15 four times between sources up to 32 words apart, with audio packets at the splice
+  // Each output starts on its own input and alternates with input 12, or output 12 with input 13. The new
+  // source is thus 16 words ahead or behind on outputs 12 and 13, 32 words behind on output 14 and 32 words
+  // ahead on output 15, and the other way round on the next switch. Each of these inputs has a packet of group 1
+  // right after its EAV group on the switching line.
+  task automatic part_splice(xpt_config c);
+    int partner[4] = '{13, 12, 12, 12};
+    int commits[4];
+    splice_start(16'hF000);
+    trs_mask = 16'hF000;
+    trs_check = 1;
+    wait_frame_switch();
+    for (int o = 12; o < OUTPUTS; o++)
+      commits[o - 12] = model.outputs[o].window_commits;
+    for (int k = 0; k < 4; k++) begin
+      for (int o = 12; o < OUTPUTS; o++)
+        c.source[o] = (k % 2 == 0) ? partner[o - 12] : o;
+      switch_to(c, $sformatf("splice %0d between sources up to 32 words apart", k + 1));
+    end
+
+    // Let the sets of the last new sources reach the outputs
+    wait_frame_switch();
+    splice_stop();
+    trs_check = 0;
+    for (int o = 12; o < OUTPUTS; o++)
+      if (model.outputs[o].window_commits - commits[o - 12] != 4)
+        fail($sformatf("output %0d committed %0d times at its commit word, expected 4", o,
+                       model.outputs[o].window_commits - commits[o - 12]));
+  endtask
+
+  // Splice check state of each input and watched output
+  bit splice_watching;
+  logic [15:0] splice_mask;
+  longint splice_from;
+  xpt_anc_parser splice_in_parsers[INPUTS];
+  xpt_anc_parser splice_out_parsers[OUTPUTS];
+  int splice_in_roles[INPUTS][16];
+  logic [9:0] splice_in_words[INPUTS][24];
+  logic [9:0] splice_out_words[OUTPUTS][24];
+  sample_t splice_due[OUTPUTS][16][$];
+  bit splice_synced[OUTPUTS][16];
+  int splice_checked[OUTPUTS][16];
+
+  // Start watching the outputs of mask after one line in which the parsers find the packets
+  task automatic splice_start(logic [15:0] mask);
+    for (int i = 0; i < INPUTS; i++) begin
+      splice_in_parsers[i] = new();
+      for (int k = 0; k < 16; k++)
+        splice_in_roles[i][k] = -1;
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      splice_out_parsers[o] = new();
+      for (int ch = 0; ch < 16; ch++) begin
+        splice_due[o][ch].delete();
+        splice_synced[o][ch] = 0;
+        splice_checked[o][ch] = 0;
+      end
+    end
+    splice_mask = mask;
+    splice_from = cycle + line_period;
+    splice_watching = 1;
+    fork
+      while (splice_watching) begin
+        @(negedge core_clk);
+        splice_step(cycle);
+      end
+    join_none
+  endtask
+
+  // Stop watching and require that every faded channel of every watched output was followed
+  task automatic splice_stop();
+    int total;
+    splice_watching = 0;
+    @(negedge core_clk);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (!splice_mask[o])
+        continue;
+      total = 0;
+      for (int ch = 0; ch < 4 * FADE_GROUPS; ch++) begin
+        if (!splice_synced[o][ch] || splice_checked[o][ch] < 4)
+          fail($sformatf("output %0d channel %0d: only %0d re-embedded samples were followed", o, ch,
+                         splice_checked[o][ch]));
+        total += splice_checked[o][ch];
+      end
+      $display("[%s] output %0d: %0d re-embedded samples in order, two sample sets behind the source throughout",
+               test_name, o, total);
+    end
+  endtask
+
+  // Check the input words of cycle now and the output words that entered LATENCY cycles earlier
+  // At a falling clock edge the inputs of cycle now are on the ports and the model has taken every earlier cycle.
+  task automatic splice_step(longint now);
+    longint c;
+    int k;
+    int i;
+    int g;
+    logic [9:0] word;
+    xpt_anc_parser parser;
+    k = int'(now) & 15;
+
+    // Parse the C channel of sub-stream 0 of every input, and note the samples that each lane takes
+    for (i = 0; i < INPUTS; i++) begin
+      splice_in_roles[i][k] = -1;
+      if (!sdi_in_valid[i] || sdi_in_sub[2 * i +: 2] != 2'd0)
+        continue;
+      word = sdi_in_data[20 * i +: 10];
+      parser = splice_in_parsers[i];
+      parser.update(word);
+      splice_in_roles[i][k] = parser.role;
+      if (parser.role == ANC_UDW && parser.word_index >= 8 && parser.word_index < 24)
+        splice_in_words[i][parser.word_index] = word;
+      g = group_of_did(parser.did);
+      if (parser.role != ANC_CS || !parser.is_audio() || g > FADE_GROUPS)
+        continue;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (!splice_mask[o] || model.outputs[o].active != i)
+          continue;
+        for (int ch = 0; ch < 4; ch++)
+          splice_due[o][4 * (g - 1) + ch].push_back(
+            sample_of_words(splice_in_words[i][8 + 4 * ch], splice_in_words[i][9 + 4 * ch],
+                            splice_in_words[i][10 + 4 * ch], splice_in_words[i][11 + 4 * ch]));
+      end
+    end
+
+    // Give every output word the packet role that its input word had
+    c = now - LATENCY;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (!splice_mask[o] || !model.has_record(o, c) || !sdi_out_valid[o] || sdi_out_sub[2 * o +: 2] != 2'd0)
+        continue;
+      word = sdi_out_data[20 * o +: 10];
+      parser = splice_out_parsers[o];
+      parser.update(word);
+      if (c < splice_from)
+        continue;
+      i = model.ring[o][int'(c) & 15].source;
+      if (parser.role != splice_in_roles[i][int'(c) & 15])
+        fail($sformatf("output %0d: a C word of input %0d that has packet role %0d there has role %0d on the output%s",
+                       o, i, splice_in_roles[i][int'(c) & 15], parser.role,
+                       (parser.role == ANC_NONE) ? ", a packet without its header" : ""));
+      if (parser.role == ANC_UDW && parser.word_index >= 8 && parser.word_index < 24)
+        splice_out_words[o][parser.word_index] = word;
+      g = group_of_did(parser.did);
+      if (parser.role == ANC_UDW && parser.word_index == 23 && parser.is_audio() && g <= FADE_GROUPS)
+        check_splice_samples(o, g);
+    end
+  endtask
+
+  // Hold each re-embedded sample to the next one due, with exactly one more set waiting behind it
+  task automatic check_splice_samples(int o, int g);
+    int channel;
+    sample_t seen;
+    for (int ch = 0; ch < 4; ch++) begin
+      channel = 4 * (g - 1) + ch;
+      seen = sample_of_words(splice_out_words[o][8 + 4 * ch], splice_out_words[o][9 + 4 * ch],
+                             splice_out_words[o][10 + 4 * ch], splice_out_words[o][11 + 4 * ch]);
+
+      // Skip the sets written before the watch began, up to the first sample that it saw taken
+      if (!splice_synced[o][channel]) begin
+        if (splice_due[o][channel].size() == 0 || splice_due[o][channel][0] != seen) begin
+          if (splice_due[o][channel].size() > 2)
+            fail($sformatf("output %0d channel %0d: re-embedded %s, none of the samples due", o, channel,
+                           sample_text(seen)));
+          continue;
+        end
+        splice_synced[o][channel] = 1;
+      end
+      if (splice_due[o][channel].size() == 0)
+        fail($sformatf("output %0d channel %0d: re-embedded %s with no sample due", o, channel, sample_text(seen)));
+      if (splice_due[o][channel][0] != seen)
+        fail($sformatf("output %0d channel %0d: re-embedded %s where %s was due, so a sample was lost", o, channel,
+                       sample_text(seen), sample_text(splice_due[o][channel][0])));
+      void'(splice_due[o][channel].pop_front());
+      if (splice_due[o][channel].size() != 1)
+        fail($sformatf("output %0d channel %0d: %0d sample sets wait behind the one re-embedded, not 1, so the audio delay changed",
+                       o, channel, splice_due[o][channel].size()));
+      splice_checked[o][channel]++;
+    end
   endtask
 
   // Open windows of one and two cycles at and after the line strobe, and one of no cycle
-  // No CR1 word enters in so short a window, so the outputs commit as the window closes. Every input is
+  // No commit word enters in so short a window, so the outputs commit as the window closes. Every input is
   // then in its EAV group and outside any ANC packet, and each output moves to an input of the same offset.
   task automatic part_short_windows(xpt_config c);
     for (int s = 0; s < SLOTS; s++) begin
@@ -237,7 +448,7 @@
     switch_to(c, "switch again between sources up to 16 words apart");
     for (int o = 0; o < OUTPUTS; o++)
       if (first[o] >= 0 && model.outputs[o].window_commits < 2)
-        fail($sformatf("output %0d committed %0d times at a CR1 word, expected 2", o, model.outputs[o].window_commits));
+        fail($sformatf("output %0d committed %0d times at its commit word, expected 2", o, model.outputs[o].window_commits));
   endtask
 
   function automatic int injected_total();
@@ -380,14 +591,7 @@
     commit();
     wait_cycles(line_period);
     host_reset(5);
-
-    // Access in the first cycle after hresetn rises
-    set_op(0, 1, 12'h014, output_value(c, 5));
-    ahb_run(1);
-    if (u_ahb.result_error[0] || u_ahb.address_waits < 1 || u_ahb.address_waits > 4)
-      fail($sformatf("first access after hresetn: %s after %0d wait states, expected OKAY after 1 to 4",
-                     u_ahb.result_error[0] ? "ERROR" : "OKAY", u_ahb.address_waits));
-    registers.write(12'h014, output_value(c, 5));
+    part_first_access(c);
     check_register_map();
     wait_frame_switch();
     expect_active(c, "switch across the AHB reset");
@@ -411,6 +615,159 @@
     commit();
     wait_frame_switch();
     expect_active(c, "commit after the AHB reset");
+    check_status();
+  endtask
+
+  // Check a transfer that followed the release of hresetn, and apply it to the register model
+  task automatic check_first_access(int k, string step, bit error, int waits, int error_waits);
+    string problem;
+    if (k == 0 && u_ahb.address_waits != 0)
+      fail($sformatf("%s: address phase held for %0d cycles with the default slave's HREADY high", step,
+                     u_ahb.address_waits));
+    if (u_ahb.result_error[k] != error || u_ahb.result_waits[k] != waits || u_ahb.result_error_waits[k] != error_waits)
+      fail($sformatf("%s: %s after %0d wait states, %0d of them with HRESP high; expected %s after %0d, %0d with HRESP high",
+                     step, u_ahb.result_error[k] ? "ERROR" : "OKAY", u_ahb.result_waits[k], u_ahb.result_error_waits[k],
+                     error ? "ERROR" : "OKAY", waits, error_waits));
+    if (error)
+      return;
+    if (u_ahb.op_write[k]) begin
+      registers.write(u_ahb.op_address[k], u_ahb.op_wdata[k]);
+    end else begin
+      problem = host.read_problem(u_ahb.op_address[k], u_ahb.result_rdata[k], u_ahb.result_time[k]);
+      if (problem != "")
+        fail({step, ": ", problem});
+    end
+  endtask
+
+  // Release hresetn just after the hclk edge that starts the prepared transfers, as AHB-Lite releases it
+  task automatic release_with_access(int count);
+    fork
+      ahb_run(count);
+      begin
+        @(posedge hclk);
+        #(HCLK_PERIOD * 0.2);
+        hresetn = 1;
+      end
+    join
+  endtask
+
+  // Access the block in the first cycles after hresetn rises, while the default slave holds HREADY high
+  // The synchronized reset releases at the second hclk edge that sees hresetn high. An address phase that
+  // ends at that edge is served at once, and one that ends at the first such edge waits a cycle.
+  task automatic part_first_access(xpt_config c);
+    set_op(0, 1, 12'h014, output_value(c, 5));
+    set_op(1, 0, 12'h014, '0);
+    ahb_run(2);
+    check_first_access(0, "write in the cycle after hresetn rises", 0, 0, 0);
+    check_first_access(1, "read behind it", 0, 0, 0);
+
+    // Write and read back in the cycle in which hresetn rises
+    host_reset(5, 0);
+    set_op(0, 1, 12'h018, output_value(c, 6));
+    set_op(1, 0, 12'h018, '0);
+    release_with_access(2);
+    check_first_access(0, "write in the cycle in which hresetn rises", 0, 1, 0);
+    check_first_access(1, "read behind it", 0, 0, 0);
+
+    // Read the reset value in that cycle
+    host_reset(5, 0);
+    set_op(0, 0, 12'h018, '0);
+    set_op(1, 0, 12'h218, '0);
+    release_with_access(2);
+    check_first_access(0, "read in the cycle in which hresetn rises", 0, 1, 0);
+    check_first_access(1, "read behind it", 0, 0, 0);
+
+    // Give a transfer of a bad size in that cycle its ERROR after the wait
+    host_reset(5, 0);
+    set_op(0, 1, 12'h008, 32'h0000_000F, 3'd1);
+    set_op(1, 0, 12'h014, '0);
+    release_with_access(2);
+    check_first_access(0, "transfer of a bad size in the cycle in which hresetn rises", 1, 2, 1);
+    check_first_access(1, "read behind it", 0, 0, 0);
+    $display("[%s] accesses in the first cycles after hresetn done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Run COMMIT, a map write and a second COMMIT or a CLEAR back to back, with the core_clk edge that first
+  // samples the request at a phase between low and high of a core period after the hclk edge that raises it
+  task automatic commit_in_handshake(bit do_clear, int o, int source, real low, real high, string step);
+    xpt_config first;
+    string problem;
+    real phase;
+    forever begin
+      @(posedge hclk);
+      phase = core_phase(3);
+      if ($realtime > host.busy_may_until &&
+          host.commit_quiet(registers.pending(), genlock, cycle, 11 + 24 * hclk_in_core) && phase >= low && phase < high)
+        break;
+    end
+    first = registers.pending();
+    set_op(0, 1, 12'h200, 32'h1);
+    set_op(1, 1, 12'(4 * o), (registers.read(12'(4 * o)) & 32'hFFFF_FFF0) | 32'(source));
+    set_op(2, 1, 12'h200, do_clear ? 32'h2 : 32'h1);
+    set_op(3, 0, 12'h204, '0);
+
+    // Pass each transfer to the models as its data phase ends
+    fork
+      ahb_run(4);
+      for (int k = 0; k < 3; k++) begin
+        @(u_ahb.transfer_done);
+        case (u_ahb.last_done)
+          0: problem = host.commit_result(first, 1, 0, u_ahb.result_error[0], u_ahb.result_waits[0],
+                                          u_ahb.result_time[0], u_ahb.result_cycle[0]);
+          1: begin
+            if (u_ahb.result_error[1] || u_ahb.result_waits[1] != 0)
+              problem = $sformatf("map write during the handshake: %s after %0d wait states, expected OKAY with none",
+                                  u_ahb.result_error[1] ? "ERROR" : "OKAY", u_ahb.result_waits[1]);
+            registers.write(u_ahb.op_address[1], u_ahb.op_wdata[1]);
+          end
+          default: begin
+            if (u_ahb.result_error[2] || u_ahb.result_waits[2] < 1 || u_ahb.result_waits[2] > 40)
+              problem = $sformatf("%s during the handshake: %s after %0d wait states, expected OKAY after 1 to 40",
+                                  do_clear ? "CLEAR" : "COMMIT", u_ahb.result_error[2] ? "ERROR" : "OKAY",
+                                  u_ahb.result_waits[2]);
+            host.accept_commit(registers.pending(), !do_clear, do_clear, u_ahb.result_time[2], u_ahb.result_cycle[2]);
+          end
+        endcase
+        if (problem != "")
+          fail({step, ": ", problem});
+      end
+    join
+    problem = host.read_problem(12'h204, u_ahb.result_rdata[3], u_ahb.result_time[3]);
+    if (u_ahb.result_error[3] || u_ahb.result_waits[3] != 0 || problem != "")
+      fail($sformatf("%s: STATUS read behind the second command: %s after %0d wait states %s", step,
+                     u_ahb.result_error[3] ? "ERROR" : "OKAY", u_ahb.result_waits[3], problem));
+    $display("[%s] %s: request raised %0.2f core periods before a core_clk edge, second command after %0d wait states",
+             test_name, step, phase, u_ahb.result_waits[2]);
+  endtask
+
+  // Commit twice during one handshake at two phases of hclk against core_clk, then CLEAR during a handshake
+  // Output 11 gets one source before the first COMMIT and another from the write between them, so a lost
+  // second COMMIT leaves it on the first.
+  task automatic part_commit_in_handshake(xpt_config c);
+    int first_source[2] = '{5, 3};
+    int second_source[2] = '{6, 9};
+    real low[2] = '{0.05, 0.55};
+    real high[2] = '{0.30, 0.80};
+    for (int p = 0; p < 2; p++) begin
+      c.source[11] = first_source[p];
+      set_op(0, 1, 12'h02C, output_value(c, 11));
+      run_plain(1);
+      c.source[11] = second_source[p];
+      commit_in_handshake(0, 11, second_source[p], low[p], high[p],
+                          $sformatf("COMMIT, map write and COMMIT at phase %0.2f to %0.2f", low[p], high[p]));
+      wait_frame_switch();
+      expect_active(c, "the second COMMIT of one handshake");
+      check_status();
+    end
+
+    // Set a sticky bit and CLEAR it behind a COMMIT
+    sources[6].inject[1] = xpt_source::INJECT_ECC;
+    while (sources[6].inject[1] != xpt_source::INJECT_NONE)
+      wait_cycles(100);
+    wait_cycles(line_period);
+    check_status();
+    commit_in_handshake(1, 11, c.source[11], 0.0, 1.0, "COMMIT, map write and CLEAR");
+    wait_cycles(100);
     check_status();
   endtask
 
@@ -442,6 +799,16 @@
     set_op(0, 1, 12'h200, 32'h0);
     run_plain(1);
     check_register_map();
+
+    // Interleave transfers to another slave, which the block must ignore
+    set_op(0, 1, 12'h008, 32'h0000_0021);
+    set_op(1, 1, 12'h008, 32'h0000_0033, 3'd2, 1);
+    set_op(2, 0, 12'h008, '0);
+    set_op(3, 1, 12'h200, 32'h0000_0003, 3'd2, 1);
+    set_op(4, 0, 12'h204, '0, 3'd2, 1);
+    set_op(5, 0, 12'h008, '0);
+    run_plain(6);
+    check_status();
 
     // Bad sizes and addresses get a two-cycle ERROR and change nothing
     foreach (sizes[k]) begin
@@ -485,6 +852,7 @@
     wait_frame_switch();
     expect_active(c, "COMMIT twice");
     check_status();
+    part_commit_in_handshake(c);
 
     // Clear the sticky bits, set one by an ECC error, and clear it with a commit
     commit(0, 1);
@@ -500,6 +868,33 @@
     check_status();
     check_register_map();
     $display("[%s] register checks done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Keep group 2 audio off input i, whose lines carry one group each
+  // A packet that part_audio corrupts still goes out, because the de-embedder drops it and it counts
+  // among the injected errors.
+  task automatic drop_group_two(int i);
+    longint next_line;
+    bit drop;
+    forever begin
+      next_line = sources[i].line_index + 1;
+      drop = (((next_line + sources[i].group_phase) % 4 + 4) % 4 == 1) &&
+             sources[i].inject[1] != xpt_source::INJECT_CHECKSUM && sources[i].inject[1] != xpt_source::INJECT_ECC;
+      sources[i].audio_subs[0] = !drop;
+      wait_cycles(32);
+    end
+  endtask
+
+  // Check in the model that lane 0 of output o has ended its fade with its sets and lane 1 still runs without one
+  task automatic check_lanes(int o);
+    if (model.outputs[o].fading[0] || model.outputs[o].sets_written[0] == 0 || !model.outputs[o].fading[1] ||
+        model.outputs[o].sets_written[1] != 0)
+      fail($sformatf("output %0d: lane 0 has %0s its fade after %0d sets, lane 1 has %0s it after %0d sets, expected lane 0 done and lane 1 running without a set",
+                     o, model.outputs[o].fading[0] ? "not ended" : "ended", model.outputs[o].sets_written[0],
+                     model.outputs[o].fading[1] ? "not ended" : "ended", model.outputs[o].sets_written[1]));
+    else
+      $display("[%s] output %0d: lane 0 ended its fade after %0d sets, lane 1 waits for its timeout", test_name, o,
+               model.outputs[o].sets_written[0]);
   endtask
 
   // Switching, audio, fades, the fade timeout, dark and unlocked inputs, the AHB reset alone and the register map
@@ -519,18 +914,22 @@
     sources[12].audio_enable = 0;
     sources[13].mode = xpt_source::DARK;
     sources[14].mode = xpt_source::NO_TRS;
+    fork
+      drop_group_two(4);
+    join_none
     c = plan.copy();
     c.source[12] = 13;
     c.source[13] = 14;
     for (int k = 0; k < 4; k++) begin
-      c.source[timed[k]] = 12;
+      c.source[timed[k]] = (k < 2) ? 12 : 4;
       c.fade_step[timed[k]] = 16384;
     end
     start(c);
     trs_mask = 16'h0FFF;
     trs_check = 1;
 
-    // Outputs 3, 7, 8 and 15 fade to the input without audio, so only the timeout ends their fades
+    // Outputs 3 and 7 fade to the input without audio, and outputs 8 and 15 to the input without group 2
+    // Only the timeout ends the fades of outputs 3 and 7, and of lane 1 of outputs 8 and 15.
     wait_frame_switch();
     expect_active(c, "switch to the silent, dark and unlocked inputs");
     timeout_commit = model.outputs[timed[0]].fade_commit;
@@ -540,6 +939,8 @@
     check_status();
     part_switch(c);
     part_fades(c);
+    check_lanes(timed[2]);
+    check_lanes(timed[3]);
     part_slow_fades(c, 16'h0077);
     part_dark(c);
     part_host_reset(c);
