@@ -10,10 +10,20 @@ RTL_DIR        ?= $(CURDIR)/rtl
 RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_SCRIPTS   := flow/scripts
 
+include flow/xpt_partition/rtl.mk
+PART_RTL_FILES  = $(addprefix $(RTL_DIR)/,$(PARTITION_RTL))
+
 PART           := $(FLOW_BUILD)/xpt_partition
 TOP            := $(FLOW_BUILD)/muhabura_xpt
 PART_SDC       := constraints/xpt_partition.func.sdc constraints/xpt_partition.common.sdc
+PART_LAYOUT    := flow/xpt_partition/config.mk flow/xpt_partition/layout.mk constraints/xpt_partition.layout.sdc constraints/xpt_partition.common.sdc \
+  $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl
+PART_VIEWS     := $(PART)/xpt_partition.lef $(PART)/xpt_partition_slow.lib $(PART)/xpt_partition_typical.lib \
+  $(PART)/xpt_partition_fast.lib
 TOP_SDC        := constraints/muhabura_xpt.func.sdc constraints/muhabura_xpt.common.sdc
+TOP_LAYOUT     := flow/muhabura_xpt/config.mk flow/muhabura_xpt/layout.mk constraints/muhabura_xpt.layout.sdc \
+  constraints/muhabura_xpt.common.sdc $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl \
+  $(PART_VIEWS) $(PART)/final.gds
 
 # ORFS with a level's configuration, build folder and the project's own settings
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -28,6 +38,14 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 run_stage = QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) \
   && cp $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base/$(3).log $(FLOW_BUILD)/$(1)/$(3).log
 
+# Stream a level's final DEF to GDS as ORFS does, from its results folder, because the layer file that it
+# generates there finds the LEFs relative to the DEF. The kit has no GDS for the fakeram macros, so they stay
+# empty cells.
+orfs_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+stream = cp $(FLOW_BUILD)/$(1)/final.def $(orfs_results)/6_final.def \
+  && GDS_ALLOW_EMPTY='fakeram7_.*' $(call orfs,$(1)) do-gds $(2) \
+  && cp $(orfs_results)/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+
 # Hash a stage's inputs into LEVEL/STAGE.inputs, touching it only when a hash changes. Each stage depends on
 # that file rather than on the dates of its inputs, so it reruns only when the content of one of them changes.
 define stage_inputs
@@ -37,8 +55,8 @@ $(1)/$(2).inputs: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): $(2) inputs changed"; fi
 endef
 
-.PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-abstract \
-  top-synth top-floorplan top-tech-rules top-pdn top-scan top-place
+.PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-cts part-route \
+  part-views top-synth top-floorplan top-tech-rules top-pdn top-scan top-place top-cts top-route
 FORCE:
 
 # Partition
@@ -48,9 +66,11 @@ part-tech-rules: $(PART)/3_tech_rules.odb
 part-pdn: $(PART)/4_pdn.odb
 part-scan: $(PART)/5_scan.odb
 part-place: $(PART)/6_place.odb
-part-abstract: $(PART)/xpt_partition.lef $(PART)/xpt_partition.lib
+part-cts: $(PART)/7_cts.odb
+part-route: $(PART)/final.odb $(PART)/final.gds
+part-views: $(PART_VIEWS)
 
-$(eval $(call stage_inputs,$(PART),synth,$(RTL_FILES) flow/xpt_partition/config.mk $(PART_SDC)))
+$(eval $(call stage_inputs,$(PART),synth,$(PART_RTL_FILES) flow/xpt_partition/rtl.mk flow/xpt_partition/config.mk $(PART_SDC)))
 $(PART)/1_synth.v: $(PART)/synth.inputs
 	$(call orfs,xpt_partition) clean_synth
 	$(call orfs,xpt_partition) $(abspath $(PART))/orfs/results/asap7/xpt_partition/base/1_2_yosys.v
@@ -80,9 +100,21 @@ $(eval $(call stage_inputs,$(PART),place,$(PART)/5_scan.odb $(FLOW_SCRIPTS)/plac
 $(PART)/6_place.odb: $(PART)/place.inputs
 	$(call run_stage,xpt_partition,place,6_place)
 
-$(eval $(call stage_inputs,$(PART),abstract,$(PART)/6_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(PART_SDC)))
-$(PART)/xpt_partition.lef $(PART)/xpt_partition.lib &: $(PART)/abstract.inputs
-	$(call run_stage,xpt_partition,abstract,7_abstract)
+$(eval $(call stage_inputs,$(PART),cts,$(PART)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PART_LAYOUT)))
+$(PART)/7_cts.odb: $(PART)/cts.inputs
+	$(call run_stage,xpt_partition,cts,7_cts)
+
+$(eval $(call stage_inputs,$(PART),route,$(PART)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(PART_LAYOUT)))
+$(PART)/final.odb $(PART)/final.gds &: $(PART)/route.inputs
+	$(call run_stage,xpt_partition,route,8_route)
+	$(call stream,xpt_partition)
+
+# Write each corner's view in a session of its own
+$(eval $(call stage_inputs,$(PART),views,$(PART)/final.odb $(FLOW_SCRIPTS)/views.tcl $(PART_LAYOUT)))
+$(PART_VIEWS) &: $(PART)/views.inputs
+	VIEW_CORNER=slow $(call run_stage,xpt_partition,views,9_views_slow)
+	VIEW_CORNER=typical $(call run_stage,xpt_partition,views,9_views_typical)
+	VIEW_CORNER=fast $(call run_stage,xpt_partition,views,9_views_fast)
 
 # Top
 top-synth: $(TOP)/1_synth.v
@@ -91,6 +123,8 @@ top-tech-rules: $(TOP)/3_tech_rules.odb
 top-pdn: $(TOP)/4_pdn.odb
 top-scan: $(TOP)/5_scan.odb
 top-place: $(TOP)/6_place.odb
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/final.odb $(TOP)/final.gds
 
 $(eval $(call stage_inputs,$(TOP),synth,$(RTL_FILES) flow/muhabura_xpt/config.mk $(TOP_SDC)))
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
@@ -102,7 +136,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	  $(TOP)/orfs/results/asap7/muhabura_xpt/base/1_2_yosys.v > $@
 	cp $(TOP)/orfs/logs/asap7/muhabura_xpt/base/1_2_yosys.log $(TOP)/1_synth.log
 
-$(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART)/xpt_partition.lef $(PART)/xpt_partition.lib \
+$(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART_VIEWS) \
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl \
   flow/muhabura_xpt/config.mk $(TOP_SDC)))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
@@ -125,5 +159,14 @@ $(eval $(call stage_inputs,$(TOP),place,$(TOP)/5_scan.odb $(FLOW_SCRIPTS)/place.
   flow/muhabura_xpt/config.mk $(TOP_SDC)))
 $(TOP)/6_place.odb: $(TOP)/place.inputs
 	$(call run_stage,muhabura_xpt,place,6_place)
+
+$(eval $(call stage_inputs,$(TOP),cts,$(TOP)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TOP_LAYOUT)))
+$(TOP)/7_cts.odb: $(TOP)/cts.inputs
+	$(call run_stage,muhabura_xpt,cts,7_cts)
+
+$(eval $(call stage_inputs,$(TOP),route,$(TOP)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_LAYOUT)))
+$(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/route.inputs
+	$(call run_stage,muhabura_xpt,route,8_route)
+	$(call stream,muhabura_xpt,ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(abspath $(PART))/xpt_partition.lef")
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -12,12 +12,13 @@ export VERILOG_FILES  = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE       = $(PROJECT_DIR)/constraints/muhabura_xpt.func.sdc
 export FLOW_SDC_FILE  = $(SDC_FILE)
 
-# Macros and the placed partition's abstract
+# Macros and the routed partition's views
 # The FIFO macro's Liberty lets synthesis read the partition's sources, which it then keeps as a black box.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export PARTITION_LEF   = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lef
-export PARTITION_LIB   = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lib
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export PARTITION_LEF      = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lef
+export PARTITION_SLOW_LIB = $(LEVEL_DIR)/../xpt_partition/xpt_partition_slow.lib
+export PARTITION_FAST_LIB = $(LEVEL_DIR)/../xpt_partition/xpt_partition_fast.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND     = slang
@@ -50,3 +51,6 @@ export SCAN_CHAINS = 9
 export PLACE_DENSITY = 0.66
 # Let repair buffers that land over a partition reach the west column or the east strip, in sites and rows
 export DETAIL_PLACE_MAX_DISPLACEMENT = 2600 400
+
+# Clock tree and routing
+include $(PROJECT_DIR)/flow/muhabura_xpt/layout.mk

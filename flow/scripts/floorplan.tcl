@@ -38,6 +38,28 @@ proc fix_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The highest y at or below y, in microns, that puts a macro's M4 pins on M4 tracks
+proc pins_on_track_y {master y} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M4]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set offset {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$offset eq {} && [$mterm getSigType] eq "SIGNAL" && [$box getTechLayer] eq $layer} {
+          set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set index [expr {int(floor((round($y * $dbu) + $offset - $origin) / double($pitch)))}]
+  return [expr {($origin + $index * $pitch - $offset) / double($dbu)}]
+}
+
 # Instances of a master, sorted by name
 proc instances_of {master_name} {
   set found {}
@@ -59,22 +81,32 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   set core_width [expr {floor($::env(PARTITION_WIDTH) / $site_width) * $site_width}]
   set core_height [expr {$netlist_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}]
   set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-  puts [format "Netlist area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-    $netlist_area $core_width $core_height [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
 
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
-    -site $::env(PLACE_SITE)
-  source $::env(MAKE_TRACKS)
-
-  # Place the FIFO macros in a row against the north edge, pins facing west to their re-embedders
-  set srams [instances_of $::env(SRAM_MASTER)]
+  # Raise the core two rows at a time until the FIFO macros, flush with its north edge, have their pins on M4
+  # tracks. Off the tracks, the detailed router found no path to the pins of the macro that stood just inside one
+  # of its routing windows. The core keeps its height, because two rows more changed the placement for the worse.
   set sram_master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
   set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
   set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-  set sram_y [expr {$margin + $core_height - $sram_height}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set core_bottom $margin
+  while {1} {
+    set core_top [expr {$core_bottom + $core_height}]
+    set die_height [expr {$core_top + $margin}]
+    initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+      -core_area [list $margin $core_bottom [expr {$margin + $core_width}] $core_top] -site $::env(PLACE_SITE)
+    source $::env(MAKE_TRACKS)
+    set sram_y [expr {$core_top - $sram_height}]
+    if {abs([pins_on_track_y $sram_master $sram_y] - $sram_y) < 0.5 / $dbu} {
+      break
+    }
+    set core_bottom [expr {$core_bottom + 2 * $row_height}]
+  }
+  puts [format "Netlist area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $netlist_area $core_width $core_height \
+    [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
+
+  # Place the FIFO macros in a row against the north edge, pins facing west to their re-embedders
+  set srams [instances_of $::env(SRAM_MASTER)]
   set index 0
   foreach sram $srams {
     incr index
@@ -171,11 +203,12 @@ proc bits {name low high} {
 # Place the pins
 if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   # Bring the clock in on M6 at the middle of the west edge
-  place_pin -pin_name core_clk -layer M6 -location [list 0.15 [expr {$die_height / 2}]] -pin_size {0.3 0.032}
+  set middle [expr {($core_bottom + $core_top) / 2}]
+  spread_pins core_clk west M6 [expr {$middle - 0.5}] [expr {$middle + 0.5}]
 
   # Control, audio, switching and configuration pins on the south part of the west edge, then each input
   # stream's word, valid and tag together and in order, from stream 0 at the south
-  set west [concat rst_n test_mode scan_en [bits scan_in 0 1] [bits scan_out 0 1] \
+  set west [concat rst_n scan_en [bits scan_in 0 1] [bits scan_out 0 1] \
     [bits abuf_note_valid 0 1] [bits abuf_note_input 0 7] [bits abuf_note_channel 0 7] [bits abuf_note_index 0 7] \
     abuf_req_valid [bits abuf_req_addr 0 11] abuf_rsp_valid [bits abuf_rsp_data 0 38] \
     [bits sw_window 0 3] [bits sw_line 0 43] [bits cfg_source 0 15] [bits cfg_slot 0 7] [bits cfg_fade_step 0 63] \
@@ -184,10 +217,9 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
     lappend west {*}[bits in_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] "in_valid\[$stream\]" \
       {*}[bits in_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
   }
-  set middle [expr {$die_height / 2}]
   set half [expr {[llength $west] / 2}]
-  spread_pins [lrange $west 0 [expr {$half - 1}]] west {M4 M6} $margin [expr {$middle - 0.5}]
-  spread_pins [lrange $west $half end] west {M4 M6} [expr {$middle + 0.5}] [expr {$die_height - $margin}]
+  spread_pins [lrange $west 0 [expr {$half - 1}]] west {M4 M6} $core_bottom [expr {$middle - 0.5}]
+  spread_pins [lrange $west $half end] west {M4 M6} [expr {$middle + 0.5}] $core_top
 
   # Each output's word, valid and tag together on the east edge, output 0 at the south
   set east {}
@@ -195,7 +227,7 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
     lappend east {*}[bits out_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] "out_valid\[$stream\]" \
       {*}[bits out_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
   }
-  spread_pins $east east {M4 M6} $margin [expr {$die_height - $margin}]
+  spread_pins $east east {M4 M6} $core_bottom $core_top
 } else {
   # Bring both clocks in on M7 at the south edge of the west column, off the kept-free M7 tracks
   source $::env(PROJECT_DIR)/flow/scripts/rules.tcl

@@ -23,12 +23,12 @@ proc pad_wide_cells {} {
   puts "Padded [llength $masters] masters with five or more signal pins by one site on each side"
 }
 
-# Keep clock wiring above the leaf drivers on the level's clock layers
+# Keep clock wiring above the leaf drivers on the level's clock layers, estimated on the lower one
 proc set_clock_layers {} {
   set layers $::env(CLOCK_LAYERS)
-  set_wire_rc -clock -layers $layers
+  set_wire_rc -clock -layer [lindex $layers 0]
   set_routing_layers -clock [lindex $layers 0]-[lindex $layers end]
-  puts "Clock wiring estimated and routed on [join $layers {, }]"
+  puts "Clock wiring routed on [join $layers {, }] and estimated on [lindex $layers 0]"
 }
 
 # M7 tracks, every fourth one kept free for chip-level nets

@@ -104,19 +104,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Drive a scan output port from a net, dropping the tie cell that the RTL left on it
+# Drive a scan output port from a net, dropping the tie cell that the RTL left on it and the buffers that
+# synthesis put between that tie and the port, which would otherwise stay as a second driver of the port's name
 proc drive_port {port_name net} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
   set old [$port getNet]
   $port disconnect
   $port connect $net
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set tie [[lindex [$old getITerms] 0] getInst]
-    if {[[$tie getMaster] getName] in {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set next NULL
+    if {[regexp {^(BUF|HB)} $master]} {
+      set next [[$driver findITerm A] getNet]
+    } elseif {![regexp {^TIE(LO|HI)} $master]} {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    puts "Removed $master from the old driver of $port_name"
+    set old $next
   }
 }
 

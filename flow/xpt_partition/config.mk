@@ -8,7 +8,8 @@ export LEVEL_DIR      ?= $(PROJECT_DIR)/build/xpt_partition
 
 # Sources
 export RTL_DIR       ?= $(PROJECT_DIR)/rtl
-export VERILOG_FILES  = $(sort $(wildcard $(RTL_DIR)/*.sv))
+include $(PROJECT_DIR)/flow/xpt_partition/rtl.mk
+export VERILOG_FILES  = $(addprefix $(RTL_DIR)/,$(PARTITION_RTL))
 export SDC_FILE       = $(PROJECT_DIR)/constraints/xpt_partition.func.sdc
 export FLOW_SDC_FILE  = $(SDC_FILE)
 
@@ -41,3 +42,6 @@ export SCAN_CHAINS = 2
 # Placement
 export PLACE_DENSITY = 0.66
 export DETAIL_PLACE_MAX_DISPLACEMENT = 500 100
+
+# Clock tree, routing and views
+include $(PROJECT_DIR)/flow/xpt_partition/layout.mk

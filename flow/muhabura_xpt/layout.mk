@@ -1,0 +1,28 @@
+# Top muhabura_xpt, clock tree and routing
+
+# Constraints for the layout stages and the views
+export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/muhabura_xpt.layout.sdc
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+
+# Timing repair margins, in ps
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 10
+
+# Global routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Detailed routing starts only from a global route within these slacks, in ps
+export ROUTE_SETUP_SLACK_LIMIT = -25
+export ROUTE_HOLD_SLACK_LIMIT  = -5
+
+# Fill
+export FILL_MASTERS = $(filter-out DECAP%,$(FILL_CELLS))
+
+# Stream the routed partition into the GDS
+export ADDITIONAL_GDS = $(LEVEL_DIR)/../xpt_partition/final.gds
+
+# Electrical repair margins, in percent of the Liberty limits
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10

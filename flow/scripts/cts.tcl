@@ -1,0 +1,127 @@
+# Clock tree
+set started [clock seconds]
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
+read_db $::env(LEVEL_DIR)/6_place.odb
+read_sdc $::env(LAYOUT_SDC_FILE)
+source $::env(SET_RC_TCL)
+
+# Technology rules held in this session
+source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
+pad_wide_cells
+set_clock_layers
+set_dont_use [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
+
+set block [ord::get_db_block]
+
+# Buffer the scan enable, which placement left alone because the functional constraints hold it constant
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+
+# Take the SRAMs' clock pins off their nets, so that the tree builder gives them no macro tree of their own
+set sram_clocks {}
+foreach cell [get_cells -hierarchical -filter "is_memory==1"] {
+  foreach pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    lappend sram_clocks [list $iterm [$port getName]]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $sram_clocks] SRAM clock pins off the clock nets"
+
+# Build the tree
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr full
+
+# Leaf buffers of the ungated tree below a clock port, those whose output reaches a flip-flop's clock pin
+proc leaf_buffers {port_name} {
+  set pending [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  set leaves {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        # Skip the tree builder's dummy loads, whose outputs are left open
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        if {$driver ni $leaves} {
+          lappend leaves $driver
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on a buffer beside the leaf buffer nearest to it, fed from that leaf's own input net, so
+# that the SRAM is clocked with the registers around it. The buffer is the root's, because the SRAM's clock pin
+# alone loads it with 25 fF.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach sram_clock $sram_clocks {
+  lassign $sram_clock iterm port_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest {}
+  set best_distance {}
+  foreach leaf [leaf_buffers $port_name] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set nearest $leaf
+      set best_distance $distance
+    }
+  }
+  set parent_net [[$nearest findITerm A] getNet]
+  $iterm connect $parent_net
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [list $pin_name] \
+    -location [list [expr {($pin_x - 2 * $dbu) / double($dbu)}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  puts [format "Hung %s on %s, %.1f um from its clock pin" $pin_name [$nearest getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Legalize the tree
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_latency -scenes slow -digits 1
+
+# Source the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_paths 7_cts
+report_figures 7_cts $started
+
+write_db $::env(LEVEL_DIR)/7_cts.odb
+
+# Picture
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LEVEL_DIR)/7_cts.png

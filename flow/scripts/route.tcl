@@ -1,0 +1,124 @@
+# Routing
+set started [clock seconds]
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
+read_db $::env(LEVEL_DIR)/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+
+# Technology rules held in this session
+source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
+pad_wide_cells
+set_clock_layers
+set_dont_use [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
+
+# Layers
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# Route globally, keeping the database for a look at the congestion if it fails
+proc route_globally {args} {
+  set congestion $::env(LEVEL_DIR)/8_congestion.rpt
+  if {[catch {global_route -congestion_report_file $congestion {*}$args} message]} {
+    write_db $::env(LEVEL_DIR)/8_global_route_failed.odb
+    error "Global routing overflowed, see $congestion: $message"
+  }
+  estimate_parasitics -global_routing
+}
+
+pin_access
+route_globally -verbose
+
+# Repair electrical limits, then legalize and route the moved nets again
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+route_globally -end_incremental
+
+# Repair timing on the global routes, then legalize and route the moved nets again
+proc repair_round {} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  route_globally -end_incremental
+}
+
+# Repair twice, so that the second round sees the routes that the first round's moves left. A fresh global route
+# after the first round, in place of the incremental one, made new detours: the registers' clock arrival spread
+# from 214-246 ps at placement to 222-324 ps, and setup fell from +15 ps to -145 ps.
+repair_round
+repair_round
+
+# Find the pin access points again, because the detailed router reuses them and repair has added and moved cells
+# since. With the first ones, it found no path to seven pins that had not moved.
+pin_access
+
+# Repair antennas on the global routes
+repair_antennas -iterations 3
+check_placement -verbose
+global_connect
+
+# Reports at global route
+report_paths 8_global_route
+report_figures 8_global_route $started
+write_db $::env(LEVEL_DIR)/8_global_route.odb
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LEVEL_DIR)/8_global_route.png
+
+# Stop before detailed routing unless timing is nearly met
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$setup_slack < $::env(ROUTE_SETUP_SLACK_LIMIT) || $hold_slack < $::env(ROUTE_HOLD_SLACK_LIMIT)} {
+  error [format "Timing at global route is too far from met for detailed routing: setup %.1f ps, hold %.1f ps" \
+    $setup_slack $hold_slack]
+}
+
+# Route in detail
+detailed_route -output_drc $::env(LEVEL_DIR)/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+
+# Check antennas on the detailed routes
+check_antennas -report_file $::env(LEVEL_DIR)/8_route_antennas.rpt
+set antenna_count [ant::antenna_violation_count]
+
+# Fill every row, with no decap cells, which can break spacing to the wires already routed
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+global_connect
+
+# Save before extraction, which drops the router's patches
+write_db $::env(LEVEL_DIR)/final.odb
+write_def $::env(LEVEL_DIR)/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(LEVEL_DIR)/final.v
+
+# Extract, once for both corners since the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(LEVEL_DIR)/final.spef
+read_spef -corner slow $::env(LEVEL_DIR)/final.spef
+read_spef -corner fast $::env(LEVEL_DIR)/final.spef
+
+# Reports
+report_paths 8_route
+report_figures 8_route $started
+set channel [open $::env(LEVEL_DIR)/8_route.figures.rpt a]
+puts $channel "router violations $drc_count"
+puts $channel "antenna violations $antenna_count"
+close $channel
+puts "Router violations $drc_count, antenna violations $antenna_count"
+
+# Picture
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LEVEL_DIR)/8_route.png
