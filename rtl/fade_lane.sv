@@ -51,6 +51,8 @@ module fade_lane #(
     logic       earlier;
   } notes_t;
 
+  // Keep the state encoding, so that the layout's state flops pair with the RTL's in equivalence checks
+  (* fsm_encoding = "none" *)
   state_t state;
 
   logic        active_hit;
