@@ -13,6 +13,14 @@ ports and in the registers is specified in :doc:`interface`, which is the refere
 testbench. Figures marked "estimate" rest on the kit's Liberty tables or on the planned cell counts, and the run
 records replace them with measured figures as the layout proceeds.
 
+RTL freeze
+----------
+
+The RTL was frozen on 2026-12-20, after the changes that the first partition layout and sign-off (run 04) and the
+second review of the plan (design review, findings 13 to 16) called for. The outline was fixed with it, from the
+partitions' size and the first top-level global route (run 05), as `Outline`_ derives. From then on, an RTL change is made only for a report, a review finding or a
+failing test, and its commit message names which.
+
 Design
 ------
 
@@ -183,15 +191,24 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle, taller than wide, so that the two long edges carry the 368 stream inputs on the west and
-the 368 stream outputs on the east. The first estimate was about 210 x 260 um. The first placement, with the
-partitions at 56% of their counted cells, gave 212.2 x 287.3 um (aspect ratio 1.354), and the outline is fixed at RTL
-freeze from the counted cells, within the aspect ratio of 1.2 to 1.4 that the block implementation specification
-(section Targets) allows.
+the 368 stream outputs on the east. It is fixed at RTL freeze at **222.156 x 297.72 um** (66,140 um\ :sup:`2`,
+aspect ratio 1.340), derived as follows:
+
+- Each partition is sized for 56% utilization of its synthesized cells (5,183 um\ :sup:`2`) on a core 135.972 um
+  wide, which gives 68.58 um of core height. Its core is raised by 1.62 um so that the FIFO macros' pins sit on M4
+  tracks, and with its margins the partition is 138.132 x 72.36 um.
+- Four partitions, three 2 um channels and the top's 1.08 um margins give 297.72 um of height.
+- The width is the west column (80 um), a partition and the east strip (4 um), rounded to the site: 222.156 um.
+
+The west column was planned at 70 um for about 15,000 top cells. The top synthesizes to about 33,800 cells, and
+the first top-level global route (run 05) overflowed over the east SRAM, where every signal from the logic column
+to the partitions crosses on M5 to M7. A 70 um column would also give an aspect ratio of 1.403, over the limit of 1.4
+in the block implementation specification (section Targets). The column is therefore 80 um wide.
 
 ::
 
-              west column, 70 um           four partition strips, 136 um         east strip
-     260 +----------+---------+----------+--------------------------------------+---+
+              west column, 80 um           four partition strips, 138 um         east strip
+   297.7 +----------+---------+----------+--------------------------------------+---+
          |          |         |          | u_part3                              |   |
          |  SRAM    |  logic  |  SRAM    +--------------------------------------+   |
          |  (MY)    |  column |          | u_part2                              | o |
@@ -202,19 +219,20 @@ freeze from the counted cells, within the aspect ratio of 1.2 to 1.4 that the bl
          | generator, crossings, resets, | u_part0                              | t |
          | clock entry                   |                                      |   |
        0 +-------------------------------+--------------------------------------+---+
-         0                              70                                     206  210
+         0                              80                                     218  222
          south edge: AHB-Lite, genlock, clocks, resets, test
 
 West column
 ~~~~~~~~~~~
 
-The top's own region is a column along the west edge, about 70 um wide.
+The top's own region is a column along the west edge, 80 um wide.
 
 - Its north part holds the two 2048x39 SRAMs, each 20.33 x 166.6 um with all pins on one long edge (M4). They
   stand face to face, the west one mirrored, with a logic column of about 25 um between them. The logic column
   holds the input registers, the de-embedders, the audio buffer's arbiter and queues, and both SRAM ports, so that
-  the SRAM pins face the logic that uses them. The two SRAMs and the logic column take 65.7 um, which leaves about
-  4 um for halos and for the vias that reach the partitions' M4 pins.
+  the SRAM pins face the logic that uses them. The two SRAMs and the logic column take 65.7 um, which leaves a
+  channel of about 13 um east of the east SRAM, where the signals between the logic column and the partitions
+  can use M2 to M4 as well as the layers above the SRAM.
 - Its south part, 93.4 um tall, holds the AHB-Lite slave and register file, the configuration and status crossings,
   the switching-line generator, the reset synchronizers and the clock entry, next to their pins on the south edge.
 

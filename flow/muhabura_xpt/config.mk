@@ -33,7 +33,7 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Floorplan
-export WEST_COLUMN_WIDTH = 70
+export WEST_COLUMN_WIDTH = 80
 export EAST_STRIP_WIDTH  = 4
 export PARTITION_CHANNEL = 2
 export SRAM_MASTER       = fakeram7_2048x39

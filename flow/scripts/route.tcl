@@ -22,6 +22,10 @@ set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTME
 # Route globally, keeping the database for a look at the congestion if it fails
 proc route_globally {args} {
   set congestion $::env(LEVEL_DIR)/8_congestion.rpt
+  # Let a trial run go on past overflow to reach a GDS, when ROUTE_ALLOW_CONGESTION is 1
+  if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    lappend args -allow_congestion
+  }
   if {[catch {global_route -congestion_report_file $congestion {*}$args} message]} {
     write_db $::env(LEVEL_DIR)/8_global_route_failed.odb
     error "Global routing overflowed, see $congestion: $message"
