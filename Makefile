@@ -2,17 +2,21 @@
 
 SIGNOFF_OUT ?= build/signoff-runs
 LEVELS      := xpt_partition muhabura_xpt
-CI_CHECKS   ?= lock,design,bench,mutants
+CI_CHECKS   ?= lock,design,bench,mutants,coverage
+SIGNOFF_RUNS ?= build/signoff
 
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
 include tb/bench.mk
+include tests/own.mk
+include tests/checks.mk
 
 .PHONY: test ci-function ci-function-part ci-function-top ci-flow ci-floorplan ci-rule-tests ci-early
 
-# Run what CI runs: function checks of both levels, the partition through placement, the early checks
-test: ci-function ci-flow ci-floorplan ci-rule-tests ci-early
+# Run what CI runs: function checks of both levels, the four-state simulation, the partition through placement,
+# the early checks
+test: ci-function four-state ci-flow ci-floorplan ci-rule-tests ci-early
 
 # Check the lock, design files, bench and mutants at each level
 ci-function: ci-function-part ci-function-top
@@ -34,8 +38,54 @@ ci-floorplan: part-place
 ci-rule-tests: part-place
 	tests/tech_rules_report.sh
 	tests/check_floorplan.sh
+	tests/scan_shift.sh
+	tests/four_state.sh
 
 # Check constraints and taps before routing
 ci-early: part-place top-synth
 	signoff run signoff/xpt_partition.toml --early $(PART)/6_place.odb --out $(SIGNOFF_OUT)/xpt_partition.early
 	signoff run signoff/muhabura_xpt.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/muhabura_xpt.early
+
+.PHONY: signoff signoff-part signoff-top own-checks
+
+# Rebuild both levels to GDS, sign each off and run the project's own checks. A level that fails signoff does not
+# stop the others, so every figure of a run is recorded; the misses are listed at the end.
+SIGNOFF_MISSES := $(SIGNOFF_RUNS)/misses.txt
+
+signoff:
+	@mkdir -p $(SIGNOFF_RUNS)
+	@rm -f $(SIGNOFF_MISSES)
+	$(MAKE) -k signoff-part signoff-top own-checks || echo "make stopped on an error" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every level and check passed"
+
+# Sign off the partition first, because the top's levels check reads its report
+signoff-part: part-route
+	signoff run signoff/xpt_partition.toml --record --out $(SIGNOFF_RUNS)/xpt_partition \
+	  || echo "xpt_partition: signoff did not pass" >> $(SIGNOFF_MISSES)
+
+signoff-top: top-route signoff-part
+	signoff run signoff/muhabura_xpt.toml --record --out $(SIGNOFF_RUNS)/muhabura_xpt \
+	  || echo "muhabura_xpt: signoff did not pass" >> $(SIGNOFF_MISSES)
+
+# The project's own checks on the routed levels: technology rules (the hand-off report), scan shift, four-state
+# simulation, flat timing and the targets that signoff does not measure
+OWN_OUT := $(SIGNOFF_RUNS)/own
+
+own-checks: tech-rules-part tech-rules-top scan-shift-part scan-shift-top four-state flat-timing targets-part \
+  targets-top
+
+.PHONY: tech-rules-part tech-rules-top
+tech-rules-part tech-rules-top: SHELL := /bin/bash
+tech-rules-part tech-rules-top: .SHELLFLAGS := -o pipefail -c
+
+tech-rules-part: part-route
+	@mkdir -p $(OWN_OUT)
+	TECH_RULES_DB=$(PART)/final.odb CLOCK_LAYERS="M5 M6" openroad -exit -no_init scripts/tech_rules_report.tcl \
+	  2>&1 | tee $(OWN_OUT)/tech_rules_xpt_partition.rpt
+
+tech-rules-top: top-route
+	@mkdir -p $(OWN_OUT)
+	TECH_RULES_DB=$(TOP)/final.odb CLOCK_LAYERS="M6 M7" openroad -exit -no_init scripts/tech_rules_report.tcl \
+	  2>&1 | tee $(OWN_OUT)/tech_rules_muhabura_xpt.rpt
+

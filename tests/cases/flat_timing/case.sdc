@@ -1,0 +1,10 @@
+# Small case constraints, in ps
+create_clock -name clk -period 500 [get_ports clk]
+set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_input_delay -clock clk -max 100 [get_ports din]
+set_input_delay -clock clk -min 40 [get_ports din]
+set_output_delay -clock clk -max 100 [get_ports dout]
+set_output_delay -clock clk -min 0 [get_ports dout]
+set_load 4 [get_ports dout]
