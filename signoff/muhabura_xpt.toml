@@ -21,6 +21,12 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.425]
 
+# hresetn is released synchronously to hclk and takes the AHB-Lite input budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
