@@ -90,9 +90,8 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, and the own checks
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`; from an empty build folder that took about 15
-minutes on the 15-core development machine before coverage and the four-state simulation joined it, and 28 minutes
-with them while a routing run shared the machine.
+committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit 6b779ad, from an
+empty build folder and on an otherwise idle 15-core development machine, it passed in 11 minutes.
 
 ## Contents
 
