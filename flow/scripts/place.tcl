@@ -18,6 +18,19 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Rename each net that bears a port's name but not its pin. The netlist writer writes such a name as the port's own
+# bit and so joins the two nets: port buffering left the last flop of scan chain 1 on a net named scan_out[1], which
+# closed a loop through the port in run 06.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set new_name "[regsub -all {[][]} [$bterm getName] _]inside"
+    $net rename $new_name
+    puts "Renamed net [$bterm getName], which is not on its port, to $new_name"
+  }
+}
+
 # Legalize
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 estimate_parasitics -placement

@@ -56,7 +56,8 @@ What is open:
 - The partition's full `signoff` run (run 06) fails nine checks. Six of them (structure, equivalence, RTL
   equivalence, netlist simulation, power, IR) come from one fault: the last flop of scan chain 1 drives a net named
   `scan_out[1]` that is not the port's net, and the netlist writer joins it to the port, which makes a loop. The
-  scan stage must rename such nets. The other three are timing after detailed routing: setup -36.5 ps at 9
+  placement stage now renames such nets after port buffering, which removed the loop from a placed database; the
+  routed partition has not been rebuilt with it yet. The other three are timing after detailed routing: setup -36.5 ps at 9
   endpoints, slew up to 0.52 ns at 92 pins, and clock slew up to 150 ps at 15 clock pins with port skew of 61 ps,
   where the global route's estimate had shown none of them. An ECO stage on the routed database is the next step.
 - The route stage stopped at `write_verilog` after saving the routed database in run 06 (cause not found); the rest
