@@ -137,8 +137,15 @@ while {[llength $pending] > 0} {
   }
 }
 
-# Rule 2: clock wiring above the leaf drivers only on the clock layers
+# Rule 2: clock wiring above the leaf drivers only on the clock layers. A wire of at most PIN_ACCESS_UM on another
+# layer is the drop from the clock layers to a cell's pin, and is counted apart.
+if {[info exists ::env(PIN_ACCESS_UM)]} {
+  set pin_access_length [expr {round($::env(PIN_ACCESS_UM) * $dbu)}]
+} else {
+  set pin_access_length [expr {round(1.0 * $dbu)}]
+}
 set clock_violations 0
+set pin_access_wires 0
 set routed_trunks 0
 foreach net $trunk_nets {
   set wire [$net getWire]
@@ -157,11 +164,17 @@ foreach net $trunk_nets {
         continue
       }
       set layer [[$shape getTechLayer] getName]
-      if {$layer ni $clock_layers} {
-        incr clock_violations
-        if {$clock_violations <= 10} {
-          puts "  clock layers: [$net getName] has a wire on $layer"
-        }
+      if {$layer in $clock_layers} {
+        continue
+      }
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$length <= $pin_access_length} {
+        incr pin_access_wires
+        continue
+      }
+      incr clock_violations
+      if {$clock_violations <= 10} {
+        puts [format "  clock layers: %s has %.2f um on %s" [$net getName] [expr {double($length) / $dbu}] $layer]
       }
     }
   }
@@ -220,13 +233,16 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      # Take a via whose top or bottom metal is M7 as an M7 box of its own outline
+      set on_m7 0
       if {[$shape isVia]} {
-        set boxes [$shape getViaBoxes]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set on_m7 [expr {[$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7}]
       } else {
-        set boxes [list $shape]
+        set on_m7 [expr {[$shape getTechLayer] eq $m7}]
       }
-      foreach box $boxes {
-        if {[$box getTechLayer] eq $m7 && [on_kept_free [$box xMin] [$box xMax]]} {
+      foreach box [list $shape] {
+        if {$on_m7 && [on_kept_free [$box xMin] [$box xMax]]} {
           incr m7_violations
           if {$m7_violations <= 10} {
             puts "  M7: [$net getName] runs on a kept-free track at x [expr {[$box xMin] / double($dbu)}]"
@@ -244,6 +260,8 @@ puts [format "%-44s %8d" "clock wiring off [join $clock_layers /] above leaf dri
 puts [format "%-44s %8d" "wires on kept-free M7 tracks" $m7_violations]
 puts "Checked [dict size $by_row] rows, [llength $trunk_nets] clock trunk nets ($routed_trunks routed),\
   $leaf_nets leaf nets, [llength $kept_free] kept-free M7 tracks"
+puts [format "Clock trunk wires of at most %.2f um off the clock layers, taken as pin access: %d" \
+  [expr {double($pin_access_length) / $dbu}] $pin_access_wires]
 if {$padding_violations + $clock_violations + $m7_violations > 0} {
   puts "TECH RULES FAIL"
   exit 1

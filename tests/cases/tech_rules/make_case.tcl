@@ -1,6 +1,7 @@
 # Small case for the technology rule report
 
-# Build case CASE (good, no_padding, clock_layer or m7_track) into CASE_DB; each bad case breaks one rule
+# Build case CASE (good, pin_access, no_padding, clock_layer, m7_track or m7_via) into CASE_DB; each bad case breaks
+# one rule
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -24,34 +25,46 @@ if {$::env(CASE) ne "no_padding"} {
 }
 detailed_placement
 
-# Draw one straight wire on a layer at an x
-proc draw {net_name layer_name x} {
+# Draw wires on a net, each path a layer, an x and a span in y in microns, with an optional via at its top end
+proc draw {net_name paths} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
   set wire [odb::dbWire_create [$block findNet $net_name]]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
-  $encoder newPath [[ord::get_db_tech] findLayer $layer_name] ROUTED
-  $encoder addPoint $x [expr {round(0.5 * $dbu)}]
-  $encoder addPoint $x [expr {round(2.7 * $dbu)}]
+  foreach path $paths {
+    lassign $path layer_name x y_min y_max via_name
+    $encoder newPath [$tech findLayer $layer_name] ROUTED
+    $encoder addPoint $x [expr {round($y_min * $dbu)}]
+    $encoder addPoint $x [expr {round($y_max * $dbu)}]
+    if {$via_name ne ""} {
+      $encoder addTechVia [$tech findVia $via_name]
+    }
+  }
   $encoder end
 }
 
-# Clock trunk from the port to the clock buffer
+# Clock trunk from the port to the clock buffer, with a short drop on M3 in the pin_access case
 set m5_track [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] 40]}]
 set m3_track [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX] 40]}]
 if {$::env(CASE) eq "clock_layer"} {
-  draw core_clk M3 $m3_track
+  draw core_clk [list [list M3 $m3_track 0.5 2.7]]
+} elseif {$::env(CASE) eq "pin_access"} {
+  draw core_clk [list [list M5 $m5_track 0.5 2.7] [list M3 $m3_track 0.5 1.0]]
 } else {
-  draw core_clk M5 $m5_track
+  draw core_clk [list [list M5 $m5_track 0.5 2.7]]
 }
 
-# Signal on M7, track 41 is a signal track and track 40 is kept free
+# Signal on M7, track 41 is a signal track and track 40 is kept free; in the m7_via case an M6 wire ends in a via up
+# to M7 on the kept-free track
 set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
 if {$::env(CASE) eq "m7_track"} {
-  draw n1 M7 [lindex $m7_tracks 40]
+  draw n1 [list [list M7 [lindex $m7_tracks 40] 0.5 2.7]]
+} elseif {$::env(CASE) eq "m7_via"} {
+  draw n1 [list [list M7 [lindex $m7_tracks 41] 0.5 2.7] [list M6 [lindex $m7_tracks 40] 1.0 1.0 VIA67]]
 } else {
-  draw n1 M7 [lindex $m7_tracks 41]
+  draw n1 [list [list M7 [lindex $m7_tracks 41] 0.5 2.7]]
 }
 
 write_db $::env(CASE_DB)
