@@ -9,12 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   # Rails and M5/M6 straps, with the block's supply pins on M6
-  # The M5 straps stand 2.7 um apart, because at 5.4 um the rails between them dropped 0.52% against the
-  # partition's 0.5% share.
+  # The M5 straps stand 4.05 um apart. At 5.4 um the worst drop was 0.517%, at a clock buffer on the rails
+  # between two straps, against the partition's 0.5% share (run 04). At 2.7 um the via stacks from M2 to M5 took so
+  # many M3 and M4 tracks that clock leaves and long nets detoured around the macros on M2 to M4 (run 06: clock
+  # slew 150 ps, signal slew 0.52 ns, setup -36.5 ps after detailed routing).
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.05 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
