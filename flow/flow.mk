@@ -67,7 +67,7 @@ part-pdn: $(PART)/4_pdn.odb
 part-scan: $(PART)/5_scan.odb
 part-place: $(PART)/6_place.odb
 part-cts: $(PART)/7_cts.odb
-part-route: $(PART)/final.odb $(PART)/final.gds
+part-route: $(PART)/final.odb $(PART)/final.gds $(PART)/final.v $(PART)/final.spef
 part-views: $(PART_VIEWS)
 
 $(eval $(call stage_inputs,$(PART),synth,$(PART_RTL_FILES) flow/xpt_partition/rtl.mk flow/xpt_partition/config.mk $(PART_SDC)))
@@ -105,12 +105,23 @@ $(PART)/7_cts.odb: $(PART)/cts.inputs
 	$(call run_stage,xpt_partition,cts,7_cts)
 
 $(eval $(call stage_inputs,$(PART),route,$(PART)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(PART_LAYOUT)))
-$(PART)/final.odb $(PART)/final.gds &: $(PART)/route.inputs
+$(PART)/8_route.odb: $(PART)/route.inputs
 	$(call run_stage,xpt_partition,route,8_route)
+
+# Extract the routes in a session of their own, because extraction drops the router's patches from the database in
+# memory, and the ECO's detailed router would then have to mend them all
+$(eval $(call stage_inputs,$(PART),eco,$(PART)/8_route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(PART_LAYOUT)))
+$(PART)/final.odb: $(PART)/eco.inputs
+	$(call run_stage,xpt_partition,extract,9_extract)
+	$(call run_stage,xpt_partition,eco,9_eco)
+
+$(eval $(call stage_inputs,$(PART),finish,$(PART)/final.odb $(FLOW_SCRIPTS)/finish.tcl $(PART_LAYOUT)))
+$(PART)/final.def $(PART)/final.v $(PART)/final.spef $(PART)/final.gds &: $(PART)/finish.inputs
+	$(call run_stage,xpt_partition,finish,10_finish)
 	$(call stream,xpt_partition)
 
 # Write each corner's view in a session of its own
-$(eval $(call stage_inputs,$(PART),views,$(PART)/final.odb $(FLOW_SCRIPTS)/views.tcl $(PART_LAYOUT)))
+$(eval $(call stage_inputs,$(PART),views,$(PART)/final.odb $(PART)/final.spef $(FLOW_SCRIPTS)/views.tcl $(PART_LAYOUT)))
 $(PART_VIEWS) &: $(PART)/views.inputs
 	VIEW_CORNER=slow $(call run_stage,xpt_partition,views,9_views_slow)
 	VIEW_CORNER=typical $(call run_stage,xpt_partition,views,9_views_typical)
@@ -124,7 +135,7 @@ top-pdn: $(TOP)/4_pdn.odb
 top-scan: $(TOP)/5_scan.odb
 top-place: $(TOP)/6_place.odb
 top-cts: $(TOP)/7_cts.odb
-top-route: $(TOP)/final.odb $(TOP)/final.gds
+top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
 
 $(eval $(call stage_inputs,$(TOP),synth,$(RTL_FILES) flow/muhabura_xpt/config.mk $(TOP_SDC)))
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
@@ -165,8 +176,19 @@ $(TOP)/7_cts.odb: $(TOP)/cts.inputs
 	$(call run_stage,muhabura_xpt,cts,7_cts)
 
 $(eval $(call stage_inputs,$(TOP),route,$(TOP)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_LAYOUT)))
-$(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/route.inputs
+$(TOP)/8_route.odb: $(TOP)/route.inputs
 	$(call run_stage,muhabura_xpt,route,8_route)
+
+# Extract the routes in a session of their own, because extraction drops the router's patches from the database in
+# memory, and the ECO's detailed router would then have to mend them all
+$(eval $(call stage_inputs,$(TOP),eco,$(TOP)/8_route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(TOP_LAYOUT)))
+$(TOP)/final.odb: $(TOP)/eco.inputs
+	$(call run_stage,muhabura_xpt,extract,9_extract)
+	$(call run_stage,muhabura_xpt,eco,9_eco)
+
+$(eval $(call stage_inputs,$(TOP),finish,$(TOP)/final.odb $(FLOW_SCRIPTS)/finish.tcl $(TOP_LAYOUT)))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/finish.inputs
+	$(call run_stage,muhabura_xpt,finish,10_finish)
 	$(call stream,muhabura_xpt,ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(abspath $(PART))/xpt_partition.lef")
 
 .DEFAULT_GOAL := $(flow_default_goal)

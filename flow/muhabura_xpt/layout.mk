@@ -26,3 +26,18 @@ export ADDITIONAL_GDS = $(LEVEL_DIR)/../xpt_partition/final.gds
 # Electrical repair margins, in percent of the Liberty limits
 export SLEW_MARGIN = 10
 export CAP_MARGIN  = 10
+
+# ECO on the routed database, against the extracted detailed routes: margins in ps and percent
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 5
+export ECO_SLEW_MARGIN  = 5
+export ECO_CAP_MARGIN   = 5
+
+# Buffer that delays the partitions' clock pins to meet the top's registers
+export PARTITION_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+
+# Repair slew and capacitance again in each repair round at global route
+export ROUTE_REPAIR_DESIGN = 1
+
+# Longest net that repair leaves unbuffered, in um
+export MAX_WIRE_LENGTH = 120

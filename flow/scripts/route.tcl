@@ -36,14 +36,25 @@ proc route_globally {args} {
 pin_access
 route_globally -verbose
 
-# Repair electrical limits, then legalize and route the moved nets again
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Repair electrical limits, then legalize and route the moved nets again. Where MAX_WIRE_LENGTH is set, longer nets
+# are buffered too, because the partitions' views give their input pins no slew limit: at the top a 250 um net to
+# u_part3/scan_in[0] had an 835 ps edge that no check flagged.
+set design_repair_options [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  lappend design_repair_options -max_wire_length $::env(MAX_WIRE_LENGTH)
+}
+repair_design {*}$design_repair_options
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 route_globally -end_incremental
 
-# Repair timing on the global routes, then legalize and route the moved nets again
+# Repair timing on the global routes, then legalize and route the moved nets again. Where ROUTE_REPAIR_DESIGN is 1,
+# each round first repairs slew and capacitance again, because at the top the first two rounds' hold buffers and
+# moves left 60 pins over the slew limit.
 proc repair_round {} {
+  if {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN)} {
+    repair_design {*}$::design_repair_options
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   global_route -start_incremental
@@ -69,6 +80,7 @@ global_connect
 # Reports at global route
 report_paths 8_global_route
 report_figures 8_global_route $started
+report_clock_detours 8_global_route
 write_db $::env(LEVEL_DIR)/8_global_route.odb
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(LEVEL_DIR)/8_global_route.png
@@ -89,40 +101,11 @@ set drc_count [drt::detailed_route_num_drvs]
 check_antennas -report_file $::env(LEVEL_DIR)/8_route_antennas.rpt
 set antenna_count [ant::antenna_violation_count]
 
-# Fill every row, with no decap cells, which can break spacing to the wires already routed
-filler_placement $::env(FILL_MASTERS)
-check_placement -verbose
-global_connect
-
-# Save before extraction, which drops the router's patches
-write_db $::env(LEVEL_DIR)/final.odb
-write_def $::env(LEVEL_DIR)/final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $::env(LEVEL_DIR)/final.v
-
-# Extract, once for both corners since the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(LEVEL_DIR)/final.spef
-read_spef -corner slow $::env(LEVEL_DIR)/final.spef
-read_spef -corner fast $::env(LEVEL_DIR)/final.spef
-
-# Reports
-report_paths 8_route
-report_figures 8_route $started
-set channel [open $::env(LEVEL_DIR)/8_route.figures.rpt a]
+# Save the routed database for the ECO stage, which extracts it, repairs what the detailed routes broke, and fills
+set channel [open $::env(LEVEL_DIR)/8_route.figures.rpt w]
 puts $channel "router violations $drc_count"
 puts $channel "antenna violations $antenna_count"
+puts $channel [format "runtime %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 close $channel
 puts "Router violations $drc_count, antenna violations $antenna_count"
-
-# Picture
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(LEVEL_DIR)/8_route.png
+write_db $::env(LEVEL_DIR)/8_route.odb

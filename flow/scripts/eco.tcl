@@ -1,0 +1,159 @@
+# ECO on the routed database: extract the detailed routes, repair what they broke, route the changed nets, fill
+set started [clock seconds]
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
+read_db $::env(LEVEL_DIR)/8_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+
+# Technology rules held in this session
+source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
+pad_wide_cells
+set_clock_layers
+set_dont_use [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
+
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+
+set block [ord::get_db_block]
+
+# The route stage leaves no fill; take any away so that legalization can use the rows
+remove_fillers
+
+# Parasitics of the detailed routes, extracted by the route stage in a session of its own, because extraction drops
+# the router's patches from the database in memory and the detailed router would then have to mend them all
+read_spef -corner slow $::env(LEVEL_DIR)/8_route.spef
+read_spef -corner fast $::env(LEVEL_DIR)/8_route.spef
+
+# Misses that the ECO repairs: setup at the slow corner and hold at the fast one, against the ECO's margins, and
+# slew and capacitance at the slow corner
+proc eco_misses {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "ECO misses: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slews $caps]
+  return [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slews > 0 || $caps > 0}]
+}
+
+# Each instance's master, location and orientation, and the nets on its signal pins
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $snapshot
+}
+
+report_paths 9_eco_before
+report_figures 9_eco_before $started
+
+# One round, since the next would need parasitics extracted from this round's routes
+set rounds 0
+if {[eco_misses]} {
+  incr rounds
+  set before [placement_snapshot]
+
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Legalize the new and resized cells only: every cell that kept its master stays where it is
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net on a new, moved, resized or removed cell, so that the router routes them again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name [lindex $record 3] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: [dict size $touched] nets touched, $destroyed routed nets to route again"
+
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/9_eco_congestion.rpt
+  detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set drc_count [drt::detailed_route_num_drvs]
+if {$rounds == 0} {
+  # No ECO round: the router's count is the route stage's
+  set drc_count -1
+}
+
+# Antennas on the final routes
+check_antennas -report_file $::env(LEVEL_DIR)/9_eco_antennas.rpt
+set antenna_count [ant::antenna_violation_count]
+
+# Fill every row, with no decap cells, which can break spacing to the wires already routed
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+global_connect
+
+write_db $::env(LEVEL_DIR)/final.odb
+
+# Reports on the ECO's routes, extracted after saving
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(LEVEL_DIR)/9_eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_paths 9_eco
+report_figures 9_eco $started
+set channel [open $::env(LEVEL_DIR)/9_eco.figures.rpt a]
+puts $channel "ECO rounds $rounds"
+if {$rounds > 0} {
+  puts $channel "router violations $drc_count"
+}
+puts $channel "antenna violations $antenna_count"
+close $channel
+eco_misses
