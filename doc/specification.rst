@@ -318,7 +318,10 @@ M7 and above M7 need a cut pitch set by hand, because the grid generator's defau
 
 For the static IR analysis, each bump is modelled as source points spread over its pad on the top straps, because a
 single point per bump concentrates the current in the thin M9 and overstates the drop (design review, finding 9).
-The bump positions are the chip team's (see :doc:`integration`).
+The bump positions are the chip team's (see :doc:`integration`). Until they are given, the analysis assumes a bump
+for each rail every 40 um in x and every 50 um in y, with 16 um pads, each centred on one of its rail's M9 straps and
+the two rails' bumps 20 um apart in x. Each bump feeds its strap at five points spread over 80% of its pad's height.
+``flow/scripts/bumps.tcl`` writes these points from the top's grid into ``signoff/muhabura_xpt.bumps.toml``.
 
 Static IR drop is at most 3% per rail (block implementation specification, section Targets). A partition's cells
 see the top's drop at the partition's power pins plus the partition's own drop, so the limit is shared out between
@@ -346,10 +349,13 @@ M6 and M7 at the top. The clock pins are placed on those layers (M7 at the top's
 so that no root net has to leave them. The nets from the leaf drivers to the flip-flops may use any layer.
 
 Each partition's tree is built first, and its insertion delay is read from the routed partition's Liberty view, not
-from an earlier abstract, because an abstract taken before routing differs from the routed block. The top's tree
-then delays its own registers to the partitions' mean clock arrival, so that the paths between top registers and
-partition registers (the bus, the audio requests and responses, the switching and configuration signals, the
-status) see little skew. The audio SRAMs' clock pins hang on the register tree, not on a separate macro tree, so
+from an earlier abstract, because an abstract taken before routing differs from the routed block. The tree builder
+delays the top's registers to match each partition's latest register (``max_clock_tree_path``), which leaves them
+about 70 ps after the partition's registers on average. The clock tree stage then puts buffers in front of each
+partition's clock pin until the pin's arrival plus the partition's mean insertion delay (the mean of
+``min_clock_tree_path`` and ``max_clock_tree_path``) reaches the mean arrival of the top's registers at SS. The paths
+between top registers and partition registers (the bus, the audio requests and responses, the switching and
+configuration signals, the status) then see little skew. The audio SRAMs' clock pins hang on the register tree, not on a separate macro tree, so
 that they are clocked with the registers that feed them. The registers on port paths at both levels must stay
 within the sign-off's port-skew bar.
 

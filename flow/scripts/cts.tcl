@@ -96,6 +96,58 @@ foreach sram_clock $sram_clocks {
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Mean insertion delay of a hardened partition's registers at the slow corner, from its timing view: the mean of the
+# clock pin's min_clock_tree_path and max_clock_tree_path rise values
+proc partition_insertion {library_file} {
+  set channel [open $library_file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "no $type rise value in $library_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Delay each partition's clock pin until its registers meet the top's registers at the slow corner. The tree builder
+# balances the top's registers against the partition's latest register (max_clock_tree_path), which left them about
+# 70 ps after the partitions' registers on average (544 ps against 227 + 245 ps).
+set partitions [get_cells -filter "ref_name==xpt_partition"]
+if {[llength $partitions] > 0} {
+  set insertion [partition_insertion $::env(PARTITION_SLOW_LIB)]
+  set arrivals {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "xpt_partition"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $insertion}]
+  puts [format "Top registers' mean clock arrival %.1f ps, partition insertion delay %.1f ps, partition clock pin target %.1f ps" \
+    $mean $insertion $target]
+  foreach partition $partitions {
+    set pin_name [get_full_name $partition]/core_clk
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set added 0
+    while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 5 && $added < 20} {
+      insert_buffer -buffer_cell $::env(PARTITION_CLOCK_DELAY_CELL) -load_pins [list $pin_name] \
+        -location [list [expr {($pin_x - 3 * $dbu) / double($dbu)}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+      [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "Delayed %s by %d buffers to %.1f ps" $pin_name $added [get_property [get_pins $pin_name] arrival_max_rise]]
+  }
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
+}
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_latency -scenes slow -digits 1
 
