@@ -64,9 +64,16 @@ signoff-part: part-route
 	signoff run signoff/xpt_partition.toml --record --out $(SIGNOFF_RUNS)/xpt_partition \
 	  || echo "xpt_partition: signoff did not pass" >> $(SIGNOFF_MISSES)
 
-signoff-top: top-route signoff-part
+signoff-top: top-route signoff-part $(BUMPS_TOML)
 	signoff run signoff/muhabura_xpt.toml --record --out $(SIGNOFF_RUNS)/muhabura_xpt \
 	  || echo "muhabura_xpt: signoff did not pass" >> $(SIGNOFF_MISSES)
+
+# Feed points of the assumed bump map on the top's M9 straps, for the top's IR analysis
+BUMPS_TOML := signoff/muhabura_xpt.bumps.toml
+
+$(BUMPS_TOML): $(TOP)/4_pdn.odb flow/scripts/bumps.tcl
+	BUMPS_DB=$(TOP)/4_pdn.odb BUMPS_TOML=$@ BUMP_PITCH_X=40 BUMP_PITCH_Y=50 BUMP_PAD_UM=16 \
+	  openroad -exit -no_init flow/scripts/bumps.tcl
 
 # The project's own checks on the routed levels: technology rules (the hand-off report), scan shift, four-state
 # simulation, flat timing and the targets that signoff does not measure

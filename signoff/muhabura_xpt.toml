@@ -1,4 +1,4 @@
-include = "signoff/muhabura_xpt.limits.toml"
+include = ["signoff/muhabura_xpt.limits.toml", "signoff/muhabura_xpt.bumps.toml"]
 design = "designs/muhabura_xpt.json"
 patience = 4
 
