@@ -121,7 +121,9 @@ if {[eco_misses]} {
   puts "ECO: [dict size $touched] nets touched, $destroyed routed nets to route again"
 
   global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/9_eco_congestion.rpt
-  detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # At most 16 passes: in run 07 the route stage's router held the same 3 violations from its 15th pass to at least
+  # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show
+  detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1
 }
 set drc_count [drt::detailed_route_num_drvs]
 if {$rounds == 0} {
