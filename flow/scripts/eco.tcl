@@ -16,7 +16,7 @@ set_dont_use [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
 
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+set_layer_adjustments
 
 set block [ord::get_db_block]
 

@@ -17,7 +17,7 @@ set_dont_use [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
 # Layers
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+set_layer_adjustments
 
 # Route globally, keeping the database for a look at the congestion if it fails
 proc route_globally {args} {

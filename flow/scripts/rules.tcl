@@ -24,6 +24,19 @@ proc pad_wide_cells {} {
 }
 
 # Keep clock wiring above the leaf drivers on the level's clock layers, estimated on the lower one
+# Global-route capacity: ROUTING_LAYER_ADJUSTMENT on every signal layer, then the per-layer values of
+# ROUTING_LAYER_ADJUSTMENTS (pairs of a layer and its adjustment), where the level sets them
+proc set_layer_adjustments {} {
+  set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+  if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+    foreach {layer value} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $value
+    }
+    puts "Global-route adjustments: $::env(ROUTING_LAYER_ADJUSTMENT) on $signal_layers, then $::env(ROUTING_LAYER_ADJUSTMENTS)"
+  }
+}
+
 proc set_clock_layers {} {
   set layers $::env(CLOCK_LAYERS)
   set_wire_rc -clock -layer [lindex $layers 0]

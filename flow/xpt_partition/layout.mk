@@ -14,6 +14,12 @@ export HOLD_SLACK_MARGIN  = 15
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Fewer M2 and M3 tracks and more M5 and M6 tracks for the global router. In run 07, with 0.25 on every layer, the
+# global route filled M2 and M3 to 54% and 48% against 19% on M5, and 82% of the first detailed pass's 14,870
+# violations were on M2 and M3. From run 07's clock-tree database these values moved 23% of the M2 demand and 14% of
+# the M3 demand upwards, spread the registers' clock at SS over 212-268 ps instead of 223-337 ps, kept setup and hold
+# (+25.3 and +15.0 ps), and left 10,280 violations after the first detailed pass, with 21% less CPU time.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M5 0.15 M6 0.15
 # Detailed routing starts only from a global route within these slacks, in ps
 export ROUTE_SETUP_SLACK_LIMIT = -25
 export ROUTE_HOLD_SLACK_LIMIT  = -5
