@@ -6,21 +6,23 @@ Each row is a run that decided something. WNS and TNS are setup figures at the s
 on they are ``signoff``'s figures where a full ``signoff`` run was made, and otherwise the flow's own at the stage
 reached. Hold is the worst hold slack at either corner, and DRC is the router's count or ``signoff``'s verdict.
 
-====  ==========  =======  =============  ===========  ========  =======  ===========  =========  =====  ===================================
-Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold         Overflow   DRC    Area
-====  ==========  =======  =============  ===========  ========  =======  ===========  =========  =====  ===================================
-01    2026-12-20  4344a38  both           synthesis    not run   not run  not run      not run    no     partition 42,194 cells at FG 4, 29,074 at FG 2; top 33,752
-02    2026-12-20  4344a38  xpt_partition  placement    +23.2     0        not run      not routed no     FG 4: core 136.0 x 88.0 um, cells 7,170 um2 (60%)
-03    2026-12-20  d11b480  xpt_partition  placement    +69.5     0        not run      not routed no     FG 2: core 136.0 x 67.5 um, cells 5,497 um2 (60%)
-03    2026-12-20  d11b480  muhabura_xpt   placement    +168.7    0        not run      not routed no     212.2 x 287.3 um, 50,535 um2 with macros (84%)
-04    2026-12-20  33a1d7d  xpt_partition  signoff      +11.6     0        -1.3         0          0      66%, 6,032 um2 of cells; SIGNOFF FAIL, 6 checks
-04    2026-12-20  c25cfb5  xpt_partition  global rt.   -144.6    -3,626   -47.4        0          no     67%; stopped before detailed routing (fresh global route)
-05    2026-12-20  33a1d7d  muhabura_xpt   global rt.   -232.7    -233     -18.8        145        no     86% with macros; clock tree 265-602 ps at SS
-06    2026-12-20  a014100  xpt_partition  signoff      -36.5     -178     +2.7         0          pass   67%, 4,771 um2 of cells; SIGNOFF FAIL, 9 checks
-====  ==========  =======  =============  ===========  ========  =======  ===========  =========  =====  ===================================
+====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
+Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold         Overflow   DRC     Area
+====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
+01    2026-12-20  4344a38  both           synthesis    not run   not run  not run      not run    no      partition 42,194 cells at FG 4, 29,074 at FG 2; top 33,752
+02    2026-12-20  4344a38  xpt_partition  placement    +23.2     0        not run      not routed no      FG 4: core 136.0 x 88.0 um, cells 7,170 um2 (60%)
+03    2026-12-20  d11b480  xpt_partition  placement    +69.5     0        not run      not routed no      FG 2: core 136.0 x 67.5 um, cells 5,497 um2 (60%)
+03    2026-12-20  d11b480  muhabura_xpt   placement    +168.7    0        not run      not routed no      212.2 x 287.3 um, 50,535 um2 with macros (84%)
+04    2026-12-20  33a1d7d  xpt_partition  signoff      +11.6     0        -1.3         0          0       66%, 6,032 um2 of cells; SIGNOFF FAIL, 6 checks
+04    2026-12-20  c25cfb5  xpt_partition  global rt.   -144.6    -3,626   -47.4        0          no      67%; stopped before detailed routing (fresh global route)
+05    2026-12-20  33a1d7d  muhabura_xpt   global rt.   -232.7    -233     -18.8        145        no      86% with macros; clock tree 265-602 ps at SS
+06    2026-12-20  a014100  xpt_partition  signoff      -36.5     -178     +2.7         0          pass    67%, 4,771 um2 of cells; SIGNOFF FAIL, 9 checks
+07    2026-12-20  64be920  xpt_partition  detail. rt.  +7.5      0        +8.1         0          0       68%; flow's figures after 32 router passes; ECO unfinished
+08    2026-12-20  64be920  muhabura_xpt   detail. rt.  +19.0     0        +4.4         0          16,300  83% with macros; trial on clock-tree views, stopped in pass 1
+====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
-:doc:`05-first-top-layout`, :doc:`06-partition-frozen-rtl`. Run 02 is described in the record of run 03, and the
+:doc:`05-first-top-layout`, :doc:`06-partition-frozen-rtl`, :doc:`07-partition-strap-pitch`, :doc:`08-top-trial`. Run 02 is described in the record of run 03, and the
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
 for run 06.
