@@ -88,9 +88,9 @@ its fix.
      - medium
      - ``core_clk`` and ``hclk`` are on M7 at the south edge, off the kept-free tracks, each partition's
        ``core_clk`` pin is on M6, and the clock root nets are limited to the rule's layers.
-     - the technology-rule report's clock-layer count on both routed databases (not shown yet: on the routed
-       partition of run 06 the report stopped with an error, after listing clock wires on M2 to M4 that are not
-       yet told apart from pin-access via stacks)
+     - the technology-rule report's clock-layer count on both routed databases (not met on the routed partition of
+       run 07: 119 clock-trunk wires over 1 um on M2 to M4, apart from the shorter pin-access drops; the top is not
+       routed yet)
    * - 11
      - With two chains in each partition, the eight planned scan chains leave the ``hclk`` flip-flops no chain of
        their own, so one chain would mix the two clock domains.
@@ -98,8 +98,8 @@ its fix.
      - A ninth chain holds the ``hclk`` flip-flops. Chains 0 to 7 run through the partitions' chains and then the
        top's ``core_clk`` flip-flops.
      - the floorplan and scan check in CI, which traces each of the nine chains and its clock domain, and the scan
-       shift simulation, which flushes every chain of a routed netlist (it stopped on chain 1 of the routed
-       partition in run 06, on the loop through ``scan_out[1]``, and has not yet run on a routed top)
+       shift simulation, which flushes every chain of a routed netlist (it passes on the routed partition of run
+       07 and has not yet run on a routed top)
    * - 12
      - AHB-Lite asks for HREADYOUT high during reset, which contradicts holding transfers off until the slave's
        synchronized reset releases.

@@ -63,7 +63,10 @@ with 46 slew violations and one capacitance violation against the ECO's 5% margi
 spread over 207 to 314 ps. The ECO round resized one cell and put 6 buffers on 20 nets for slew; ``repair_timing``
 reported no setup or hold path to repair, although the worst setup slack was under the ECO's 10 ps margin. It took
 the wires off 11 routed nets, and its detailed routing then worked over the whole block again, with 950, 453, 436,
-83, 41, 41, 2 and 2 violations after its first eight passes; the first two took about 20 minutes each.
+83, 41, 41, 2, 2 and 0 violations after its nine passes, which took 60 minutes (the first two about 20 each); the
+stage took 82 minutes in all. In the flow's extraction of the new routes, setup was +19.3 ps and hold +8.1 ps, with 25
+slew violations left against the ECO's margin. The finish stage then wrote the netlist, DEF and SPEF, and the three
+views were written one corner per session; the slow view gives 185 to 299 ps of clock-tree path.
 
 Global-route trials from this run's clock-tree database
 --------------------------------------------------------
@@ -86,9 +89,45 @@ wire length after first pass     257,055 um       238,004 um       236,914 um
 
 The first trial ran on four threads and the second on three, so only CPU time compares. The layer adjustments cut
 the first pass's violations by 31% and its CPU time by 21%, and narrowed the registers' clock spread at global
-route from 114 to 55 ps. The smaller hold margin removed 1,176 hold buffers (two points of utilization) but left the first pass with as
-many violations, so the partition keeps its 15 ps margin, which the figures of run 06 (+2.7 ps at signoff with 10 ps)
+route from 114 to 55 ps. The smaller hold margin removed 1,176 hold buffers (two points of
+utilization) but left the first pass with as many violations, so the partition keeps its 15 ps margin, which the figures of run 06 (+2.7 ps at signoff with 10 ps)
 call for.
+
+Sign-off
+--------
+
+``signoff run --record`` gave ``SIGNOFF FAIL``: 18 checks passed, among them placement, grid, macros, routing, DRC,
+LVS, crossings, design, bench, coverage, mutants, constraints, exceptions and corners. Five checks failed only because
+their rows in ``signoff/pending`` no longer matched anything: structure, equivalence, netlist simulation, power and
+slack now pass, so the place stage's renaming of port-named nets cured the loop through ``scan_out[1]``, and the
+ECO cured run 06's setup miss. Four stayed open::
+
+    OPEN  electrical   slew/func/SS: 25 pins over; worst .../g_lane[0].u_lane/_1836_/A 0.3734 ns (at most 0.32)
+    OPEN  clocks       slew/func/TT: 142.13 ps (at most 60), .../g_lane[0].u_lane/stamp[8]$_DFF_P_/CLK; 2 of 4753
+    OPEN  ir           drop/VDD: 0.55929 % (at most 0.5); drop/VSS: 0.64071 %, at clkbuf_1_0__f_core_clk
+    OPEN  rtl          registers: 740 of 4730 registers' next states differ from the RTL
+
+Setup is +8.4 ps and hold +4.1 ps at their worst corners, port skew 26.5 ps (61.1 ps in run 06), clock skew
+98.9 ps, power 28.1 mW on the workload, cell area 4,865 um\ :sup:`2`, 255,380 um of wire. Of the 740 registers of
+the ``rtl`` check, its list of points names 736 fade-lane registers that it could not pair with the netlist's, the
+four output pipelines' ``anc_tag`` registers as differing, and three registers and four SRAM inputs as undecided;
+run 06 had the same 740, so the loop was not their cause. The drop of 0.56 to 0.64% sits at a clock buffer near the
+root of the tree; run 04 read 0.517% with the straps 5.4 um apart. The pending rows of the five passing checks were
+removed after this run.
+
+Project's own checks
+--------------------
+
+======================  ============================================================================================
+Check                   Result
+======================  ============================================================================================
+technology rules        FAIL: clock wiring off M5/M6 above the leaf drivers 119, padding 0, kept-free M7 tracks 0;
+                        2,465 shorter pin-access drops counted apart
+scan shift              PASS: 2 chains, 2,376 and 2,377 flops, every flop inverting, no miss
+targets report          PASS: SLVT 16.0% of 37,069 cells; utilization 55.6% at the floorplan, 67.2% routed (70.1%
+                        with the padding sites); clock at SS 267.0 to 373.2 ps (skew 106.3 ps), at FF 127.1 to
+                        201.9 ps (skew 74.9 ps)
+======================  ============================================================================================
 
 Next steps drawn from this run:
 

@@ -4,9 +4,11 @@ Top on the partition's clock-tree views (trial)
 The top was taken from its floorplan into detailed routing with the flow of commit 64be920, six threads, on the
 netlist synthesized from the frozen RTL, while the partition of run 07 was still in detailed routing. It read
 partition views written from run 07's clock-tree database, with placement parasitics, one corner per session (a
-trial script outside the flow): their LEF has the routed partition's outline, pins and M1 to M6 obstructions, but
-their Liberty gives the insertion delay and arcs of the unrouted partition (180 to 240 ps of clock-tree path at SS,
-against 245 ps on average for run 06's routed views). The run was made to find the top's problems at the clock tree
+trial script outside the flow). Their LEF has the routed partition's outline and pins, but its M1 to M6
+obstructions end 2.3 um further from the south edge and 0.9 um further from the north edge than run 07's routed
+view's (0.37 and 0.18 um from those edges), so a top routed on them could short against the partition's wires there.
+Their Liberty gives the insertion delay and arcs of the unrouted partition: 180 to 240 ps of clock-tree path at SS,
+against 185 to 299 ps in run 07's routed view. The run was made to find the top's problems at the clock tree
 and in routing early. It is not a candidate for sign-off, and it was stopped in detailed routing to give its cores
 to the global-route trials named in run 07's record.
 

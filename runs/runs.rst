@@ -17,7 +17,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 04    2026-12-20  c25cfb5  xpt_partition  global rt.   -144.6    -3,626   -47.4        0          no      67%; stopped before detailed routing (fresh global route)
 05    2026-12-20  33a1d7d  muhabura_xpt   global rt.   -232.7    -233     -18.8        145        no      86% with macros; clock tree 265-602 ps at SS
 06    2026-12-20  a014100  xpt_partition  signoff      -36.5     -178     +2.7         0          pass    67%, 4,771 um2 of cells; SIGNOFF FAIL, 9 checks
-07    2026-12-20  64be920  xpt_partition  detail. rt.  +7.5      0        +8.1         0          0       68%; flow's figures after 32 router passes; ECO unfinished
+07    2026-12-20  64be920  xpt_partition  signoff      +8.4      0        +4.1         0          pass    68%, 4,865 um2 of cells; SIGNOFF FAIL, 5 stale pending rows, 4 open
 08    2026-12-20  64be920  muhabura_xpt   detail. rt.  +19.0     0        +4.4         0          16,300  83% with macros; trial on clock-tree views, stopped in pass 1
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
@@ -25,4 +25,4 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`05-first-top-layout`, :doc:`06-partition-frozen-rtl`, :doc:`07-partition-strap-pitch`, :doc:`08-top-trial`. Run 02 is described in the record of run 03, and the
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for run 06.
+for run 07.

@@ -8,39 +8,38 @@ own 250 MHz clock.
 
 <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The picture is the routed partition of run 06: the four FIFO macros in a row against the north edge, the stream
+The picture is the routed partition of run 07: the four FIFO macros in a row against the north edge, the stream
 entering on the west edge and leaving on the east edge.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze) and the outline is
-fixed at 222.156 x 297.72 um. The partition of record is run 06's: routed to GDS with its timing views, and judged by
-two full `signoff` runs (runs 04 and 06), neither of which passes. Its rebuild with wider M5 strap spacing and larger
-repair margins (run 07) was routed with no router violation after 32 detailed passes (222 minutes), setup +7.5 ps
-and hold +8.1 ps in the flow's own extraction; its ECO stage was still routing when this was written, so it has no
-GDS or `signoff` run yet. The top has been taken through its
-clock tree and global route on the frozen RTL, with no overflow and setup and hold met at global route, but only on
-partition views written before the partition was routed (run 08, a trial stopped in detailed routing), so it has no
-GDS and no full `signoff` run yet. The open items are listed below and in `signoff/pending`.
+fixed at 222.156 x 297.72 um. The partition of record is run 07's: routed to GDS with its timing views, with setup
+and hold met in `signoff` (+8.4 ps and +4.1 ps). Its full `signoff` run does not pass: slew at 25 pins, clock slew
+at 2 clock pins, static IR drop (0.56% and 0.64% against 0.5%) and the RTL comparison stay open, and five pending
+rows of run 06 had become stale and were removed after it. The top has been taken through its clock tree and global
+route on the frozen RTL, with no overflow and setup and hold met at global route, but only on partition views
+written before the partition was routed (run 08, a trial stopped in detailed routing), so it has no GDS and no full
+`signoff` run yet. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | not met: -36.5 ps at SS, 9 of 9,750 endpoints (`signoff`); -26.8 ps in the flow's own extraction | run 06 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +2.7 ps worst (`signoff`), +4.8 ps at FF in the flow | run 06 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +8.4 ps at SS (`signoff`), +19.3 ps in the flow's own extraction | run 07 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +4.1 ps worst at FF (`signoff`), +8.1 ps in the flow | run 07 |
 | Core clock and hold, top | as above, and hclk at 4.0 ns | not shown: +19.0 ps setup and +4.4 ps hold at global route, on the partition's clock-tree views; not routed | run 08 (trial) |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 16.6% partition; 15.1% top at global route | run 06, run 08 |
+| SLVT share | at most 28% of instances | 16.0% partition; 15.1% top at global route | run 07, run 08 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (fixed at RTL freeze, not yet built) | specification |
-| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core) | run 06 |
+| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 67.2% routed | run 07 |
 | Channels between partitions | at most 10 um | 2 um | run 05 |
-| Technology rules | 0 violations each | partition: padding 0, clock layers 110 trunk wires over 1 um on M2 to M4 (not met); top: not routed | run 06 database, report of commit f1b343e |
-| Static IR drop | 0.5% partition, 2.5% top | partition: not run in run 06, because the netlist simulation that gives its power fails; 0.517% in run 04, before the denser M5 straps; top: not analysed | run 06 |
-| DRC and LVS | no error beyond a stock block's | partition: both pass; top: not routed | run 06 |
+| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 119 trunk wires over 1 um on M2 to M4 (not met); top: not routed | run 07 |
+| Static IR drop | 0.5% partition, 2.5% top | partition: not met, 0.559% on VDD and 0.641% on VSS at a clock buffer near the root (28.1 mW on the workload); top: not analysed | run 07 |
+| DRC and LVS | no error beyond a stock block's | partition: both pass; top: not routed | run 07 |
 | Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
 
-Layout figures come from the runs named, which are described in `runs/`; run 06 is the partition on the frozen RTL
-(commit a014100). Bench, coverage and mutant figures come from the CI run of commit eb98320: all five bench runs pass
+Layout figures come from the runs named, which are described in `runs/`; run 07 is the partition on the frozen RTL
+with the flow of commit 64be920 and the ECO pass limit of commit eac345c, and run 08 the top trial of commit 64be920. Bench, coverage and mutant figures come from the CI run of commit eb98320: all five bench runs pass
 at both levels; at the top 29 of 30 mutants over all modules and 18 of 20 in control logic are caught, in the
 partition 27 of 30 and 18 of 20; line and branch coverage are 99.5% and 98.9% from the top's bench (98.3% and 96.9%
 from the partition's workload run alone), with no exclusion.
@@ -48,8 +47,7 @@ from the partition's workload run alone), with no exclusion.
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
 coverage in CI; the constraints of both modes with their port budgets; the partition's flow from synthesis to GDS
-and views (shown end to end in run 06; since then the route stage is split into route, extraction, ECO and finish,
-and the last three have run only on run 06's routed database); the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation,
+and views (end to end in run 07, with the route stage split into route, extraction, ECO and finish); the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation,
 four-state simulation, flat timing, target report), each shown to fail on bad inputs; `make signoff`.
 
 What is open:
@@ -60,25 +58,23 @@ What is open:
   7,901 buffers, with the worst misses on scan inputs where chains pass between clock-tree leaves. Its first detailed
   pass took an hour on six threads and left 16,300 violations; it was stopped there. Routing on the routed
   partition's views, the GDS and the top's full `signoff` run are the next work.
-- Flat timing and the top's scan shift and technology-rule reports wait for the routed top.
-- The partition's full `signoff` run (run 06) fails nine checks. Six of them (structure, equivalence, RTL
-  equivalence, netlist simulation, power, IR) come from one fault: the last flop of scan chain 1 drives a net named
-  `scan_out[1]` that is not the port's net, and the netlist writer joins it to the port, which makes a loop. The
-  placement stage now renames such nets after port buffering, which removed the loop from a placed database; run 07
-  carries the fix but has not reached a routed database. The other three are timing after detailed routing: setup
-  -36.5 ps at 9 endpoints, slew up to 0.52 ns at 92 pins, and clock slew up to 150 ps at 15 clock pins with port skew
-  of 61 ps. The new ECO stage, run on run 06's routed database, took setup in the flow's own extraction from -26.8 to
-  +15.3 ps and mended the 92 slew misses; `signoff` has not judged its result.
+- Flat timing and the top's scan shift and technology-rule reports wait for the routed top. On the partition, the
+  scan shift simulation (both chains) and the target report pass (run 07).
+- The partition's full `signoff` run (run 07) leaves four checks open. Slew: 25 pins over 0.32 ns at SS, worst
+  0.373 ns, on fade-lane nets; the ECO stage's `repair_design` saw only 19 of the 46 misses that its extracted
+  routes showed. Clock slew: 142 ps against 60 ps at 2 register clock pins at TT. IR: 0.559% and 0.641% against 0.5%,
+  at a clock buffer near the root. RTL comparison: 736 fade-lane registers that the check cannot pair with the
+  netlist's, the four `anc_tag` registers reported as differing, and a few undecided points, the same as in run 06;
+  not yet traced. Run 06's loop through `scan_out[1]` and its setup miss are gone.
 - Detailed routing time. Run 07's router spent 97 minutes on its first four passes, with most violations on M2 and
   M3, which the global route had filled to 54% and 48% against 19% on M5, and then held two or three violations
   from its 15th to its 30th pass. Per-layer global-route adjustments, tried from run 07's clock-tree database, cut
   the first pass's violations by 31% and its CPU time by 21%, and are now the partition's settings; no full run has
   used them yet. The ECO stage's router also passes over the whole block, at about 20 minutes a pass.
-- The technology rule on clock layers: 110 clock-trunk wires over 1 um on M2 to M4 in run 06's routed partition,
-  where the detailed router left the M5/M6 guides near the cells' pins.
-- The route stage of run 06 stopped at `write_verilog` after saving the routed database (cause not found). The route
-  stage now ends at the routed database, and the finish stage, run on run 06's routed database in a session of its
-  own, wrote the netlist, DEF and SPEF. The scan shift tracer has not yet run on a routed netlist without the loop.
+- The technology rule on clock layers: 119 clock-trunk wires over 1 um on M2 to M4 in run 07's routed partition,
+  where the detailed router left the M5/M6 guides near the pins of clock gates and buffers.
+- The partition's views were written from run 07, but the flow has since changed the partition's global-route
+  settings, so `make part-route` rebuilds it from the clock tree on.
 
 Known weaknesses of the bench and checks: the model sums rewritten CRC words in an ANC packet that spans an EAV
 group after a splice, where the design sums the received ones, so the bench keeps splices out of ANC packets; FIFO
