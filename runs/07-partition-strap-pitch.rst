@@ -132,5 +132,10 @@ targets report          PASS: SLVT 16.0% of 37,069 cells; utilization 55.6% at t
 Next steps drawn from this run:
 
 * The per-layer global-route adjustments of the first trial are now the partition's settings.
+* The ECO's ``repair_design`` times with wire-load models rather than the extracted routes (``EST-0027``): a probe
+  on this run's routed database counted 46 slew misses with the SPEF read, before and after the incremental global
+  route was started and after reading the SPEF again, while ``repair_design`` found 19 and left 25. The slew misses
+  after detailed routing need a repair that reads the extracted routes, such as upsizing the drivers of the nets
+  that the SPEF shows over the limit.
 * The ECO stage's detailed routing is limited to 16 passes. Its first passes over the whole block cost about as
   much as the route stage's later ones, so an ECO that touches a few nets still costs the better part of an hour.
