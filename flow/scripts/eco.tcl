@@ -40,6 +40,86 @@ proc eco_misses {} {
   return [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slews > 0 || $caps > 0}]
 }
 
+# Drive strength in an ASAP7 cell name: x1, x1p5, xp5 (0.5), x4f (4)
+proc drive_of {name} {
+  if {[regexp {x(p?)(\d+)(p(\d+))?f?_ASAP7} $name -> point whole - frac]} {
+    if {$point eq "p"} {
+      return [expr {double("0.$whole")}]
+    }
+    if {$frac ne ""} {
+      return [expr {double("$whole.$frac")}]
+    }
+    return [expr {double($whole)}]
+  }
+  return 0
+}
+
+# The next stronger cell of the same function and Vt that the flow may use, or "" where there is none
+proc stronger_master {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.*?)x(p?\d+(p\d+)?f?)_ASAP7_75t_(\w+)$} $name -> prefix - - vt]} {
+    return ""
+  }
+  set drive [drive_of $name]
+  set best {}
+  set best_drive 1e9
+  foreach candidate [get_lib_cells */${prefix}x*_ASAP7_75t_$vt] {
+    set candidate_name [get_name $candidate]
+    if {![regexp "^${prefix}x(\\d+(p\\d+)?f?)_ASAP7_75t_$vt\$" $candidate_name]
+      || [regexp {x1p|xp} $candidate_name]} {
+      continue
+    }
+    set candidate_drive [drive_of $candidate_name]
+    if {$candidate_drive > $drive && $candidate_drive < $best_drive} {
+      set best $candidate_name
+      set best_drive $candidate_drive
+    }
+  }
+  return $best
+}
+
+# Pins over their slew limit in the timer's report, which must list as many as the timer counts
+proc slew_violators {} {
+  set report $::env(LEVEL_DIR)/9_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  set pins [lsort -unique $pins]
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "read [llength $pins] pins from $report, where the timer counts [sta::max_slew_violation_count] slew violations"
+  }
+  return $pins
+}
+
+# Upsize the drivers of the nets whose loads are over the slew limit on the extracted routes. repair_design does not
+# read the extracted routes here (EST-0027: it falls back on wire-load models), and on run 07's routed database it
+# found 19 of the 46 pins over the limit. Three rounds of this upsizing took the 46 to 17 in a probe on that database,
+# timed on the same extraction; the rest sit on long nets whose own resistance dominates.
+proc upsize_slew_drivers {} {
+  set drivers {}
+  foreach pin_name [slew_violators] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
+      lappend drivers [get_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach inst_name [lsort -unique $drivers] {
+    set cell [get_cells $inst_name]
+    set master [stronger_master [get_lib_cells -of_objects $cell]]
+    if {$master ne ""} {
+      replace_cell $cell $master
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Each instance's master, location and orientation, and the nets on its signal pins
 proc placement_snapshot {} {
   set snapshot [dict create]
@@ -66,6 +146,10 @@ if {[eco_misses]} {
   set before [placement_snapshot]
 
   global_route -start_incremental
+  for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+    set resized [upsize_slew_drivers]
+    puts "ECO: upsizing round $round resized $resized drivers, [sta::max_slew_violation_count] slew violations left"
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
