@@ -39,7 +39,7 @@ written before the partition was routed (run 08, a trial stopped in detailed rou
 | Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
 
 Layout figures come from the runs named, which are described in `runs/`; run 07 is the partition on the frozen RTL
-with the flow of commit 64be920 and the ECO pass limit of commit eac345c, and run 08 the top trial of commit 64be920. Bench, coverage and mutant figures come from the CI run of commit eb98320: all five bench runs pass
+with the flow of commit 64be920 and the ECO pass limit of commit eac345c, and run 08 the top trial of commit 64be920, and run 09 the top on run 07's views with commit 077539c. Bench, coverage and mutant figures come from the CI run of commit eb98320: all five bench runs pass
 at both levels; at the top 29 of 30 mutants over all modules and 18 of 20 in control logic are caught, in the
 partition 27 of 30 and 18 of 20; line and branch coverage are 99.5% and 98.9% from the top's bench (98.3% and 96.9%
 from the partition's workload run alone), with no exclusion.
@@ -56,8 +56,11 @@ What is open:
   through the clock tree (the partitions' clock pins delayed by one or two buffers to the top registers' mean
   arrival) and a global route with no overflow, setup +19.0 ps and hold +4.4 ps. Hold repair after the tree put in
   7,901 buffers, with the worst misses on scan inputs where chains pass between clock-tree leaves. Its first detailed
-  pass took an hour on six threads and left 16,300 violations; it was stopped there. Routing on the routed
-  partition's views, the GDS and the top's full `signoff` run are the next work.
+  pass took an hour on six threads and left 16,300 violations; it was stopped there. On run 07's routed views
+  (run 09), the clock tree ended with setup +17.1 ps and hold +6.8 ps after 8,419 hold buffers, with the partitions'
+  clock pins set for the top registers' mean arrival read before timing repair (545 ps), while the stage's own figure
+  after repair is 590 ps. Routing on the routed partition's views, the GDS and the top's full `signoff` run are the
+  next work.
 - Flat timing and the top's scan shift and technology-rule reports wait for the routed top. On the partition, the
   scan shift simulation (both chains) and the target report pass (run 07).
 - The partition's full `signoff` run (run 07) leaves four checks open. Slew: 25 pins over 0.32 ns at SS, worst
