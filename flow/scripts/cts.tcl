@@ -117,19 +117,26 @@ proc partition_insertion {library_file} {
 # Delay each partition's clock pin until its registers meet the top's registers at the slow corner. The tree builder
 # balances the top's registers against the partition's latest register (max_clock_tree_path), which left them about
 # 70 ps after the partitions' registers on average (544 ps against 227 + 245 ps).
+# Only the registers of the partitions' own clock count: with the hclk registers (about 330 ps) in the mean, the
+# target came out 45 ps early (run 09: 545 ps read here against 590 ps for core_clk after repair).
 set partitions [get_cells -filter "ref_name==xpt_partition"]
 if {[llength $partitions] > 0} {
   set insertion [partition_insertion $::env(PARTITION_SLOW_LIB)]
+  set partition_clocks [get_name [get_property [get_pins [get_full_name [lindex $partitions 0]]/core_clk] clocks]]
+  if {[llength $partition_clocks] != 1} {
+    error "the partitions' clock pin carries [llength $partition_clocks] clocks ($partition_clocks), not one"
+  }
   set arrivals {}
   foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "xpt_partition"} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "xpt_partition"
+      && [lsearch -exact [get_name [get_property $pin clocks]] $partition_clocks] >= 0} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$mean - $insertion}]
-  puts [format "Top registers' mean clock arrival %.1f ps, partition insertion delay %.1f ps, partition clock pin target %.1f ps" \
-    $mean $insertion $target]
+  puts [format "Mean %s arrival at %d top registers %.1f ps, partition insertion delay %.1f ps, partition clock pin target %.1f ps" \
+    $partition_clocks [llength $arrivals] $mean $insertion $target]
   foreach partition $partitions {
     set pin_name [get_full_name $partition]/core_clk
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
