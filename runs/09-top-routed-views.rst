@@ -28,6 +28,8 @@ Two findings for the next top run:
 
 * The partition-pin step reads the top registers' mean arrival before timing repair, and the stage's own figure
   after repair is 45 ps later (33 ps in run 08), so the partitions' registers end up clocked about 45 ps before the
-  top's on average. Whether the difference comes from the repair or from the two figures counting different
-  registers was not traced.
+  top's on average. A probe on this run's clock-tree database traced it to the registers counted: the step averaged
+  every register clock pin outside the partitions, hclk's included (540.8 ps over 7,618 pins), while core_clk's
+  alone average 590.5 ps over 6,165 pins. The step now counts only the pins of the partitions' own clock (commit
+  after this record); the partitions' pins, at 310 to 321 ps, would then need about 35 ps more.
 * The hold buffers after the tree grew with the routed views (8,419), again for about as many flip-flops (7,616).
