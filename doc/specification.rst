@@ -353,7 +353,7 @@ from an earlier abstract, because an abstract taken before routing differs from 
 delays the top's registers to match each partition's latest register (``max_clock_tree_path``), which leaves them
 about 70 ps after the partition's registers on average. The clock tree stage then puts buffers in front of each
 partition's clock pin until the pin's arrival plus the partition's mean insertion delay (the mean of
-``min_clock_tree_path`` and ``max_clock_tree_path``) reaches the mean arrival of the top's registers at SS. The paths
+``min_clock_tree_path`` and ``max_clock_tree_path``) reaches the mean arrival of the top's ``core_clk`` registers at SS. The paths
 between top registers and partition registers (the bus, the audio requests and responses, the switching and
 configuration signals, the status) then see little skew. The audio SRAMs' clock pins hang on the register tree, not on a separate macro tree, so
 that they are clocked with the registers that feed them. The registers on port paths at both levels must stay

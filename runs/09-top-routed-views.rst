@@ -31,5 +31,5 @@ Two findings for the next top run:
   top's on average. A probe on this run's clock-tree database traced it to the registers counted: the step averaged
   every register clock pin outside the partitions, hclk's included (540.8 ps over 7,618 pins), while core_clk's
   alone average 590.5 ps over 6,165 pins. The step now counts only the pins of the partitions' own clock (commit
-  after this record); the partitions' pins, at 310 to 321 ps, would then need about 35 ps more.
+  497f005); the partitions' pins, at 310 to 321 ps, would then need about 35 ps more.
 * The hold buffers after the tree grew with the routed views (8,419), again for about as many flip-flops (7,616).
