@@ -68,7 +68,7 @@ What is open:
   routes showed, because it times with wire-load models there. The ECO stage now first upsizes the drivers of the
   nets that the extracted routes show over the limit, which took the 46 to 17 in a probe on run 07's routed
   database; no full run has used it yet, and the 17 on long nets still need buffering. Clock slew: 142 ps against 60 ps at 2 register clock pins at TT. IR: 0.559% and 0.641% against 0.5%,
-  at a clock buffer near the root, where rows end at a FIFO macro's halo and the rails are fed from one side. RTL comparison: 736 fade-lane registers that the check cannot pair with the
+  at a clock buffer near the root, where rows end at a FIFO macro's halo (rails likely fed from one side there). RTL comparison: 736 fade-lane registers that the check cannot pair with the
   netlist's, the four `anc_tag` registers reported as differing, and a few undecided points, the same as in run 06;
   not yet traced. Run 06's loop through `scan_out[1]` and its setup miss are gone.
 - Detailed routing time. Run 07's router spent 97 minutes on its first four passes, with most violations on M2 and
