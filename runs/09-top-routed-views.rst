@@ -5,7 +5,7 @@ The top was started from its floorplan in the build folder with the flow of comm
 the netlist synthesized from the frozen RTL and the views of run 07's routed partition (``make top-route`` with the
 partition's views and GDS held as made, because the flow's partition settings had changed after run 07). It was
 still in its route stage when this record was written, late in the session, and the session's end stops it, so only
-its figures up to the clock tree are recorded here.
+its figures up to global routing are recorded here.
 
 =========================  ==========================  ==============================
 Figure                     This run                    Run 08 (clock-tree views)
@@ -23,6 +23,13 @@ core_clk registers at SS   517-645 ps, mean 590.5 ps   452-573 ps, mean 528 ps
 hclk registers at SS       318-351 ps                  316-352 ps
 utilization with macros    82%                         82%
 =========================  ==========================  ==============================
+
+Global routing took 43 minutes with its repair rounds and ended with no overflow: setup +2.6 ps, hold +9.9 ps,
+core_clk registers at 535 to 665 ps (mean 603 ps) at SS, 83% utilization. The rounds buffered 614, 222 and 67 long
+wires (1,130, 252 and 69 buffers) and added 64 and 50 hold buffers. The worst setup path runs from ``scan_in[6]``
+through five buffers to ``u_part3/scan_in[0]``, captured at the partition's clock pin at 286 ps against a launch
+budget that counts from the top registers' mean of 605 ps, so it is one of the paths that the early partition pins
+hurt.
 
 Two findings for the next top run:
 

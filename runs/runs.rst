@@ -19,7 +19,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 06    2026-12-20  a014100  xpt_partition  signoff      -36.5     -178     +2.7         0          pass    67%, 4,771 um2 of cells; SIGNOFF FAIL, 9 checks
 07    2026-12-20  64be920  xpt_partition  signoff      +8.4      0        +4.1         0          pass    68%, 4,865 um2 of cells; SIGNOFF FAIL, 5 stale pending rows, 4 open
 08    2026-12-20  64be920  muhabura_xpt   detail. rt.  +19.0     0        +4.4         0          16,300  83% with macros; trial on clock-tree views, stopped in pass 1
-09    2026-12-20  077539c  muhabura_xpt   clock tree   +17.1     0        +6.8         not routed no      82% with macros; on run 07's views; route stage unfinished
+09    2026-12-20  077539c  muhabura_xpt   global rt.   +2.6      0        +9.9         0          no      83% with macros; on run 07's views; route stage unfinished
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,

@@ -59,7 +59,8 @@ What is open:
   pass took an hour on six threads and left 16,300 violations; it was stopped there. On run 07's routed views
   (run 09), the clock tree ended with setup +17.1 ps and hold +6.8 ps after 8,419 hold buffers, with the partitions'
   clock pins set for a mean arrival of 545 ps that counted the hclk registers too, where the core_clk registers
-  average 590 ps; the step now counts core_clk's registers only, not yet in a run. Routing on the routed partition's views, the GDS and the top's full `signoff` run are the
+  average 590 ps; the step now counts core_clk's registers only, not yet in a run. Run 09's global route had no
+  overflow, setup +2.6 ps (a scan input to a partition, hurt by the early partition pins) and hold +9.9 ps. Routing on the routed partition's views, the GDS and the top's full `signoff` run are the
   next work.
 - Flat timing and the top's scan shift and technology-rule reports wait for the routed top. On the partition, the
   scan shift simulation (both chains) and the target report pass (run 07).
