@@ -1,4 +1,4 @@
-Top on the routed partition's views, to the clock tree
+Top on the routed partition's views, to global routing
 =====================================================
 
 The top was started from its floorplan in the build folder with the flow of commit 077539c and eight threads, on
