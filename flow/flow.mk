@@ -55,8 +55,8 @@ $(1)/$(2).inputs: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): $(2) inputs changed"; fi
 endef
 
-.PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-cts part-route \
-  part-views top-synth top-floorplan top-tech-rules top-pdn top-scan top-place top-cts top-route
+.PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-cts part-groute part-route \
+  part-views top-synth top-floorplan top-tech-rules top-pdn top-scan top-place top-cts top-groute top-route
 FORCE:
 
 # Partition
@@ -67,6 +67,7 @@ part-pdn: $(PART)/4_pdn.odb
 part-scan: $(PART)/5_scan.odb
 part-place: $(PART)/6_place.odb
 part-cts: $(PART)/7_cts.odb
+part-groute: $(PART)/8_global_route.odb
 part-route: $(PART)/final.odb $(PART)/final.gds $(PART)/final.v $(PART)/final.spef
 part-views: $(PART_VIEWS)
 
@@ -104,7 +105,11 @@ $(eval $(call stage_inputs,$(PART),cts,$(PART)/6_place.odb $(FLOW_SCRIPTS)/cts.t
 $(PART)/7_cts.odb: $(PART)/cts.inputs
 	$(call run_stage,xpt_partition,cts,7_cts)
 
-$(eval $(call stage_inputs,$(PART),route,$(PART)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(PART_LAYOUT)))
+$(eval $(call stage_inputs,$(PART),groute,$(PART)/7_cts.odb $(FLOW_SCRIPTS)/groute.tcl $(PART_LAYOUT)))
+$(PART)/8_global_route.odb: $(PART)/groute.inputs
+	$(call run_stage,xpt_partition,groute,8_global_route)
+
+$(eval $(call stage_inputs,$(PART),route,$(PART)/8_global_route.odb $(FLOW_SCRIPTS)/route.tcl $(PART_LAYOUT)))
 $(PART)/8_route.odb: $(PART)/route.inputs
 	$(call run_stage,xpt_partition,route,8_route)
 
@@ -135,6 +140,7 @@ top-pdn: $(TOP)/4_pdn.odb
 top-scan: $(TOP)/5_scan.odb
 top-place: $(TOP)/6_place.odb
 top-cts: $(TOP)/7_cts.odb
+top-groute: $(TOP)/8_global_route.odb
 top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
 
 $(eval $(call stage_inputs,$(TOP),synth,$(RTL_FILES) flow/muhabura_xpt/config.mk $(TOP_SDC)))
@@ -175,7 +181,11 @@ $(eval $(call stage_inputs,$(TOP),cts,$(TOP)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl
 $(TOP)/7_cts.odb: $(TOP)/cts.inputs
 	$(call run_stage,muhabura_xpt,cts,7_cts)
 
-$(eval $(call stage_inputs,$(TOP),route,$(TOP)/7_cts.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_LAYOUT)))
+$(eval $(call stage_inputs,$(TOP),groute,$(TOP)/7_cts.odb $(FLOW_SCRIPTS)/groute.tcl $(TOP_LAYOUT)))
+$(TOP)/8_global_route.odb: $(TOP)/groute.inputs
+	$(call run_stage,muhabura_xpt,groute,8_global_route)
+
+$(eval $(call stage_inputs,$(TOP),route,$(TOP)/8_global_route.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_LAYOUT)))
 $(TOP)/8_route.odb: $(TOP)/route.inputs
 	$(call run_stage,muhabura_xpt,route,8_route)
 
