@@ -14,6 +14,11 @@ read_verilog $::env(LEVEL_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(FLOW_SDC_FILE)
 
+# Remove logic that drives nothing, as the stock floorplan step does. Unread flops (rsp_data[27] and each ANC
+# rebuilder's out_tag[2] in the partition) would otherwise join the scan chains, and one on a live flop's scan input
+# made signoff's RTL comparison fail to pair the fade lanes' registers.
+eliminate_dead_logic
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
