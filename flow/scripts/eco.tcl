@@ -139,9 +139,11 @@ proc placement_snapshot {} {
 report_paths 9_eco_before
 report_figures 9_eco_before $started
 
-# One round, since the next would need parasitics extracted from this round's routes
+# One round, since the next would need parasitics extracted from this round's routes. ECO_ROUNDS = 0 leaves the
+# routed database as it is, apart from fill, for a first signoff run while the ECO is still to come.
 set rounds 0
-if {[eco_misses]} {
+set rounds_allowed [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$rounds_allowed > 0 && [eco_misses]} {
   incr rounds
   set before [placement_snapshot]
 
