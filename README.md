@@ -109,9 +109,10 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, and the own checks
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit 03bd858, from an
-empty build folder and with an empty HOME, on the 15-core development machine while an eight-thread routing run
-used the other cores, it passed in 13 minutes (11 minutes on an idle machine for commit 6b779ad).
+committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit e700fb7, from an
+empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while a
+twelve-thread routing run used the other cores, it passed in 20 minutes (13 minutes for commit 03bd858 beside an
+eight-thread run, 11 minutes on an idle machine for commit 6b779ad).
 
 ## Contents
 
