@@ -211,10 +211,11 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show
   detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1
 }
-set drc_count [drt::detailed_route_num_drvs]
-if {$rounds == 0} {
-  # No ECO round: the router's count is the route stage's
-  set drc_count -1
+
+# Count the router's violations only after an ECO round, since the router has not run in this session otherwise
+set drc_count -1
+if {$rounds > 0} {
+  set drc_count [drt::detailed_route_num_drvs]
 }
 
 # Antennas on the final routes
