@@ -21,6 +21,11 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.425]
 
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
 # hresetn is released synchronously to hclk and takes the AHB-Lite input budget
 [[timing.port]]
 name = "hresetn"
