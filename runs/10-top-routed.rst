@@ -33,7 +33,28 @@ Own checks on this database: flat timing in sta gave setup -34.0 ps at SS (5 end
 boundary) and hold -21.8 ps at FF (129 endpoints, at the top's input registers such as ``frame_strobe`` and
 ``in_data``; +3.6 ps across boundaries). In shift mode, setup passed with 5.6 ns to spare, and the constrained check
 found 5 endpoints without a constraint, the D pins of ``u_config_crossing/in_reset`` and of each partition's
-``rst_q``. Scan shift on the top's global-route netlist passed (9 chains, 26,624 flops).
+``rst_q``. Scan shift passed on the final netlist (9 chains, 26,624 flops). The technology-rule report: padding 0,
+kept-free M7 tracks 0, clock layers 551.
+
+The full ``signoff`` run (configuration copied with this build's database and GDS, so ``runs/signoff.csv`` holds
+its figures under the name ``top10n``) ended SIGNOFF FAIL: 17 checks passed, and structure, crossings, macros,
+grid, routing, ir, drc, lvs, slack, electrical, sdc and levels failed. In DRC and LVS the GDS and the database
+disagree on the place of 198,838 cells (``_405_``, INVx1, "not at its place in the GDS"), and the deck reports
+ACTIVE.S.2A 10,513 times; this was not traced. Power on the workload was 136.6 mW.
+
+===========  ============================================================================================
+Check        Finding
+===========  ============================================================================================
+grid         the partitions' VSS and the M6 VSS straps over them cut off from the top's VSS
+ir           5.25% on VDD at ``u_part2`` against 2.5%; VSS not in one piece
+slack        setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints)
+electrical   slew over 0.32 ns at 68 pins at SS, worst 0.392 ns
+routing      the 13 router violations
+crossings    720 crossings without an entry; entries since written, passed in an ``--only`` run
+structure    ``ahb_htrans[0]`` unread; since listed, passed in an ``--only`` run
+sdc          no output budget for the scan outputs in func mode; since given, passed in an ``--only`` run
+levels       the partition's run (run 07) does not pass
+===========  ============================================================================================
 
 Findings for the next top run:
 

@@ -29,4 +29,4 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`09-top-routed-views`, :doc:`10-top-routed`, :doc:`11-partition-dead-logic`. Run 02 is described in the record of run 03, and the
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for run 07.
+for run 07 (``xpt_partition``) and run 10 (``top10n``, the top's configuration copied with that build's database).

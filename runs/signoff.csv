@@ -1,4 +1,23 @@
 name,figure,value
+top10n,bench_cycles,40010
+top10n,bench_latency_cycles_max,8
+top10n,bench_latency_cycles_min,8
+top10n,bench_output_words_per_cycle,0.5625
+top10n,bench_words_lost,0
+top10n,cell_area_um2,6842.69
+top10n,core_area_um2,65101.2
+top10n,die_area_um2,66220.3
+top10n,excepted_endpoints,6906
+top10n,exceptions,10
+top10n,hold_slack_ns,-0.008991
+top10n,latency_spread_cycles,0
+top10n,max_delays_ns,10.941
+top10n,period_ns,0.941
+top10n,power_mw,136.622
+top10n,setup_slack_ns,-0.013238
+top10n,synth_cells,33615
+top10n,timed_endpoints,36487
+top10n,wire_length_um,477819
 xpt_partition,bench_cycles,40010
 xpt_partition,bench_latency_cycles_max,8
 xpt_partition,bench_latency_cycles_min,8

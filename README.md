@@ -20,8 +20,8 @@ fixed at 222.156 x 297.72 um. The partition of record is run 07's: routed to GDS
 and hold met in `signoff` (+8.4 ps and +4.1 ps). Its full `signoff` run does not pass: slew at 25 pins, clock slew
 at 2 clock pins, static IR drop (0.56% and 0.64% against 0.5%) and the RTL comparison stay open. The top of run 10
 is routed on run 07's views and streamed to GDS without an ECO round, and its first full `signoff` run fails on its
-grid (VSS straps missing on M7), IR drop, slew, setup and hold (-13.2 ps and -9.0 ps) and DRC and LVS as listed
-below. Run 11, the partition on the current flow, is at detailed routing. The open items are listed below and in
+grid (VSS straps missing on M7), IR drop, slew, setup and hold (-13.2 ps and -9.0 ps), and on DRC and LVS, where
+the GDS and the database disagree on the place of 198,838 cells (not yet traced). Run 11, the partition on the current flow, is at detailed routing. The open items are listed below and in
 `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
@@ -37,7 +37,7 @@ below. Run 11, the partition on the current flow, is at detailed routing. The op
 | Channels between partitions | at most 10 um | 2 um | run 05 |
 | Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 119 trunk wires over 1 um on M2 to M4 (not met); top: padding 0, kept-free M7 tracks 0, clock layers 551 (not met) | run 07, run 10 |
 | Static IR drop | 0.5% partition, 2.5% top | partition: not met, 0.559% on VDD and 0.641% on VSS at a clock buffer near the root (28.1 mW on the workload); top: not met, 5.25% on VDD at `u_part2`, VSS not in one piece | run 07, run 10 |
-| DRC and LVS | no error beyond a stock block's | partition: both pass; top: not routed | run 07 |
+| DRC and LVS | no error beyond a stock block's | partition: both pass; top: not met, 198,838 cells differ between GDS and database | run 07, run 10 |
 | Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
 
 Layout figures come from the runs named, which are described in `runs/`; run 07 is the partition on the frozen RTL
@@ -62,13 +62,13 @@ What is open:
   straps on M7, each 0.016 um from a kept-free track's obstruction, without a message), IR drop (5.25% on VDD
   against 2.5%, and VSS not in one piece), slew (68 pins, worst 0.392 ns at SS, on de-embedder nets), setup
   (-13.2 ps, from `in_data[312]` across the die to `u_part3`, a path that the early partition clock pins hurt, see
-  run 09) and hold (-9.0 ps at the top's input registers). Its crossings and structure checks failed for want of
+  run 09), hold (-9.0 ps at the top's input registers), routing (the 13), DRC and LVS (the GDS and the database
+  disagree on the place of 198,838 cells, not yet traced) and levels (the partition's run does not pass). Its crossings and structure checks failed for want of
   entries, now written and passed in an `--only` run; its SDC check asked for the scan outputs' budget, now given.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF
   inside the top, and 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
   each partition's `rst_q`). The technology-rule report of the top: padding 0, kept-free M7 tracks 0, clock layers
-  551. The top's scan shift passed on its global-route netlist (9 chains, 26,624 flops); on the final netlist it
-  was still running when this was written.
+  551. The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
 - The partition's full `signoff` run (run 07) leaves four checks open. Slew: 25 pins over 0.32 ns at SS, worst
   0.373 ns, on fade-lane nets; the ECO stage's `repair_design` saw only 19 of the 46 misses that its extracted
   routes showed, because it times with wire-load models there. The ECO stage now first upsizes the drivers of the
