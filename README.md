@@ -32,7 +32,7 @@ the GDS and the database disagree on the place of 198,838 cells (not yet traced)
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
 | SLVT share | at most 28% of instances | 16.0% partition; 14.8% top, routed | run 07, run 10 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (fixed at RTL freeze, not yet built) | specification |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 298.08 um as built, 1.342, 0.36 um taller than the 297.72 um stated at RTL freeze (own target report: pass, with SLVT 14.8% and channels of 2.136 um) | run 10 |
 | Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 67.2% routed | run 07 |
 | Channels between partitions | at most 10 um | 2 um | run 05 |
 | Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 119 trunk wires over 1 um on M2 to M4 (not met); top: padding 0, kept-free M7 tracks 0, clock layers 551 (not met) | run 07, run 10 |
