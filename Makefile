@@ -40,6 +40,7 @@ ci-rule-tests: part-place
 	tests/check_floorplan.sh
 	tests/scan_shift.sh
 	tests/four_state.sh
+	tests/check_merge_log.sh
 
 # Check constraints and taps before routing
 ci-early: part-place top-synth

@@ -40,11 +40,21 @@ run_stage = QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)
 
 # Stream a level's final DEF to GDS as ORFS does, from its results folder, because the layer file that it
 # generates there finds the LEFs relative to the DEF. The kit has no GDS for the fakeram macros, so they stay
-# empty cells.
+# empty cells. The layer file is written afresh each time, since ORFS does not remake it when the LEF list
+# changes. A cell that the layer file's LEFs lack gets a dummy macro of no size, which puts every flipped
+# instance of it one row too low (run 10), so the merge log must name no such macro.
 orfs_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
-stream = cp $(FLOW_BUILD)/$(1)/final.def $(orfs_results)/6_final.def \
+merge_log = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base/6_1_merge.log
+stream = rm -f $(FLOW_BUILD)/$(1)/orfs/objects/asap7/$(1)/base/klayout.lyt \
+  && cp $(FLOW_BUILD)/$(1)/final.def $(orfs_results)/6_final.def \
   && GDS_ALLOW_EMPTY='fakeram7_.*' $(call orfs,$(1)) do-gds $(2) \
+  && scripts/check_merge_log.sh $(merge_log) \
   && cp $(orfs_results)/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+
+# The kit's LEFs of the other threshold voltages, which the platform adds to ADDITIONAL_LEFS unless the command line
+# sets it
+VT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Hash a stage's inputs into LEVEL/STAGE.inputs, touching it only when a hash changes. Each stage depends on
 # that file rather than on the dates of its inputs, so it reruns only when the content of one of them changes.
@@ -199,6 +209,6 @@ $(TOP)/final.odb: $(TOP)/eco.inputs
 $(eval $(call stage_inputs,$(TOP),finish,$(TOP)/final.odb $(FLOW_SCRIPTS)/finish.tcl $(TOP_LAYOUT)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/finish.inputs
 	$(call run_stage,muhabura_xpt,finish,10_finish)
-	$(call stream,muhabura_xpt,ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(abspath $(PART))/xpt_partition.lef")
+	$(call stream,muhabura_xpt,ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(VT_LEFS) $(abspath $(PART))/xpt_partition.lef")
 
 .DEFAULT_GOAL := $(flow_default_goal)
