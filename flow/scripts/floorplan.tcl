@@ -239,15 +239,44 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   place_pin -pin_name core_clk -layer M7 -location [list [m7_signal_track_x 30] 0.15] -pin_size {0.032 0.3}
   place_pin -pin_name hclk -layer M7 -location [list [m7_signal_track_x 40] 0.15] -pin_size {0.032 0.3}
 
-  # Stream inputs on the west edge and outputs on the east edge, each stream's bits together, stream 0 at the south
-  foreach {direction edge} {in west out east} {
-    set names {}
-    for {set stream 0} {$stream < 16} {incr stream} {
-      lappend names {*}[bits sdi_${direction}_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] \
-        "sdi_${direction}_valid\[$stream\]" {*}[bits sdi_${direction}_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
-    }
-    spread_pins $names $edge {M4 M6} $margin [expr {$die_height - $margin}]
+  # Stream inputs on the west edge, each stream's bits together, stream 0 at the south
+  set names {}
+  for {set stream 0} {$stream < 16} {incr stream} {
+    lappend names {*}[bits sdi_in_data [expr {20 * $stream}] [expr {20 * $stream + 19}]] \
+      "sdi_in_valid\[$stream\]" {*}[bits sdi_in_sub [expr {2 * $stream}] [expr {2 * $stream + 1}]]
   }
+  spread_pins $names west {M4 M6} $margin [expr {$die_height - $margin}]
+
+  # Put each stream output on the east edge level with the partition pin that drives it, on the same layer, so that
+  # its route crosses the east strip straight. Spread evenly (run 10), the outputs stood up to 2 um off their
+  # partition pins, and the jogs in the strip left 13 routing violations at the partitions' east edge.
+  set die_x [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set aligned 0
+  foreach bterm [$block getBTerms] {
+    if {![string match sdi_out_* [$bterm getName]]} {
+      continue
+    }
+    set partition_pin {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "xpt_partition"} {
+        set partition_pin $iterm
+      }
+    }
+    if {$partition_pin eq {} || [[$partition_pin getInst] getOrient] ne "R0"} {
+      error "[$bterm getName] is not driven by a partition placed R0"
+    }
+    lassign [[$partition_pin getInst] getLocation] inst_x inst_y
+    set box [lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0]
+    set pin_y [expr {($inst_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+    set pin_height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] -location [list [expr {$die_x - 0.15}] $pin_y] \
+      -pin_size [list 0.3 $pin_height]
+    incr aligned
+  }
+  if {$aligned != 368} {
+    error "aligned $aligned stream outputs with their partition pins, not 368"
+  }
+  puts "Placed $aligned stream outputs level with their partition pins"
 
   # Resets, test, genlock and AHB-Lite on the south edge under the west column, clear of the clock pins
   set south [concat core_rst_n hresetn test_mode scan_en [bits scan_in 0 8] [bits scan_out 0 8] \
