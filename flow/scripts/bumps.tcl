@@ -1,8 +1,8 @@
 # Bump feed points for the static IR analysis
 
-# Each rail has a bump every BUMP_PITCH_X um in x and BUMP_PITCH_Y um in y on one of its M9 straps, the two rails half
-# a pitch apart in x. A bump feeds its strap at five points spread over its pad, because a single point would put the
-# whole bump's current through one spot of the thin M9.
+# Each rail has a bump every BUMP_PITCH_X um in x and BUMP_PITCH_Y um in y, the two rails half a pitch apart in x. A
+# bump feeds each of its rail's M9 straps under its pad at five points spread over the pad, because a single point
+# would put the whole bump's current through one spot of the thin M9.
 read_db $::env(BUMPS_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -33,23 +33,33 @@ foreach net_name {VDD VSS} {
   }
   set straps [lsort -real -index 0 -unique $straps]
 
-  # Bumps on every strap nearest to a bump column, the two rails half a pitch apart in x
+  # Bumps at each column, the two rails half a pitch apart in x. A bump lands on every strap of its rail under its
+  # pad, or on the nearest one where none lies under it.
   set points {}
   set bumps 0
   for {set column [expr {$pitch_x / 4.0 + $rail_index * $pitch_x / 2.0}]} {$column < $die_x} {set column [expr {$column + $pitch_x}]} {
-    set strap [lindex $straps 0]
+    set landed {}
+    set nearest [lindex $straps 0]
     foreach candidate $straps {
-      if {abs([lindex $candidate 0] - $column) < abs([lindex $strap 0] - $column)} {
-        set strap $candidate
+      if {abs([lindex $candidate 0] - $column) <= $pad / 2.0} {
+        lappend landed $candidate
+      }
+      if {abs([lindex $candidate 0] - $column) < abs([lindex $nearest 0] - $column)} {
+        set nearest $candidate
       }
     }
-    lassign $strap x y_min y_max
+    if {[llength $landed] == 0} {
+      set landed [list $nearest]
+    }
     for {set row [expr {$pitch_y / 2.0}]} {$row < $die_y} {set row [expr {$row + $pitch_y}]} {
       incr bumps
-      foreach offset [list [expr {-0.4 * $pad}] [expr {-0.2 * $pad}] 0 [expr {0.2 * $pad}] [expr {0.4 * $pad}]] {
-        set y [expr {$row + $offset}]
-        if {$y > $y_min && $y < $y_max} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      foreach strap $landed {
+        lassign $strap x y_min y_max
+        foreach offset [list [expr {-0.4 * $pad}] [expr {-0.2 * $pad}] 0 [expr {0.2 * $pad}] [expr {0.4 * $pad}]] {
+          set y [expr {$row + $offset}]
+          if {$y > $y_min && $y < $y_max} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          }
         }
       }
     }

@@ -87,3 +87,64 @@ proc keep_m7_tracks_free {} {
   }
   puts "Blocked $count kept-free M7 tracks"
 }
+
+# Take the kept-free tracks' M7 obstructions off the block and return their boxes. pdngen drops, without a
+# message, a strap that stands at the least spacing (0.032 um) from an obstruction, which is where the strap
+# pair between two kept-free tracks has to stand.
+proc lift_m7_obstructions {} {
+  set boxes {}
+  foreach obs [[ord::get_db_block] getObstructions] {
+    set box [$obs getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbObstruction_destroy $obs
+    }
+  }
+  puts "Lifted [llength $boxes] M7 obstructions"
+  return $boxes
+}
+
+proc restore_m7_obstructions {boxes} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  foreach box $boxes {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+  puts "Restored [llength $boxes] M7 obstructions"
+}
+
+# Stop unless VDD and VSS have the same number of M7 straps, one for each 2.56 um of the core's width less one
+# at most, each centred on a signal track and none on a kept-free track
+proc check_m7_straps {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set expected [expr {int(double([$core dx]) / $dbu / 2.56)}]
+  set tracks [m7_tracks]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set counts {}
+  foreach name {VDD VSS} {
+    set count 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDY] <= [$box getDX]} {
+          continue
+        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($centre - $first) % $pitch != 0} {
+          error "check_m7_straps: $name strap at x [ord::dbu_to_microns [$box xMin]] um is off the M7 tracks"
+        }
+        if {[m7_kept_free [expr {($centre - $first) / $pitch}]]} {
+          error "check_m7_straps: $name strap at x [ord::dbu_to_microns [$box xMin]] um lies on a kept-free track"
+        }
+        incr count
+      }
+    }
+    puts "M7 straps: $count on $name"
+    dict set counts $name $count
+  }
+  if {[dict get $counts VDD] != [dict get $counts VSS] || [dict get $counts VDD] < $expected - 1} {
+    error "check_m7_straps: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS straps on M7, $expected expected"
+  }
+}
