@@ -148,3 +148,154 @@ proc check_m7_straps {} {
     error "check_m7_straps: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS straps on M7, $expected expected"
   }
 }
+
+# Add an M5 strap pair where rows end at a macro's halo and no strap of the core grid stands within 2 um, with via
+# stacks down to the rails and vias up to the M6 straps, copied from pdngen's own. Rails that end there are otherwise
+# fed from one side only: in run 07 a clock buffer at such a row end dropped 0.56% against the partition's 0.5%.
+proc add_macro_edge_straps {master_name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set m5 [$tech findLayer M5]
+  set width [expr {round(0.12 * $dbu)}]
+  set gap [expr {round(0.072 * $dbu)}]
+  set inset [expr {round(0.3 * $dbu)}]
+  set reach [expr {round(4.0 * $dbu)}]
+
+  # Vias that pdngen used, by lower layer, and each supply's rails, M5 and M6 straps
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    dict set nets $name $net
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL"} {
+            dict set vias [[$via getBottomLayer] getName] $via
+          }
+        } else {
+          dict lappend shapes "$name [[$box getTechLayer] getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach layer {M2 M3 M4 M5} {
+    if {![dict exists $vias $layer]} {
+      error "add_macro_edge_straps: no pdngen via from $layer to copy"
+    }
+  }
+
+  # Row ends within reach of each macro's west and east edges
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set west {}
+    set east {}
+    set bottom {}
+    set top {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+        continue
+      }
+      if {[$box xMax] <= [$macro xMin] && [$box xMax] > [$macro xMin] - $reach} {
+        lappend west [$box xMax]
+      } elseif {[$box xMin] >= [$macro xMax] && [$box xMin] < [$macro xMax] + $reach} {
+        lappend east [$box xMin]
+      } else {
+        continue
+      }
+      lappend bottom [$box yMin]
+      lappend top [$box yMax]
+    }
+    if {[llength $west] == 0 && [llength $east] == 0} {
+      continue
+    }
+    set y_min [tcl::mathfunc::min {*}$bottom]
+    set y_max [tcl::mathfunc::max {*}$top]
+    set sides {}
+    if {[llength $west]} {
+      set edge [tcl::mathfunc::min {*}$west]
+      set pair [free_pair $shapes $edge [expr {$edge - $inset - 2 * $width - $gap}] [expr {-($width + $gap)}] \
+        [expr {$edge - $reach / 2}] $width $gap $y_min $y_max]
+      if {$pair ne {}} {
+        lappend sides [list [lindex $pair 0] VSS] [list [lindex $pair 1] VDD]
+      }
+    }
+    if {[llength $east]} {
+      set edge [tcl::mathfunc::max {*}$east]
+      set pair [free_pair $shapes $edge [expr {$edge + $inset}] [expr {$width + $gap}] [expr {$edge + $reach / 2}] \
+        $width $gap $y_min $y_max]
+      if {$pair ne {}} {
+        lappend sides [list [lindex $pair 0] VDD] [list [lindex $pair 1] VSS]
+      }
+    }
+    foreach side $sides {
+      lassign $side x_min name
+      set x_max [expr {$x_min + $width}]
+      set x [expr {($x_min + $x_max) / 2}]
+      set swire [odb::dbSWire_create [dict get $nets $name] ROUTED]
+      odb::dbSBox_create $swire $m5 $x_min $y_min $x_max $y_max STRIPE
+      incr added
+      # Stacks down to the rails of the same supply, and vias up to its M6 straps
+      foreach rail [dict get $shapes "$name M2"] {
+        lassign $rail rx0 ry0 rx1 ry1
+        if {$rx0 <= $x_min && $rx1 >= $x_max && $ry0 >= $y_min && $ry1 <= $y_max} {
+          set y [expr {($ry0 + $ry1) / 2}]
+          foreach layer {M2 M3 M4} {
+            odb::dbSBox_create $swire [dict get $vias $layer] $x $y STRIPE
+          }
+        }
+      }
+      foreach strap [dict get $shapes "$name M6"] {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 <= $x_min && $sx1 >= $x_max && $sy0 >= $y_min && $sy1 <= $y_max} {
+          odb::dbSBox_create $swire [dict get $vias M5] $x [expr {($sy0 + $sy1) / 2}] STRIPE
+        }
+      }
+    }
+  }
+  puts "Added $added M5 straps where rows end at $master_name macros"
+}
+
+# The x of the first two M5 straps, stepping from x by step, that keep their spacing to every M5 strap; none when a
+# strap of each supply already stands between the row end (edge) and limit, or no place is free before limit
+proc free_pair {shapes edge x step limit width gap y_min y_max} {
+  set straps [concat [dict get $shapes "VDD M5"] [dict get $shapes "VSS M5"]]
+  set low [expr {min($edge, $limit)}]
+  set high [expr {max($edge, $limit)}]
+  set near {}
+  foreach name {VDD VSS} {
+    foreach strap [dict get $shapes "$name M5"] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 >= $low && $sx1 <= $high && $sy0 < $y_max && $sy1 > $y_min} {
+        dict set near $name 1
+      }
+    }
+  }
+  if {[dict size $near] == 2} {
+    return {}
+  }
+  while {($step < 0 && $x >= $limit) || ($step > 0 && $x <= $limit)} {
+    set first $x
+    set second [expr {$x + abs($step)}]
+    set clear 1
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sy0 >= $y_max || $sy1 <= $y_min} {
+        continue
+      }
+      if {$sx1 + $gap > $first && $sx0 - $gap < $second + $width} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [list $first $second]
+    }
+    set x [expr {$x + $step}]
+  }
+  return {}
+}
