@@ -10,6 +10,9 @@ export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 # Timing repair margins, in ps
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 10
+# Let hold repair add buffers up to 30% of the instances. The scan inputs of ASAP7's SDFH flops take most of them: run
+# 09's tree needed 8,419 for 3,855 endpoints, and run 12's stopped at OpenROAD's 20% (8,516, RSZ-0060) at -22 ps.
+export HOLD_MAX_BUFFER_PERCENT = 30
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -92,6 +92,76 @@ foreach sram_clock $sram_clocks {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# Split each clock leaf net whose registers spread over more than CTS_LEAF_SPAN um in x or y at the widest gap
+# between them: the group farther from its driver gets a buffer of its own among them. The tree builder gives a gated
+# clock of a few registers one leaf buffer however far apart they stand (run 07: 46 um, 142 ps of clock slew at TT).
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
+  set split 0
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      lappend clock_nets $net
+    }
+  }
+  foreach net $clock_nets {
+    set registers {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend registers [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } elseif {![string match BUF* [$master getName]] || [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        # Only the tree builder's dummy loads, whose outputs are open, may share a leaf with registers
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $registers] < 2} {
+      continue
+    }
+    set xs [lmap register $registers {lindex $register 0}]
+    set ys [lmap register $registers {lindex $register 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span} {
+      continue
+    }
+    # Cut the registers at the widest gap along the longer side
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $registers]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set far {}
+    set far_distance -1
+    foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far $group
+        set far_distance $distance
+        set location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+      }
+    }
+    insert_buffer -buffer_cell $::env(CTS_LEAF_SPLIT_BUF) -load_pins [lmap register $far {lindex $register 2}] \
+      -location $location -buffer_name clock_split -net_name clock_split
+    incr split
+  }
+  puts "Split $split clock leaf nets whose registers spread over more than $::env(CTS_LEAF_SPAN) um"
+}
+
 # Legalize the tree
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 set_propagated_clock [all_clocks]
@@ -166,7 +236,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_hold $::env(HOLD_SLACK_MARGIN)
 
 # Legalize
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)

@@ -154,7 +154,7 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_hold $::env(ECO_HOLD_MARGIN)
 
   # Legalize the new and resized cells only: every cell that kept its master stays where it is
   set locked {}

@@ -57,7 +57,7 @@ proc repair_round {} {
     repair_design {*}$::design_repair_options
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_hold $::env(HOLD_SLACK_MARGIN)
   global_route -start_incremental
   detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
   route_globally -end_incremental

@@ -299,3 +299,13 @@ proc free_pair {shapes edge x step limit width gap y_min y_max} {
   }
   return {}
 }
+
+# Repair hold to a margin in ps. Where HOLD_MAX_BUFFER_PERCENT is set, the repair may add buffers up to that share of
+# the instances, in place of OpenROAD's 20%.
+proc repair_hold {margin} {
+  set options [list -hold -hold_margin $margin -verbose]
+  if {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)]} {
+    lappend options -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  }
+  repair_timing {*}$options
+}

@@ -6,6 +6,11 @@ export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/xpt_partition.layout.sdc
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+# Split clock leaf nets whose registers spread over more than 35 um. In run 07 the tree put 8 stamp registers of
+# output 3's first fade lane, 46 um apart, on one leaf net, whose clock slew was 142 ps at TT against 60 ps (run 11's
+# tree has the same net, 42 um). The register tree's own leaves span at most 30 um.
+export CTS_LEAF_SPAN      = 35
+export CTS_LEAF_SPLIT_BUF = BUFx8_ASAP7_75t_L
 
 # Timing repair margins, in ps. Run 06 lost 43 ps of setup from global to detailed routing (+16.3 to -26.8 in the
 # flow's extraction), and signoff read another 10 ps less; hold inside a block reads a few ps worse in flat timing.
@@ -23,6 +28,10 @@ export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M5 0.15 M6 0.15
 # Detailed routing starts only from a global route within these slacks, in ps
 export ROUTE_SETUP_SLACK_LIMIT = -25
 export ROUTE_HOLD_SLACK_LIMIT  = -5
+# Buffer nets longer than 50 um at global route. In run 07 a 12-load net of output 3's first fade lane spanned 60 um
+# from a BUFx6f, and its loads' slew after detailed routing reached 0.373 ns at SS against 0.32 ns (run 11's global
+# route has the same net, 16 loads over 55 um from a BUFx3).
+export MAX_WIRE_LENGTH = 50
 
 # Fill
 export FILL_MASTERS = $(filter-out DECAP%,$(FILL_CELLS))
