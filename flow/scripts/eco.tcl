@@ -208,8 +208,35 @@ if {$rounds_allowed > 0 && [eco_misses]} {
 
   global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/9_eco_congestion.rpt
   # At most 16 passes: in run 07 the route stage's router held the same 3 violations from its 15th pass to at least
-  # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show
-  detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1
+  # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show.
+  # The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch (run 11).
+  # That net then loses its wires too, and the router starts again, three times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LEVEL_DIR)/9_eco_route_$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 \
+      -verbose 1}} message]} {
+      break
+    }
+    set channel [open $route_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "ECO: detailed routing stopped: $message"
+    }
+    foreach {- pin_name} $pins {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set term_name [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+        error "ECO: no pin $pin_name for DRT-1231"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: routing attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
+    }
+  }
 }
 
 # Count the router's violations only after an ECO round, since the router has not run in this session otherwise
