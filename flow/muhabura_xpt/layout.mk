@@ -16,9 +16,6 @@ export HOLD_MAX_BUFFER_PERCENT = 30
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-# Fewer M2 and M3 tracks and more M5 and M6 tracks for the global router, as in the partition. In run 10, M2 and M3
-# held 12,500 of the first detailed pass's 16,566 violations, and the first four passes took three of its 4.8 hours.
-export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M5 0.15 M6 0.15
 # Detailed routing starts only from a global route within these slacks, in ps
 export ROUTE_SETUP_SLACK_LIMIT = -25
 export ROUTE_HOLD_SLACK_LIMIT  = -5
