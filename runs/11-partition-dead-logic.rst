@@ -1,5 +1,5 @@
-Partition with dead logic removed and per-layer routing adjustments, to global routing
-=====================================================================================
+Partition with dead logic removed and per-layer routing adjustments
+===================================================================
 
 The partition was built from an empty folder with the flow of commit e700fb7 on three threads, beside the top's
 detailed routing (run 10). Three changes since run 07 reach it: the floorplan stage removes logic that drives
@@ -29,7 +29,42 @@ global-route stage time        20 min, 8 threads  15.6 min, 3 threads
 
 Demand is in global-routing track units, and the percentages are of the capacity left after each layer's
 adjustment, so they do not compare directly. M2 and M3 carry a quarter and a fifth less wire than in run 07, and
-M6 more. Whether this shortens detailed routing, as the trial on run 07's clock-tree database suggested (first-pass
-violations down 31%), is not yet known: detailed routing was not started in this session.
+M6 more.
 
-Not run: detailed routing, ECO, GDS, views and ``signoff``. The top of run 10 uses run 07's partition.
+Detailed routing
+----------------
+
+Detailed routing resumed from the global-route database in the next session (flow of commit 5e07fd1, eight
+threads) and ended with no violation after 115 minutes, against 222 minutes for run 07. The first two passes left
+10,288 and 1,639 violations (run 07: 14,870 and 3,459).
+
+The ECO round then resized one driver, which took the 6 slew misses on the extracted routes to none, but its
+detailed routing stopped in the third pass::
+
+    [ERROR DRT-1231] Pin g_output\[1\].u_output/u_crc.g_bank\[3\].bank\[33\]$_DFF_P_/SI does not have access point
+
+The pin is on a net that the ECO had not touched. The database was therefore taken through the ECO stage with fill
+only (``ECO_ROUNDS=0``), finish and views, and had a full ``signoff run --record``. The ECO now routes again after
+such a stop (commit bbe8703), and the round is being repeated.
+
+============================  ===================  ==========================
+Figure (signoff)              Run 07               This run, fill only
+============================  ===================  ==========================
+setup, worst (SS)             +8.4 ps              +6.7 ps
+hold, worst (FF)              +4.1 ps              +3.2 ps
+slew over 0.32 ns (SS)        25 pins, 0.373 ns    6 pins, 0.341 ns
+clock slew                    142 ps at 2 pins     41.8 ps, within 60 ps
+static IR drop, VDD / VSS     0.559% / 0.641%      0.406% / 0.435%
+RTL comparison                fails                passes
+DRC, LVS                      pass                 pass
+power on the workload         28.1 mW              28.0 mW
+============================  ===================  ==========================
+
+The verdict was SIGNOFF FAIL with 22 checks passed. Besides the 6 slew misses, ``structure`` failed on the input
+``abuf_rsp_data[27]``, which no flop reads since the floorplan stage removed ``rsp_data[27]``: it is the stored
+parity bit P of an audio response word, and each fade lane writes P afresh. It is now listed under ``[[allow]]``.
+Three pending rows (``rtl``, ``ir``, ``clocks``) had nothing left under them and were removed.
+
+The project's own checks on this database: scan shift passes (2 chains of 2,374 flops), the target report passes
+(SLVT 16.6%, 55.6% at the floorplan), and the technology-rule report fails on the clock-layer rule with 90 clock
+wires over 1 um on M2 to M4 (119 in run 07), with padding and kept-free tracks at 0.

@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis; the RTL ties scan_out low"
+
+# Parity bit of an audio response word
+[[allow]]
+what = "unread_input"
+names = ["abuf_rsp_data[27]"]
+reason = "each fade lane writes P as the even parity of the faded sample and its V, U and C bits, so the stored P is not read"
