@@ -21,12 +21,17 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 08    2026-12-20  64be920  muhabura_xpt   detail. rt.  +19.0     0        +4.4         0          16,300  83% with macros; trial on clock-tree views, stopped in pass 1
 09    2026-12-20  077539c  muhabura_xpt   global rt.   +2.6      0        +9.9         0          no      83% with macros; on run 07's views; route stage unfinished
 10    2026-12-21  fe22290  muhabura_xpt   signoff      -13.2     -23      -9.0         0          13      83% with macros; routed, fill only (ECO ran out of memory); SIGNOFF FAIL
-11    2026-12-21  e700fb7  xpt_partition  global rt.   +26.1     0        +15.0        0          no      66%; dead logic removed (4,748 flops), per-layer adjustments
+11    2026-12-21  e700fb7  xpt_partition  signoff      +6.7      0        +3.2         0          pass    66%; routed in 115 min; ECO stopped (DRT-1231), fill only; SIGNOFF FAIL, slew 6 pins
+12    2026-12-21  60021f1  muhabura_xpt   global rt.   -67.7     -369     +2.3         0          no      83%; grid mended, outputs aligned; per-layer adjustments, then uniform again
+13    2026-12-21  29a46c1  xpt_partition  detail. rt.  +26.7     0        +15.0        0          0       68%; M5 straps at the macros' row ends, clock leaves split, long nets buffered
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
 :doc:`05-first-top-layout`, :doc:`06-partition-frozen-rtl`, :doc:`07-partition-strap-pitch`, :doc:`08-top-trial`,
-:doc:`09-top-routed-views`, :doc:`10-top-routed`, :doc:`11-partition-dead-logic`. Run 02 is described in the record of run 03, and the
+:doc:`09-top-routed-views`, :doc:`10-top-routed`, :doc:`11-partition-dead-logic`, :doc:`12-top-grid-outputs`,
+:doc:`13-partition-row-ends`. Run 02 is described in the record of run 03, and the
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for run 07 (``xpt_partition``) and run 10 (``top10n``, the top's configuration copied with that build's database).
+for run 11 (``xpt_partition``, in place of run 07's) and run 10 (``top10n``, the top's configuration copied with that
+build's database). Runs 12 and 13 show the flow's own figures at the stage reached (run 12: the first global route;
+run 13: global route, with its detailed routing's count).

@@ -8,7 +8,7 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 10 and the routed partition of run 07. At the top, the four partitions are
+The pictures are the routed top of run 10 and the routed partition of run 11. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
@@ -16,80 +16,77 @@ on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze) and the outline is
-fixed at 222.156 x 297.72 um. The partition of record is run 07's: routed to GDS with its timing views, with setup
-and hold met in `signoff` (+8.4 ps and +4.1 ps). Its full `signoff` run does not pass: slew at 25 pins, clock slew
-at 2 clock pins, static IR drop (0.56% and 0.64% against 0.5%) and the RTL comparison stay open. The top of run 10
-is routed on run 07's views and streamed to GDS without an ECO round, and its first full `signoff` run fails on its
-grid (VSS straps missing on M7), IR drop, slew, setup and hold (-13.2 ps and -9.0 ps), and on DRC and LVS, where
-the GDS and the database disagree on the place of 198,838 cells (not yet traced). Run 11, the partition on the current flow, is at detailed routing. The open items are listed below and in
-`signoff/pending`.
+fixed at 222.156 x 297.72 um (298.08 um as built, see below).
+
+The partition of record is run 11's: routed in 115 minutes to no violation, taken through fill, finish and views
+without an ECO round (the round stopped on a router error, now handled), and signed off in full with 22 checks
+passed. Setup (+6.7 ps), hold (+3.2 ps), clock slew, static IR drop (0.435%), the RTL comparison, DRC and LVS pass.
+Slew fails at 6 pins (0.341 ns against 0.32 ns), which the ECO round mends on the extracted routes; the structure
+check's one miss, the unread parity bit `abuf_rsp_data[27]`, is now listed with its reason and passed alone. Run 13,
+the partition with M5 straps at the macros' row ends, split clock leaves and buffered long nets, is routed with no
+violation and was in its ECO round when this was written.
+
+The top's last routed build is run 10's (on run 07's views), whose first full `signoff` run failed. Its three
+layout faults are traced and mended in the flow: the GDS stream lost the RVT and SLVT LEFs (run 10's DEF streamed
+again passes DRC), pdngen dropped 81 of 86 VSS straps on M7 (the grid now keeps both supplies' straps, and a mesh of
+5.2 um on M8/M9 read 1.95% of drop on run 10's database), and the outputs' routes jogged at the partitions' east
+edge (the outputs are now level with their partition pins). Run 12 rebuilt the top with these fixes to global
+routing; its first global route missed setup by 67.7 ps with the partition's per-layer adjustments, which the top no
+longer uses. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +8.4 ps at SS (`signoff`), +19.3 ps in the flow's own extraction | run 07 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +4.1 ps worst at FF (`signoff`), +8.1 ps in the flow | run 07 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +6.7 ps at SS (`signoff`), +17.6 ps in the flow's own extraction | run 11 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +3.2 ps worst at FF (`signoff`), +6.9 ps in the flow | run 11 |
 | Core clock and hold, top | as above, and hclk at 4.0 ns | not met without an ECO round: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps | run 10 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 16.0% partition; 14.8% top, routed | run 07, run 10 |
+| SLVT share | at most 28% of instances | 16.6% partition; 14.8% top, routed | run 11, run 10 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 298.08 um as built, 1.342, 0.36 um taller than the 297.72 um stated at RTL freeze (own target report: pass, with SLVT 14.8% and channels of 2.136 um) | run 10 |
-| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 67.2% routed | run 07 |
+| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 65.8% routed | run 11 |
 | Channels between partitions | at most 10 um | 2 um | run 05 |
-| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 119 trunk wires over 1 um on M2 to M4 (not met); top: padding 0, kept-free M7 tracks 0, clock layers 551 (not met) | run 07, run 10 |
-| Static IR drop | 0.5% partition, 2.5% top | partition: not met, 0.559% on VDD and 0.641% on VSS at a clock buffer near the root (28.1 mW on the workload); top: not met, 5.25% on VDD at `u_part2`, VSS not in one piece | run 07, run 10 |
-| DRC and LVS | no error beyond a stock block's | partition: both pass; top: not met, 198,838 cells differ between GDS and database | run 07, run 10 |
+| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 90 clock wires over 1 um on M2 to M4 (not met); top: padding 0, kept-free M7 tracks 0, clock layers 551 (not met) | run 11, run 10 |
+| Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.406% on VDD and 0.435% on VSS (28.0 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 11, run 10, run 12 |
+| DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 11, run 10, run 12 |
 | Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
 
-Layout figures come from the runs named, which are described in `runs/`; run 07 is the partition on the frozen RTL
-with the flow of commit 64be920 and the ECO pass limit of commit eac345c, and run 08 the top trial of commit 64be920, run 09 the top on run 07's views with commit 077539c, run 10 its detailed routing (commit 5f03305) with fill and GDS (commit fe22290), and run 11 the partition on commit e700fb7. Bench, coverage and mutant figures come from the CI run of commit eb98320: all five bench runs pass
-at both levels; at the top 29 of 30 mutants over all modules and 18 of 20 in control logic are caught, in the
-partition 27 of 30 and 18 of 20; line and branch coverage are 99.5% and 98.9% from the top's bench (98.3% and 96.9%
-from the partition's workload run alone), with no exclusion.
+Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
+views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 11 the
+partition on commit e700fb7 (detailed routing on 5e07fd1, fill and views on bbe8703), run 12 the top on commit
+60021f1 to global routing, and run 13 the partition on commit 29a46c1. Bench, coverage and mutant figures come from
+the CI run of commit eb98320: all five bench runs pass at both levels; at the top 29 of 30 mutants over all modules
+and 18 of 20 in control logic are caught, in the partition 27 of 30 and 18 of 20; line and branch coverage are 99.5%
+and 98.9% from the top's bench (98.3% and 96.9% from the partition's workload run alone), with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
 coverage in CI; the constraints of both modes with their port budgets; the partition's flow from synthesis to GDS
-and views (end to end in run 07, with the route stage split into route, extraction, ECO and finish); the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation,
-four-state simulation, flat timing, target report), each shown to fail on bad inputs; `make signoff`.
+and views; the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation,
+four-state simulation, flat timing, target report, GDS merge-log check), each shown to fail on bad inputs;
+`make signoff`.
 
 What is open:
 
-- The top level (run 10). Detailed routing from run 09's global route took 290 minutes and ended with 13
-  violations on M6 at the partitions' east edge (wire ends on the partitions' M6 pins against the abstract's
-  bloated obstruction), which signoff's routing check also reports. The ECO stage was killed for want of memory, so
-  the GDS and the signoff run are of the routed database with fill only. That run fails on: the grid and the
-  partitions' supply (the partitions' VSS does not reach the top's VSS, because pdngen dropped 81 of the 86 VSS
-  straps on M7, each 0.016 um from a kept-free track's obstruction, without a message), IR drop (5.25% on VDD
-  against 2.5%, and VSS not in one piece), slew (68 pins, worst 0.392 ns at SS, on de-embedder nets), setup
-  (-13.2 ps, from `in_data[312]` across the die to `u_part3`, a path that the early partition clock pins hurt, see
-  run 09), hold (-9.0 ps at the top's input registers), routing (the 13), DRC and LVS (the GDS and the database
-  disagree on the place of 198,838 cells, not yet traced) and levels (the partition's run does not pass). Its crossings and structure checks failed for want of
-  entries, now written and passed in an `--only` run; its SDC check asked for the scan outputs' budget, now given.
+- The partition's slew at 6 pins (run 11). Run 11's ECO round, which upsizes one driver and clears them on the
+  extracted routes, stopped in its router's third pass with DRT-1231 on a scan input that the round had not
+  touched. The ECO now takes that net's wires off and routes again; on run 11 the second attempt was running when
+  this was written. The ECO's router passes over the whole block, at about 20 minutes a pass.
+- The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
+  global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
+  de-embedders' clock gates; the repeat with the uniform adjustment was still running when this was written. The
+  top must be routed again on the partition of record, since the partition's LEF obstruction moved by 0.24 um from
+  run 07 to run 11; detailed routing took 290 minutes on twelve threads in run 10, and its ECO needs 21 GB. The top's
+  last signoff run (run 10, fill only) also failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing
+  (13 violations at the partitions' east edge) and levels, and its crossings, structure and SDC configuration is
+  written and passed in `--only` runs.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF
   inside the top, and 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
-  each partition's `rst_q`). The technology-rule report of the top: padding 0, kept-free M7 tracks 0, clock layers
-  551. The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
-- The partition's full `signoff` run (run 07) leaves four checks open. Slew: 25 pins over 0.32 ns at SS, worst
-  0.373 ns, on fade-lane nets; the ECO stage's `repair_design` saw only 19 of the 46 misses that its extracted
-  routes showed, because it times with wire-load models there. The ECO stage now first upsizes the drivers of the
-  nets that the extracted routes show over the limit, which took the 46 to 17 in a probe on run 07's routed
-  database; no full run has used it yet, and the 17 on long nets still need buffering. Clock slew: 142 ps against 60 ps at 2 register clock pins at TT. IR: 0.559% and 0.641% against 0.5%,
-  at a clock buffer near the root, where rows end at a FIFO macro's halo (rails likely fed from one side there). RTL comparison: 736 fade-lane registers that the check cannot pair with the
-  netlist's, the four `anc_tag` registers reported as differing, and a few undecided points, the same as in run 06.
-  Probes traced this to five unread flops (`rsp_data[27]` and each ANC rebuilder's `out_tag[2]`) that reached the
-  scan chains; with them removed before scan, as the floorplan stage now does, the comparison and equiv passed on a
-  probe database. Run 11 carries the fix and is not yet routed. Run 06's loop through `scan_out[1]` and its setup miss are gone.
-- Detailed routing time. Run 07's router spent 97 minutes on its first four passes, with most violations on M2 and
-  M3, which the global route had filled to 54% and 48% against 19% on M5, and then held two or three violations
-  from its 15th to its 30th pass. Per-layer global-route adjustments, tried from run 07's clock-tree database, cut
-  the first pass's violations by 31% and its CPU time by 21%, and are now the partition's settings. Run 11 uses
-  them: its router's first two passes left 10,288 and 1,639 violations, against 14,870 and 3,459 in run 07. The ECO
-  stage's router also passes over the whole block, at about 20 minutes a pass. At the top (run 10), detailed
-  routing took 290 minutes on twelve threads, and from the sixth pass on each pass ran on one or two cores.
-- The technology rule on clock layers: 119 clock-trunk wires over 1 um on M2 to M4 in run 07's routed partition,
-  where the detailed router left the M5/M6 guides near the pins of clock gates and buffers.
-- The partition's views were written from run 07, but the flow has since changed the partition's global-route
-  settings, so `make part-route` rebuilds it from the clock tree on.
+  each partition's `rst_q`). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
+- The technology rule on clock layers: 90 clock wires over 1 um on M2 to M4 in run 11's routed partition (119 in
+  run 07), and 551 at run 10's top, where the detailed router leaves the M5/M6 (M6/M7) guides near the pins of
+  clock gates and buffers.
+- Detailed routing time at the top. The partition's per-layer adjustments shortened its routing by half, but at the
+  top they cost setup at global route (run 12), so the top still needs about five hours.
 
 Known weaknesses of the bench and checks: the model sums rewritten CRC words in an ANC packet that spans an EAV
 group after a splice, where the design sums the received ones, so the bench keeps splices out of ANC packets; FIFO
@@ -118,10 +115,9 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, and the own checks
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit e700fb7, from an
-empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while a
-twelve-thread routing run used the other cores, it passed in 20 minutes (13 minutes for commit 03bd858 beside an
-eight-thread run, 11 minutes on an idle machine for commit 6b779ad).
+committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit 2bda432, from an
+empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while routing
+runs used the other cores, it passed in 20 minutes (11 minutes on an idle machine for commit 6b779ad).
 
 ## Contents
 
