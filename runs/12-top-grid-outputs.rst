@@ -58,9 +58,12 @@ The floorplan now places each ``sdi_out`` port at the y and on the layer of its 
 The first global route used the partition's per-layer adjustments (M2 0.45, M3 0.35, M5 and M6 0.15). It moved
 about a tenth of the M2 and M3 demand upwards, but its setup slack was -67.7 ps (TNS -368.7 ps), on paths from the
 top's input registers across the west column to the de-embedders' clock gates, and the stage stopped at its slack
-limit. Repair buffered 1,152 nets' worth of long wires (631 nets). Both global routes needed about 18 extra
+limit. Its repair put 1,152 buffers on 631 nets, against 300 on 272 nets with the uniform adjustment. Both global routes needed about 18 extra
 iterations to clear their overflow, as run 09's did, so the overflow was not the adjustments' doing. The top went
-back to 0.25 on every layer (commit 60021f1), and the global route was repeated from the same clock-tree database.
+back to 0.25 on every layer (commit 60021f1), and the global route was repeated from the same clock-tree database:
+setup -22.1 ps (TNS -38.6 ps) and hold +9.3 ps, within the stage's limits of -25 ps and -5 ps. Its worst path runs
+from the input register ``in_data[86]`` (clock at 624 ps) through six buffers to a de-embedder's clock gate, whose
+clock pin sees the clock 200 ps earlier than the registers do.
 
 Clock tree and hold
 -------------------
@@ -75,12 +78,12 @@ buffers (commit 29a46c1).
 Figure                         Run 09                This run, adjusted     This run, uniform
 =============================  ====================  =====================  =====================
 setup / hold after the tree    +17.1 / +6.8 ps       +5.3 / +6.7 ps         same tree
-setup / hold at global route   +2.6 / +9.9 ps        -67.7 / +2.3 ps        see below
+setup / hold at global route   +2.6 / +9.9 ps        -67.7 / +2.3 ps        -22.1 / +9.3 ps
 hold buffers after the tree    8,419                 9,359                  9,359
 M2 / M3 demand                 114,379 / 282,415     102,280 / 253,321      128,045 / 301,540
-utilization with macros        83%, 53,783 um2       83%, 53,900 um2        see below
+utilization with macros        83%, 53,783 um2       83%, 53,900 um2        83%, 53,896 um2
 =============================  ====================  =====================  =====================
 
-Not run: detailed routing, ECO, GDS and signoff of this top. The partition views are run 07's; the partition's
+Overflow was 0 in all three global routes. Not run: detailed routing, ECO, GDS and signoff of this top. The partition views are run 07's; the partition's
 LEF from run 11 on has the same pins but a lower obstruction edge (0.133 um against 0.373 um), so the top must be
 routed on the partition that it will be signed off with.

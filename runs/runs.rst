@@ -22,7 +22,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 09    2026-12-20  077539c  muhabura_xpt   global rt.   +2.6      0        +9.9         0          no      83% with macros; on run 07's views; route stage unfinished
 10    2026-12-21  fe22290  muhabura_xpt   signoff      -13.2     -23      -9.0         0          13      83% with macros; routed, fill only (ECO ran out of memory); SIGNOFF FAIL
 11    2026-12-21  e700fb7  xpt_partition  signoff      +6.7      0        +3.2         0          pass    66%; routed in 115 min; ECO stopped (DRT-1231), fill only; SIGNOFF FAIL, slew 6 pins
-12    2026-12-21  60021f1  muhabura_xpt   global rt.   -67.7     -369     +2.3         0          no      83%; grid mended, outputs aligned; per-layer adjustments, then uniform again
+12    2026-12-21  60021f1  muhabura_xpt   global rt.   -22.1     -39      +9.3         0          no      83%; grid mended, outputs aligned; -67.7 ps with per-layer adjustments
 13    2026-12-21  29a46c1  xpt_partition  detail. rt.  +26.7     0        +15.0        0          0       68%; M5 straps at the macros' row ends, clock leaves split, long nets buffered
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
@@ -33,5 +33,5 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
 for run 11 (``xpt_partition``, in place of run 07's) and run 10 (``top10n``, the top's configuration copied with that
-build's database). Runs 12 and 13 show the flow's own figures at the stage reached (run 12: the first global route;
-run 13: global route, with its detailed routing's count).
+build's database). Runs 12 and 13 show the flow's own figures at the stage reached (run 12: the repeated global
+route; run 13: global route, with its detailed routing's count).

@@ -32,7 +32,8 @@ again passes DRC), pdngen dropped 81 of 86 VSS straps on M7 (the grid now keeps 
 5.2 um on M8/M9 read 1.95% of drop on run 10's database), and the outputs' routes jogged at the partitions' east
 edge (the outputs are now level with their partition pins). Run 12 rebuilt the top with these fixes to global
 routing; its first global route missed setup by 67.7 ps with the partition's per-layer adjustments, which the top no
-longer uses. The open items are listed below and in `signoff/pending`.
+longer uses, and the repeat with a uniform adjustment reached -22.1 ps and +9.3 ps, within the limits for detailed
+routing. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,9 +74,11 @@ What is open:
   this was written. The ECO's router passes over the whole block, at about 20 minutes a pass.
 - The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
   global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
-  de-embedders' clock gates; the repeat with the uniform adjustment was still running when this was written. The
-  top must be routed again on the partition of record, since the partition's LEF obstruction moved by 0.24 um from
-  run 07 to run 11; detailed routing took 290 minutes on twelve threads in run 10, and its ECO needs 21 GB. The top's
+  de-embedders' clock gates; the repeat with the uniform adjustment reached -22.1 ps, on a path from an input
+  register to a clock gate whose clock arrives 200 ps before the registers'. The top must be routed on the
+  partition of record, since the partition's LEF obstruction moved by 0.24 um from run 07 to run 11, and a build of
+  the top on run 11's views was started towards global routing; detailed routing took 290 minutes on twelve threads
+  in run 10, and its ECO needs 21 GB. The top's
   last signoff run (run 10, fill only) also failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing
   (13 violations at the partitions' east edge) and levels, and its crossings, structure and SDC configuration is
   written and passed in `--only` runs.
