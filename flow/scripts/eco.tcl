@@ -213,8 +213,8 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   # That net then loses its wires too, and the router starts again, three times at most.
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LEVEL_DIR)/9_eco_route_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 \
-      -verbose 1}} message]} {
+    set route [list detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1]
+    if {![catch {tee -file $route_log $route} message]} {
       break
     }
     set channel [open $route_log]
