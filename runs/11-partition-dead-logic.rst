@@ -44,8 +44,14 @@ detailed routing stopped in the third pass::
     [ERROR DRT-1231] Pin g_output\[1\].u_output/u_crc.g_bank\[3\].bank\[33\]$_DFF_P_/SI does not have access point
 
 The pin is on a net that the ECO had not touched. The database was therefore taken through the ECO stage with fill
-only (``ECO_ROUNDS=0``), finish and views, and had a full ``signoff run --record``. The ECO now routes again after
-such a stop (commit bbe8703), and the round is being repeated.
+only (``ECO_ROUNDS=0``), finish and views, and had a full ``signoff run --record``.
+
+The ECO now takes the wires off such a net and routes again (commit bbe8703). Repeated so, the round's second
+attempt went past the third pass, but it did not converge: its router started from 534 violations (273 in the first
+attempt, on a routed database that the route stage had left with none) and held 261 from the fifth pass to the
+16th and last, 34 on M1 and 227 on M2, all metal spacing. The stage then stopped on writing its report, because
+``tee`` had not substituted the report's path (fixed in commit 8e81f43). Why the ECO's router starts from about 270
+violations is not yet traced; run 13's ECO round started from 279.
 
 ============================  ===================  ==========================
 Figure (signoff)              Run 07               This run, fill only

@@ -24,7 +24,7 @@ passed. Setup (+6.7 ps), hold (+3.2 ps), clock slew, static IR drop (0.435%), th
 Slew fails at 6 pins (0.341 ns against 0.32 ns), which the ECO round mends on the extracted routes; the structure
 check's one miss, the unread parity bit `abuf_rsp_data[27]`, is now listed with its reason and passed alone. Run 13,
 the partition with M5 straps at the macros' row ends, split clock leaves and buffered long nets, is routed with no
-violation and was in its ECO round when this was written.
+violation; its ECO round met the same router error, and it is being taken through fill only.
 
 The top's last routed build is run 10's (on run 07's views), whose first full `signoff` run failed. Its three
 layout faults are traced and mended in the flow: the GDS stream lost the RVT and SLVT LEFs (run 10's DEF streamed
@@ -68,10 +68,12 @@ four-state simulation, flat timing, target report, GDS merge-log check), each sh
 
 What is open:
 
-- The partition's slew at 6 pins (run 11). Run 11's ECO round, which upsizes one driver and clears them on the
-  extracted routes, stopped in its router's third pass with DRT-1231 on a scan input that the round had not
-  touched. The ECO now takes that net's wires off and routes again; on run 11 the second attempt was running when
-  this was written. The ECO's router passes over the whole block, at about 20 minutes a pass.
+- The partition's slew at 6 pins (run 11). The ECO round upsizes one driver, which clears them on the extracted
+  routes, but its router does not finish: in run 11 it first stopped with DRT-1231 on a scan input that the round
+  had not touched, and after the ECO learned to take that net's wires off and route again, it held 261 metal-spacing
+  violations on M1 and M2 from its fifth pass to its 16th. Each ECO router starts from about 270 violations on a
+  database that the route stage left with none, and passes over the whole block at about 20 minutes a pass; the
+  cause is not yet traced. Run 13 was taken through fill only for the same reason.
 - The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
   global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
   de-embedders' clock gates; the repeat with the uniform adjustment reached -22.1 ps, on a path from an input
