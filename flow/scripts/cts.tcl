@@ -156,7 +156,7 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
       }
     }
     insert_buffer -buffer_cell $::env(CTS_LEAF_SPLIT_BUF) -load_pins [lmap register $far {lindex $register 2}] \
-      -location $location -buffer_name clock_split -net_name clock_split
+      -location $location -buffer_name clock_split_buffer -net_name clock_split_net
     incr split
   }
   puts "Split $split clock leaf nets whose registers spread over more than $::env(CTS_LEAF_SPAN) um"
