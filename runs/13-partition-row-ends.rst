@@ -40,5 +40,16 @@ setup / hold before the ECO    +17.6 / +6.9 ps        +13.6 / +12.5 ps
 slew misses before the ECO     6                      6
 =============================  =====================  =====================
 
-The ECO round upsized one driver, which cleared the 6 slew misses on the extracted routes, and its detailed routing
-was still running when this record was written. Not yet run: finish, views and ``signoff``.
+The ECO round upsized one driver, which cleared the 6 slew misses on the extracted routes, but its router stopped
+with DRT-1231 on a re-embedder flop's D pin that the round had not touched, and the retry would have stopped on
+writing its report (see run 11). The routed database was therefore taken through fill only, finish and views, and
+had a full ``signoff run --record`` under the configuration's copy ``part13`` (build folders differ): SIGNOFF FAIL,
+17 checks passed.
+
+The clock-leaf split named a buffer ``clock_split2717`` in one call and a net ``clock_split2717`` in another,
+because ``insert_buffer`` counts both with one counter. Yosys would not read the final netlist, so gatesim, equiv,
+rtl, structure, crossings, power and ir could not run, and the SPEF reader could not place that net's nodes
+(parasitics failed on it at all three corners). The split now names buffers and nets apart (commit 29fba8c). Of the
+checks that ran, DRC, LVS, routing, clocks and SDC pass; slew fails at 6 pins (0.353 ns, on output 1's first fade
+lane), and setup fails at one output port, ``stat_overflow[0]``, by 3.6 ps against its budget; hold is +10.2 ps.
+Run 11 stays the partition of record.

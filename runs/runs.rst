@@ -23,7 +23,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 10    2026-12-21  fe22290  muhabura_xpt   signoff      -13.2     -23      -9.0         0          13      83% with macros; routed, fill only (ECO ran out of memory); SIGNOFF FAIL
 11    2026-12-21  e700fb7  xpt_partition  signoff      +6.7      0        +3.2         0          pass    66%; routed in 115 min; ECO stopped (DRT-1231), fill only; SIGNOFF FAIL, slew 6 pins
 12    2026-12-21  60021f1  muhabura_xpt   global rt.   -22.1     -39      +9.3         0          no      83%; grid mended, outputs aligned; -67.7 ps with per-layer adjustments
-13    2026-12-21  29a46c1  xpt_partition  detail. rt.  +26.7     0        +15.0        0          0       68%; M5 straps at the macros' row ends, clock leaves split, long nets buffered
+13    2026-12-21  29a46c1  xpt_partition  signoff      -3.6      -3.6     +10.2        0          pass    68%; row-end straps, split clock leaves, long nets buffered; fill only; SIGNOFF FAIL
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
@@ -32,6 +32,6 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`13-partition-row-ends`. Run 02 is described in the record of run 03, and the
 second row of run 04 (the first run on the review fixes) in the record of run 04. The setup figure of run 05 is a
 path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for run 11 (``xpt_partition``, in place of run 07's) and run 10 (``top10n``, the top's configuration copied with that
-build's database). Runs 12 and 13 show the flow's own figures at the stage reached (run 12: the repeated global
-route; run 13: global route, with its detailed routing's count).
+for run 11 (``xpt_partition``, in place of run 07's), run 10 (``top10n``, the top's configuration copied with that
+build's database) and run 13 (``part13``, the partition's configuration copied with that build's files). Run 12
+shows the flow's own figures for its repeated global route.

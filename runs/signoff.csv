@@ -1,4 +1,20 @@
 name,figure,value
+part13,bench_cycles,40010
+part13,bench_latency_cycles_max,8
+part13,bench_latency_cycles_min,8
+part13,bench_output_words_per_cycle,0.5625
+part13,bench_words_lost,0
+part13,cell_area_um2,4838.55
+part13,core_area_um2,9324.96
+part13,die_area_um2,9995.23
+part13,excepted_endpoints,0
+part13,exceptions,2
+part13,hold_slack_ns,0.010241
+part13,period_ns,0.941
+part13,setup_slack_ns,-0.003573
+part13,synth_cells,29656
+part13,timed_endpoints,19726
+part13,wire_length_um,230564
 top10n,bench_cycles,40010
 top10n,bench_latency_cycles_max,8
 top10n,bench_latency_cycles_min,8

@@ -24,7 +24,8 @@ passed. Setup (+6.7 ps), hold (+3.2 ps), clock slew, static IR drop (0.435%), th
 Slew fails at 6 pins (0.341 ns against 0.32 ns), which the ECO round mends on the extracted routes; the structure
 check's one miss, the unread parity bit `abuf_rsp_data[27]`, is now listed with its reason and passed alone. Run 13,
 the partition with M5 straps at the macros' row ends, split clock leaves and buffered long nets, is routed with no
-violation; its ECO round met the same router error, and it is being taken through fill only.
+violation; its ECO round met the same router error, and its signoff run with fill only failed, mostly because a net
+and a buffer of the clock-leaf split shared a name, which stopped Yosys from reading its netlist (fixed in the flow).
 
 The top's last routed build is run 10's (on run 07's views), whose first full `signoff` run failed. Its three
 layout faults are traced and mended in the flow: the GDS stream lost the RVT and SLVT LEFs (run 10's DEF streamed
@@ -73,7 +74,8 @@ What is open:
   had not touched, and after the ECO learned to take that net's wires off and route again, it held 261 metal-spacing
   violations on M1 and M2 from its fifth pass to its 16th. Each ECO router starts from about 270 violations on a
   database that the route stage left with none, and passes over the whole block at about 20 minutes a pass; the
-  cause is not yet traced. Run 13 was taken through fill only for the same reason.
+  cause is not yet traced. Run 13 was taken through fill only for the same reason; its signoff run also missed an
+  output budget by 3.6 ps (`stat_overflow[0]`).
 - The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
   global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
   de-embedders' clock gates; the repeat with the uniform adjustment reached -22.1 ps, on a path from an input
