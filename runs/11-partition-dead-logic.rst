@@ -50,8 +50,10 @@ The ECO now takes the wires off such a net and routes again (commit bbe8703). Re
 attempt went past the third pass, but it did not converge: its router started from 534 violations (273 in the first
 attempt, on a routed database that the route stage had left with none) and held 261 from the fifth pass to the
 16th and last, 34 on M1 and 227 on M2, all metal spacing. The stage then stopped on writing its report, because
-``tee`` had not substituted the report's path (fixed in commit 8e81f43). Why the ECO's router starts from about 270
-violations is not yet traced; run 13's ECO round started from 279.
+``tee`` had not substituted the report's path (fixed in commit 8e81f43). Run 13's ECO round started from 279. A
+probe ran one plain ``detailed_route`` pass on run 11's saved routed database, with no ECO edit: it too left 261
+violations, so they come from reading the routed database into a new router session, not from the ECO's edits,
+while signoff's DRC passes the GDS. Not yet traced further.
 
 ============================  ===================  ==========================
 Figure (signoff)              Run 07               This run, fill only

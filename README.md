@@ -73,8 +73,9 @@ What is open:
   routes, but its router does not finish: in run 11 it first stopped with DRT-1231 on a scan input that the round
   had not touched, and after the ECO learned to take that net's wires off and route again, it held 261 metal-spacing
   violations on M1 and M2 from its fifth pass to its 16th. Each ECO router starts from about 270 violations on a
-  database that the route stage left with none, and passes over the whole block at about 20 minutes a pass; the
-  cause is not yet traced. Run 13 was taken through fill only for the same reason; its signoff run also missed an
+  database that the route stage left with none (a plain router pass on the saved database, with no ECO edit, left
+  261 as well, while signoff's DRC passes the GDS), and passes over the whole block at about 20 minutes a pass;
+  the cause is not yet traced. Run 13 was taken through fill only for the same reason; its signoff run also missed an
   output budget by 3.6 ps (`stat_overflow[0]`).
 - The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
   global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
