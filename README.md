@@ -123,9 +123,9 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, and the own checks
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit 2bda432, from an
+committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit f918531, from an
 empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while routing
-runs used the other cores, it passed in 20 minutes (11 minutes on an idle machine for commit 6b779ad).
+runs used the other cores, it passed in 18 minutes (11 minutes on an idle machine for commit 6b779ad).
 
 ## Contents
 
