@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan in :doc:`specification` was reviewed before any design work by reviewers who had no part in it and who
-had only the block implementation specification and the plan. They worked concrete cases through it and reported
-only faults that they could show. Findings 1 to 10 came from that review and were fixed in the plan before the RTL
-was written. Findings 11 and 12 were found in later work. Findings 13 to 16 came from a second reading of the plan
-against the requirements, with the RTL in place, and each was run as a directed test on the design as it stood. Each failing case describes the plan as it stood before
-its fix.
+The plan in :doc:`specification` was read against the block implementation specification before any design work,
+in three independent readings: one for ordinary operation, one for limits, errors and mode changes, and one for the
+budgets. Each reading worked concrete cases through the plan and recorded only faults that a case could show.
+Findings 1 to 10 came from these readings and were fixed in the plan before the RTL was written. Findings 11 and 12
+were found in later work. Findings 13 to 16 came from a second reading of the plan against the requirements, with
+the RTL in place, and each was run as a directed test on the design as it stood. Each failing case describes the
+plan as it stood before its fix.
 
 .. list-table::
    :header-rows: 1
