@@ -17,8 +17,9 @@ export FLOW_SDC_FILE  = $(SDC_FILE)
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export PARTITION_LEF      = $(LEVEL_DIR)/../xpt_partition/xpt_partition.lef
-export PARTITION_SLOW_LIB = $(LEVEL_DIR)/../xpt_partition/xpt_partition_slow.lib
-export PARTITION_FAST_LIB = $(LEVEL_DIR)/../xpt_partition/xpt_partition_fast.lib
+PARTITION_LIB_STEM       ?= xpt_partition
+export PARTITION_SLOW_LIB = $(LEVEL_DIR)/../xpt_partition/$(PARTITION_LIB_STEM)_slow.lib
+export PARTITION_FAST_LIB = $(LEVEL_DIR)/../xpt_partition/$(PARTITION_LIB_STEM)_fast.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND     = slang
@@ -35,7 +36,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Floorplan
 export WEST_COLUMN_WIDTH = 80
 export EAST_STRIP_WIDTH  = 4
-export PARTITION_CHANNEL = 2
+# Outline height fixed at RTL freeze, in um
+export DIE_HEIGHT        = 297.72
+# Least channel between partitions, in um; their origins on the pin-track grid make each channel up to 0.19 um wider
+export PARTITION_CHANNEL = 1.8
 export SRAM_MASTER       = fakeram7_2048x39
 export SRAM_LOGIC_COLUMN = 25
 export MIN_ROUTING_LAYER = M2

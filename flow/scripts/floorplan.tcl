@@ -127,8 +127,7 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   set column_width $::env(WEST_COLUMN_WIDTH)
   set channel $::env(PARTITION_CHANNEL)
   set die_width [expr {$column_width + $part_width + $::env(EAST_STRIP_WIDTH)}]
-  set die_height [expr {4 * $part_height + 3 * $channel + 2 * $margin}]
-  set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+  set die_height $::env(DIE_HEIGHT)
   set die_width [expr {ceil($die_width / $site_width) * $site_width}]
   puts [format "Outline %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -136,14 +135,22 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
     -site $::env(PLACE_SITE)
   source $::env(MAKE_TRACKS)
 
-  # Stack the partitions from south to north, u_part0 at the south
+  # Stack the partitions from south to north, u_part0 at the south. Each one's origin is on a common multiple of the
+  # M4 and M6 track pitches (0.192 um), so that its edge pins lie on the top's tracks. On the rows alone, u_part0's
+  # origin (1.08 um) is 22.5 M4 pitches, which puts its M4 pins half a track off the top's.
   set partitions [instances_of xpt_partition]
   set part_x [snap $column_width $margin $site_width]
-  set part_y $margin
+  set pin_grid 0.192
+  set part_y [expr {ceil($margin / $pin_grid - 1e-6) * $pin_grid}]
   foreach partition $partitions {
-    place_macro -macro_name [$partition getName] -location [list $part_x [snap $part_y $margin $row_height]] \
-      -orientation R0
-    set part_y [expr {$part_y + $part_height + $channel}]
+    fix_macro $partition $part_x $part_y R0
+    puts [format "%s at (%.3f, %.3f)" [$partition getName] $part_x $part_y]
+    set stack_top [expr {$part_y + $part_height}]
+    set part_y [expr {ceil(($stack_top + $channel) / $pin_grid - 1e-6) * $pin_grid}]
+  }
+  if {$stack_top > $die_height - $margin} {
+    error [format "The partitions reach %.3f um, above the core's top edge at %.3f um" $stack_top \
+      [expr {$die_height - $margin}]]
   }
 
   # Place the audio buffer macros face to face in the north of the west column
@@ -151,7 +158,7 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   set sram_master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
   set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
   set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-  set sram_y [expr {$die_height - $margin - $sram_height}]
+  set sram_y [pins_on_track_y $sram_master [expr {$die_height - $margin - $sram_height}]]
   set left_x $margin
   set right_x [snap [expr {$margin + $sram_width + $::env(SRAM_LOGIC_COLUMN)}] $margin $site_width]
   fix_macro [lindex $srams 0] $left_x $sram_y MY
