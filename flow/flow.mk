@@ -18,12 +18,14 @@ TOP            := $(FLOW_BUILD)/muhabura_xpt
 PART_SDC       := constraints/xpt_partition.func.sdc constraints/xpt_partition.common.sdc
 PART_LAYOUT    := flow/xpt_partition/config.mk flow/xpt_partition/layout.mk constraints/xpt_partition.layout.sdc constraints/xpt_partition.common.sdc \
   $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl
-PART_VIEWS     := $(PART)/xpt_partition.lef $(PART)/xpt_partition_slow.lib $(PART)/xpt_partition_typical.lib \
-  $(PART)/xpt_partition_fast.lib
+PART_LEF       := $(PART)/xpt_partition.lef
+PART_LIBS      := $(PART)/xpt_partition_slow.lib $(PART)/xpt_partition_typical.lib $(PART)/xpt_partition_fast.lib
+PART_EARLY_LIBS := $(PART)/xpt_partition_early_slow.lib $(PART)/xpt_partition_early_fast.lib
+PART_VIEWS     := $(PART_LEF) $(PART_LIBS)
 TOP_SDC        := constraints/muhabura_xpt.func.sdc constraints/muhabura_xpt.common.sdc
 TOP_LAYOUT     := flow/muhabura_xpt/config.mk flow/muhabura_xpt/layout.mk constraints/muhabura_xpt.layout.sdc \
   constraints/muhabura_xpt.common.sdc $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl \
-  $(PART_VIEWS) $(PART)/final.gds
+  $(PART_LEF)
 
 # ORFS with a level's configuration, build folder and the project's own settings
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -35,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # One of the project's stages, run by openroad -exit through ORFS, which sets the kit's variables
-run_stage = QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) \
+run_stage = QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) $(4) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) \
   && cp $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base/$(3).log $(FLOW_BUILD)/$(1)/$(3).log
 
 # Stream a level's final DEF to GDS as ORFS does, from its results folder, because the layer file that it
@@ -66,7 +68,7 @@ $(1)/$(2).inputs: $(3) FORCE
 endef
 
 .PHONY: FORCE part-synth part-floorplan part-tech-rules part-pdn part-scan part-place part-cts part-groute part-route \
-  part-views top-synth top-floorplan top-tech-rules top-pdn top-scan top-place top-cts top-groute top-route
+  part-views part-abstract part-early-views top-synth top-floorplan top-tech-rules top-pdn top-scan top-place top-cts top-groute top-route
 FORCE:
 
 # Partition
@@ -80,6 +82,8 @@ part-cts: $(PART)/7_cts.odb
 part-groute: $(PART)/8_global_route.odb
 part-route: $(PART)/final.odb $(PART)/final.gds $(PART)/final.v $(PART)/final.spef
 part-views: $(PART_VIEWS)
+part-abstract: $(PART_LEF)
+part-early-views: $(PART_EARLY_LIBS)
 
 $(eval $(call stage_inputs,$(PART),synth,$(PART_RTL_FILES) flow/xpt_partition/rtl.mk flow/xpt_partition/config.mk $(PART_SDC)))
 $(PART)/1_synth.v: $(PART)/synth.inputs
@@ -102,6 +106,11 @@ $(eval $(call stage_inputs,$(PART),pdn,$(PART)/3_tech_rules.odb $(FLOW_SCRIPTS)/
 $(PART)/4_pdn.odb: $(PART)/pdn.inputs
 	$(call run_stage,xpt_partition,pdn,4_pdn)
 
+# Write the abstract from the grid's database, since its pins and obstructions do not depend on the routes
+$(eval $(call stage_inputs,$(PART),abstract,$(PART)/4_pdn.odb $(FLOW_SCRIPTS)/abstract.tcl))
+$(PART_LEF): $(PART)/abstract.inputs
+	$(call run_stage,xpt_partition,abstract,4_abstract)
+
 $(eval $(call stage_inputs,$(PART),scan,$(PART)/4_pdn.odb $(FLOW_SCRIPTS)/scan.tcl $(PART_SDC)))
 $(PART)/5_scan.odb: $(PART)/scan.inputs
 	$(call run_stage,xpt_partition,scan,5_scan)
@@ -111,7 +120,8 @@ $(eval $(call stage_inputs,$(PART),place,$(PART)/5_scan.odb $(FLOW_SCRIPTS)/plac
 $(PART)/6_place.odb: $(PART)/place.inputs
 	$(call run_stage,xpt_partition,place,6_place)
 
-$(eval $(call stage_inputs,$(PART),cts,$(PART)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PART_LAYOUT)))
+$(eval $(call stage_inputs,$(PART),cts,$(PART)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
+  $(PART_LAYOUT)))
 $(PART)/7_cts.odb: $(PART)/cts.inputs
 	$(call run_stage,xpt_partition,cts,7_cts)
 
@@ -135,9 +145,15 @@ $(PART)/final.def $(PART)/final.v $(PART)/final.spef $(PART)/final.gds &: $(PART
 	$(call run_stage,xpt_partition,finish,10_finish)
 	$(call stream,xpt_partition)
 
-# Write each corner's view in a session of its own
+# Write each corner's view in a session of its own. The early views, from the global routes, let the top's stages
+# up to detailed routing start before the partition is routed.
+$(eval $(call stage_inputs,$(PART),early_views,$(PART)/8_global_route.odb $(FLOW_SCRIPTS)/views.tcl $(PART_LAYOUT)))
+$(PART_EARLY_LIBS) &: $(PART)/early_views.inputs
+	VIEW_SOURCE=early VIEW_CORNER=slow $(call run_stage,xpt_partition,views,8_views_early_slow)
+	VIEW_SOURCE=early VIEW_CORNER=fast $(call run_stage,xpt_partition,views,8_views_early_fast)
+
 $(eval $(call stage_inputs,$(PART),views,$(PART)/final.odb $(PART)/final.spef $(FLOW_SCRIPTS)/views.tcl $(PART_LAYOUT)))
-$(PART_VIEWS) &: $(PART)/views.inputs
+$(PART_LIBS) &: $(PART)/views.inputs
 	VIEW_CORNER=slow $(call run_stage,xpt_partition,views,9_views_slow)
 	VIEW_CORNER=typical $(call run_stage,xpt_partition,views,9_views_typical)
 	VIEW_CORNER=fast $(call run_stage,xpt_partition,views,9_views_fast)
@@ -163,50 +179,57 @@ $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	  $(TOP)/orfs/results/asap7/muhabura_xpt/base/1_2_yosys.v > $@
 	cp $(TOP)/orfs/logs/asap7/muhabura_xpt/base/1_2_yosys.log $(TOP)/1_synth.log
 
-$(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART_VIEWS) \
+# The top's stages up to detailed routing read the partition's abstract and its early timing views. A change in the
+# early views alone does not rerun them; the ECO and signoff read the final views.
+TOP_EARLY := PARTITION_LIB_STEM=xpt_partition_early
+
+$(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART_LEF) \
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl \
   flow/muhabura_xpt/config.mk $(TOP_SDC)))
-$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
-	$(call run_stage,muhabura_xpt,floorplan,2_floorplan)
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs | $(PART_EARLY_LIBS)
+	$(call run_stage,muhabura_xpt,floorplan,2_floorplan,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),tech_rules,$(TOP)/2_floorplan.odb $(FLOW_SCRIPTS)/tech_rules.tcl \
   $(FLOW_SCRIPTS)/rules.tcl))
 $(TOP)/3_tech_rules.odb: $(TOP)/tech_rules.inputs
-	$(call run_stage,muhabura_xpt,tech_rules,3_tech_rules)
+	$(call run_stage,muhabura_xpt,tech_rules,3_tech_rules,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),pdn,$(TOP)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/rules.tcl))
 $(TOP)/4_pdn.odb: $(TOP)/pdn.inputs
-	$(call run_stage,muhabura_xpt,pdn,4_pdn)
+	$(call run_stage,muhabura_xpt,pdn,4_pdn,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),scan,$(TOP)/4_pdn.odb $(FLOW_SCRIPTS)/scan.tcl $(TOP_SDC)))
 $(TOP)/5_scan.odb: $(TOP)/scan.inputs
-	$(call run_stage,muhabura_xpt,scan,5_scan)
+	$(call run_stage,muhabura_xpt,scan,5_scan,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),place,$(TOP)/5_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/rules.tcl \
   flow/muhabura_xpt/config.mk $(TOP_SDC)))
 $(TOP)/6_place.odb: $(TOP)/place.inputs
-	$(call run_stage,muhabura_xpt,place,6_place)
+	$(call run_stage,muhabura_xpt,place,6_place,$(TOP_EARLY))
 
-$(eval $(call stage_inputs,$(TOP),cts,$(TOP)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TOP_LAYOUT)))
+$(eval $(call stage_inputs,$(TOP),cts,$(TOP)/6_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
+  $(TOP_LAYOUT)))
 $(TOP)/7_cts.odb: $(TOP)/cts.inputs
-	$(call run_stage,muhabura_xpt,cts,7_cts)
+	$(call run_stage,muhabura_xpt,cts,7_cts,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),groute,$(TOP)/7_cts.odb $(FLOW_SCRIPTS)/groute.tcl $(TOP_LAYOUT)))
 $(TOP)/8_global_route.odb: $(TOP)/groute.inputs
-	$(call run_stage,muhabura_xpt,groute,8_global_route)
+	$(call run_stage,muhabura_xpt,groute,8_global_route,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),route,$(TOP)/8_global_route.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_LAYOUT)))
 $(TOP)/8_route.odb: $(TOP)/route.inputs
-	$(call run_stage,muhabura_xpt,route,8_route)
+	$(call run_stage,muhabura_xpt,route,8_route,$(TOP_EARLY))
 
 # Extract the routes in a session of their own, because extraction drops the router's patches from the database in
 # memory, and the ECO's detailed router would then have to mend them all
-$(eval $(call stage_inputs,$(TOP),eco,$(TOP)/8_route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(TOP_LAYOUT)))
+$(eval $(call stage_inputs,$(TOP),eco,$(TOP)/8_route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(TOP_LAYOUT) \
+  $(PART_LIBS)))
 $(TOP)/final.odb: $(TOP)/eco.inputs
 	$(call run_stage,muhabura_xpt,extract,9_extract)
 	$(call run_stage,muhabura_xpt,eco,9_eco)
 
-$(eval $(call stage_inputs,$(TOP),finish,$(TOP)/final.odb $(FLOW_SCRIPTS)/finish.tcl $(TOP_LAYOUT)))
+$(eval $(call stage_inputs,$(TOP),finish,$(TOP)/final.odb $(FLOW_SCRIPTS)/finish.tcl $(TOP_LAYOUT) $(PART_LIBS) \
+  $(PART)/final.gds))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/finish.inputs
 	$(call run_stage,muhabura_xpt,finish,10_finish)
 	$(call stream,muhabura_xpt,ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(VT_LEFS) $(abspath $(PART))/xpt_partition.lef")
