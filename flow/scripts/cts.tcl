@@ -167,6 +167,12 @@ detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf. On the partition's tree, 2,282 of 4,748 scan inputs were within the hold
+# margin in location order and 273 in leaf order.
+source $::env(PROJECT_DIR)/flow/scripts/scan_order.tcl
+order_scan_chains
+estimate_parasitics -placement
+
 # Mean insertion delay of a hardened partition's registers at the slow corner, from its timing view: the mean of the
 # clock pin's min_clock_tree_path and max_clock_tree_path rise values
 proc partition_insertion {library_file} {
