@@ -69,6 +69,15 @@ proc repair_round {} {
 repair_round
 repair_round
 
+# Repair slew and capacitance once more, because the last round's hold buffers load nets that repair_design has
+# already passed. In run 11 one NAND2x1 over seven loads ended 0.341 ns at its loads after detailed routing, against
+# 0.32 ns.
+repair_design {*}$design_repair_options
+global_route -start_incremental
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+route_globally -end_incremental
+report_check_types -max_slew -max_capacitance -violators > $::env(LEVEL_DIR)/8_global_route_electrical.rpt
+
 # Find the pin access points again, because the detailed router reuses them and repair has added and moved cells
 # since. With the first ones, it found no path to seven pins that had not moved.
 pin_access

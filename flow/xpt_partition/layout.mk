@@ -33,6 +33,9 @@ export ROUTE_HOLD_SLACK_LIMIT  = -5
 # route has the same net, 16 loads over 55 um from a BUFx3).
 export MAX_WIRE_LENGTH = 50
 
+# Repair slew and capacitance again in each repair round at global route, because hold buffers load the nets
+export ROUTE_REPAIR_DESIGN = 1
+
 # Fill
 export FILL_MASTERS = $(filter-out DECAP%,$(FILL_CELLS))
 
