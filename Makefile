@@ -41,6 +41,7 @@ ci-rule-tests: part-place
 	tests/scan_shift.sh
 	tests/four_state.sh
 	tests/check_merge_log.sh
+	tests/icg_test_enable.sh
 
 # Check constraints and taps before routing
 ci-early: part-place top-synth

@@ -61,4 +61,5 @@ targets-top:
 # Show that both checks fail on bad inputs
 checks-tests:
 	tests/flat_timing.sh
+	tests/icg_test_enable.sh
 	tests/targets_report.sh
