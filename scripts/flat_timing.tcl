@@ -160,11 +160,13 @@ if {[regexp -line {^Error} $sdc_text]} {
 }
 set_propagated_clock [all_clocks]
 
-# Hold the test enable of every clock gate that the mode ties to 1 at 0 on the gate's own pin. OpenSTA passes no
-# clock edge through an ICG whose test enable is constant 1, which would leave every register behind the gate
-# untimed in shift mode. The gate is then timed as if its functional enable were free.
-set test_enables [get_pins -quiet -filter "lib_pin_name == SE" \
-  -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]]
+# Hold the test enable of every clock gate that the mode ties to 1 at 0 on the gate's own pin. The ICG's Liberty
+# has a fall-only CLK to GCLK arc under ENA + SE, and when case analysis makes that 1, OpenSTA disables the
+# unconditional arc with its rising edge, which leaves every register behind the gate untimed without a
+# check_setup warning (tests/icg_test_enable.sh). With SE at 0 and ENA free the rising edge takes the unconditional
+# arc, as it does through the real gate in shift mode.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+set test_enables [get_pins -quiet -filter "lib_pin_name == SE" -of_objects $gates]
 set open_gates {}
 foreach pin $test_enables {
   if {[sta::pin_sim_logic_value $pin] eq "1"} {
@@ -176,6 +178,17 @@ if {[llength $open_gates] > 0} {
   set_case_analysis 0 $open_gates
 }
 puts "Note: [llength $open_gates] of [llength $test_enables] clock gate test enables held at 0 in place of 1"
+
+# Count the gates whose enable is still constant 1, since they drop the rising edge in the same way
+set stuck_gates {}
+foreach pin [get_pins -quiet -filter "lib_pin_name == ENA" -of_objects $gates] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend stuck_gates [get_full_name $pin]
+  }
+}
+item clock_gates [expr {$stuck_gates eq {}}] "[llength $stuck_gates] of [llength $gates] clock gates with ENA\
+  constant 1, whose registers OpenSTA leaves untimed[expr {$stuck_gates eq {} ? {} :
+  " ([join [lrange $stuck_gates 0 4] {, }])"}]"
 
 # Derate the partition's FIFO macros by 10% in place of 5% because they have a typical view only. The top's
 # constraints derate only the top's own SRAMs.

@@ -44,10 +44,11 @@ write_spef case_top "$work/top.spef"
 write_spef case_partition "$work/partition.spef"
 write_spef case_partition "$work/missing_net.spef" n_in
 
-# Hold the clock gates' test enables at 1 as in shift mode, name a port that does not exist, and shorten the
-# period below the paths
+# Hold the clock gates' test enables at 1 as in shift mode, hold one gate's enable at 1, name a port that does not
+# exist, and shorten the period below the paths
 echo "Building the broken constraints and netlists"
 sed 's/set_case_analysis 0/set_case_analysis 1/' $cases/case.sdc > "$work/shift.sdc"
+(cat $cases/case.sdc; echo "set_case_analysis 1 [get_pins u_part0/u_clock_gate/ENA]") > "$work/stuck_enable.sdc"
 sed 's/\[get_ports din\]/[get_ports din_in]/' $cases/case.sdc > "$work/wrong_port.sdc"
 sed 's/-period 500/-period 120/' $cases/case.sdc > "$work/short_period.sdc"
 
@@ -66,6 +67,7 @@ check shift_gates 0 "^Note: 2 of 2 clock gate test enables held at 0" FLAT_SDC="
 check missing_net 1 "^FAIL parasitics: [1-9][0-9]* loaded drivers not fully annotated" FLAT_PARTITION_SPEF="$work/missing_net.spef"
 check wrong_port 1 "^FAIL sdc: [1-9][0-9]* warnings" FLAT_SDC="$work/wrong_port.sdc"
 check setup_miss 1 "^FAIL setup func slow: worst slack -[0-9]" FLAT_SDC="$work/short_period.sdc"
+check stuck_enable 1 "^FAIL clock_gates: 1 of 2 clock gates with ENA constant 1" FLAT_SDC="$work/stuck_enable.sdc"
 check no_clock 1 "^FAIL constrained: [1-9][0-9]* check_setup findings" FLAT_TOP_NETLIST="$work/no_clock.v"
 check shared_module 1 "^FAIL link: .*1 modules defined in both netlists" FLAT_TOP_NETLIST="$work/shared_top.v" \
   FLAT_PARTITION_NETLIST="$work/shared_partition.v"

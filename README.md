@@ -104,8 +104,11 @@ than real ones, and only the offset run carries audio on the switching line; the
 only the workload, so the directed tests reach the partition through the top's bench; surviving mutants sit in logic
 whose effect the specification leaves free (pairing inside 512 cycles, set write times inside 768 cycles, read order),
 in a long stamp counter, and in the TRS preamble tracking of skewed sub-streams, which no source of the bench makes.
-Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA passes no clock edge through a
-gate whose test enable is 1.
+Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA 3.1.0 drops the rising edge
+through the kit's ICG when SE or ENA is held at 1. The cell's fall-only arc under ENA + SE then disables its
+unconditional arc, so the registers behind the gate go untimed and check_setup does not name them
+(`tests/icg_test_enable.sh` shows it and fails once the tool passes the edge). With SE at 0 the rising edge takes the
+same arc as in real shift mode, and the gates' enable checks are timed as well, which shift mode does not need.
 
 ## Tools
 
