@@ -28,11 +28,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Core reset
-# Bound core_rst_n to one core period because it is asynchronous; it reaches the core reset_sync
-# and, through its bypass in shift mode, the synchronous resets of the core.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# Drop hold on core_rst_n because its assertion is asynchronous and its release is synchronized.
-set_false_path -hold -from [get_ports core_rst_n]
+# Bound core_rst_n to the clear pins of the core reset_sync by one core period, because it clears them
+# asynchronously in every mode. The shift constraints time its bypass into the core as a tester input.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [all_registers -async_pins]
+# Drop hold at those clear pins because the two stages synchronize the release, and in test mode the bypass
+# leaves their output unused.
+set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -async_pins]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

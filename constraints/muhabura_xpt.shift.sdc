@@ -13,3 +13,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] muhabura_xpt.common.sdc]
+
+# Core reset
+# Time core_rst_n as a tester input on core_clk, with the budgets of scan_in[7:0], because the reset_sync bypass
+# passes it straight to the synchronous resets of the core in test mode. Left unclocked, it would leave
+# u_config_crossing/in_reset and each partition's rst_q, which take nothing else, without a constraint.
+set_input_delay {*}$core_outside -max 425 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]

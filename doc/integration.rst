@@ -22,7 +22,8 @@ Ports                                              Edge        Layers  Clock    
 ``ahb_*``                                          south       M5      ``hclk``                input and output
                                                                                                2.0 ns
 ``core_clk``, ``hclk``                             south       M7      clock
-``core_rst_n``                                     south       M5      asynchronous
+``core_rst_n``                                     south       M5      asynchronous,           input 425 ps
+                                                                       ``core_clk`` in shift   in shift
 ``hresetn``                                        south       M5      ``hclk``, asserted      input 2.0 ns
                                                                        asynchronously
 ``test_mode``, ``scan_en``                         south       M5      static, shift
@@ -53,7 +54,9 @@ reset acts on its own domain alone, so you may reset the AHB-Lite side without d
 section of :doc:`interface` describes.
 
 Hold ``test_mode`` and ``scan_en`` at 0 in functional mode. In scan shift, drive both to 1 and run both clocks at
-100 MHz. There are nine chains. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``hclk``.
+100 MHz. There are nine chains. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``hclk``. While ``test_mode`` is
+1 the reset synchronizers pass their pins straight to the flip-flops, so drive ``core_rst_n`` from the tester like
+``scan_in[7:0]``, within the same 425 ps of ``core_clk``.
 
 AHB-Lite while in reset
 -----------------------

@@ -89,7 +89,10 @@ What is open:
   written and passed in `--only` runs.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF
   inside the top, and 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
-  each partition's `rst_q`). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
+  each partition's `rst_q`). Those flops take only `core_rst_n`, through the reset bypass, and the shift
+  constraints left that port unclocked. It is now a `core_clk` input in shift mode, with the scan inputs' budget,
+  and the synthesized netlists of both levels, timed flat in sta, have no unconstrained endpoint in either mode
+  (not yet run on routed netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
 - The technology rule on clock layers: 90 clock wires over 1 um on M2 to M4 in run 11's routed partition (119 in
   run 07), and 551 at run 10's top, where the detailed router leaves the M5/M6 (M6/M7) guides near the pins of
   clock gates and buffers.
