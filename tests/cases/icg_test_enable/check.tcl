@@ -23,9 +23,9 @@ proc captured {command} {
 # The kit's ICG passes CLK to GCLK whenever SE or ENA is 1 (its statetable). Its Liberty gives an unconditional
 # CLK to GCLK arc, rise and fall, and a fall-only arc under the condition ENA + !ENA * SE. When case analysis makes
 # that condition 1, OpenSTA disables the unconditional arc, rising edge included, so the rising clock no longer
-# reaches the registers behind the gate, and check_setup does not name their D pins. The flat timing check holds
-# SE at 0 in shift mode for this reason. This script fails when OpenSTA does anything else, so that the
-# workaround is dropped once the tool passes the edge.
+# reaches the registers behind the gate, and check_setup does not name a D pin fed from an ungated register. The
+# flat timing check holds SE at 0 in shift mode for this reason. This script fails when OpenSTA does anything else,
+# so that the workaround is dropped once the tool passes the edge.
 #
 # Expected results by state: case values, rising edge at the capture clock pin, unconditional arc disabled,
 # timed setup paths to the capture D pin, check_setup's unconstrained endpoints

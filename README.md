@@ -109,10 +109,11 @@ whose effect the specification leaves free (pairing inside 512 cycles, set write
 in a long stamp counter, and in the TRS preamble tracking of skewed sub-streams, which no source of the bench makes.
 Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA 3.1.0 drops the rising edge
 through the kit's ICG when SE or ENA is held at 1. The cell's fall-only arc under ENA + SE then disables its
-unconditional arc, so the registers behind the gate go untimed and check_setup does not name them
-(`tests/icg_test_enable.sh` shows it and fails once the tool passes the edge). On the synthesized netlists timed flat
-in shift mode, SE left at 1 takes the rising edge from all 562 gates. With SE at 0 the rising edge takes the
-same arc as in real shift mode, and the gates' enable checks are timed as well, which shift mode does not need.
+unconditional arc, so the registers behind the gate go untimed, and check_setup names only those whose data comes
+from gated registers alone (`tests/icg_test_enable.sh` shows it and fails once the tool passes the edge). On the
+synthesized netlists timed flat in shift mode, SE left at 1 takes the rising edge from all 562 gates, and
+check_setup names 2,965 D pins. With SE at 0 the rising edge takes the same arc as in real shift mode, and the gates'
+enable checks are timed as well, which shift mode does not need.
 
 ## Tools
 
