@@ -89,7 +89,10 @@ What is open:
   written and passed in `--only` runs.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF
   inside the top, and 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
-  each partition's `rst_q`). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
+  each partition's `rst_q`). Those flops take only `core_rst_n`, through the reset bypass, and the shift
+  constraints left that port unclocked. It is now a `core_clk` input in shift mode, with the scan inputs' budget,
+  and the synthesized netlists of both levels, timed flat in sta, have no unconstrained endpoint in either mode
+  (not yet run on routed netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
 - The technology rule on clock layers: 90 clock wires over 1 um on M2 to M4 in run 11's routed partition (119 in
   run 07), and 551 at run 10's top, where the detailed router leaves the M5/M6 (M6/M7) guides near the pins of
   clock gates and buffers.
@@ -104,8 +107,13 @@ than real ones, and only the offset run carries audio on the switching line; the
 only the workload, so the directed tests reach the partition through the top's bench; surviving mutants sit in logic
 whose effect the specification leaves free (pairing inside 512 cycles, set write times inside 768 cycles, read order),
 in a long stamp counter, and in the TRS preamble tracking of skewed sub-streams, which no source of the bench makes.
-Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA passes no clock edge through a
-gate whose test enable is 1.
+Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA 3.1.0 drops the rising edge
+through the kit's ICG when SE or ENA is held at 1. The cell's fall-only arc under ENA + SE then disables its
+unconditional arc, so the registers behind the gate go untimed, and check_setup names only those whose data comes
+from gated registers alone (`tests/icg_test_enable.sh` shows it and fails once the tool passes the edge). On the
+synthesized netlists timed flat in shift mode, SE left at 1 takes the rising edge from all 562 gates, and
+check_setup names 2,965 D pins. With SE at 0 the rising edge takes the same arc as in real shift mode, and the gates'
+enable checks are timed as well, which shift mode does not need.
 
 ## Tools
 
