@@ -211,6 +211,24 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show.
   # The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch (run 11).
   # That net then loses its wires too, and the router starts again, three times at most.
+  # Hold the M1 and M2 spacing of the clock tree's non-default rules at the layers' own while the ECO routes. A new
+  # router session reads the tapered pin vias and patches of those clock nets with the rule's double spacing, and
+  # starts from a few hundred false M1 and M2 spacing violations that the route stage's own session never saw
+  # (261 on run 11's routed database, with no edit). Clock wiring above the leaves is on the clock layers, so only
+  # the tapered pin access is affected.
+  set ndr_spacing {}
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer_name {M1 M2} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        lappend ndr_spacing $layer_rule [$layer_rule getSpacing]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+  puts "ECO: M1 and M2 spacing of [llength [$block getNonDefaultRules]] non-default rules held at the layers' own"
+
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LEVEL_DIR)/9_eco_route_$attempt.log
     set route [list detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1]
@@ -236,6 +254,11 @@ if {$rounds_allowed > 0 && [eco_misses]} {
       }
       puts "ECO: routing attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
     }
+  }
+
+  # Restore the rules' spacing
+  foreach {layer_rule spacing} $ndr_spacing {
+    $layer_rule setSpacing $spacing
   }
 }
 
