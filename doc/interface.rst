@@ -188,10 +188,16 @@ splice are then active words of the switching line, at most eight of each sub-st
 blanking word. The output takes the whole blanking interval of the switching line from the old source and that of
 the next line from the new source. ST 299 allows audio in the first and places none in the second, so no audio
 packet is cut, and every packet that the output carries keeps its header. A packet that a source places across the
-commit point in the active part of the switching line is cut.
+commit point in the active part of the switching line is cut. The output still counts the cut packet's remaining
+words in the new source, at most 260 of them (the rest of the flag, DID, SDID or DBN, DC, 255 user words and the
+checksum), and writes its checksum word where that count ends. For a new source within 32 words this is an active
+word of the switching line. Packets of the new source that begin before it are not seen, so their checksums pass
+unchanged, and audio packets among them are not re-embedded.
 
 A longer lead loses more active words, and stays clean up to four times the number of active words of a sub-stream
-less 32 (7,648 words in the 1125-line format). A lag of more than 32 words can repeat an SAV or blanking word of the
+less 32 (7,648 words in the 1125-line format). Where a packet crosses the commit point, the limit is four times
+the number of active words less 1,072 (6,608 words), because beyond it the cut packet's checksum word can fall on
+the TRS of the next EAV. A lag of more than 32 words can repeat an SAV or blanking word of the
 switching line, and the receiver may flag one errored line. A source beyond half a line commits at the window's
 end, which can break one line.
 
@@ -214,8 +220,8 @@ The block rewrites every output's line numbers, line CRCs and ANC checksums so t
   SDID or DBN, DC, DC[7:0] user words and the checksum. Its checksum word is rewritten as the sum of bits 8 to 0 of
   DID through the last user word, modulo 512, with bit 9 the inverse of bit 8. The flag is looked for only outside a
   packet, in the words as sent after the LN rewrite. The CRC rewrite comes after the checksum rewrite, so a packet
-  that spans an EAV group sums its CR0 and CR1 words as received. This applies to every packet in every
-  sub-stream, both channels.
+  that spans an EAV group, as the rest of a packet cut at a splice can, sums its CR0 and CR1 words as received.
+  This applies to every packet in every sub-stream, both channels.
 
 Audio
 -----

@@ -445,6 +445,10 @@ class xpt_model;
         problem = checks[o].problem_text(ring[o][k], set, valid[o], int'(sub[2 * o +: 2]), data[20 * o +: 20]);
         return o;
       end
+      if (checks[o].problem != "") begin
+        problems.push_back(checks[o].problem);
+        checks[o].problem = "";
+      end
       if (ring[o][k].care && ring[o][k].valid) begin
         if (!valid[o])
           words_lost++;
@@ -455,6 +459,15 @@ class xpt_model;
       end
     end
     return -1;
+  endfunction
+
+  // Count the checksums checked on packets whose sum took a received CRC word that was rewritten
+  function int spans_checked();
+    int total;
+    total = 0;
+    for (int o = 0; o < OUTPUTS; o++)
+      total += checks[o].spans_checked;
+    return total;
   endfunction
 
   function bit has_record(int o, longint c);

@@ -6,6 +6,9 @@ class xpt_output_check;
   logic [9:0] packet[31];
   logic [7:0] ecc[6];
   bit alive[4][$];
+  string problem;
+  bit spanned[4][2];
+  int spans_checked;
 
   function new(int o);
     index = o;
@@ -13,10 +16,13 @@ class xpt_output_check;
   endfunction
 
   function void reset();
+    problem = "";
+    spans_checked = 0;
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 2; c++) begin
         crc[s][c] = '0;
         sum[s][c] = '0;
+        spanned[s][c] = 0;
       end
     end
     for (int ch = 0; ch < 4; ch++)
@@ -64,6 +70,7 @@ class xpt_output_check;
     int s;
     int i;
     logic [9:0] words[24];
+    logic [9:0] summed;
     s = rec.sub;
     i = rec.anc_index[c];
     if (rec.covered)
@@ -72,9 +79,30 @@ class xpt_output_check;
       crc[s][c] = '0;
     if (rec.sav)
       crc[s][c] = '0;
+
+    // Sum CR0 and CR1 as received, because the CRC stage rewrites them after the checksum stage
+    summed = word;
+    if (rec.position_role == 3 || rec.position_role == 4) begin
+      summed = (c == 1) ? rec.data[19:10] : rec.data[9:0];
+      if (audio_word(rec, c) && i >= 8 && i <= 29)
+        problem = $sformatf("output %0d: a re-embedded audio word falls on a CRC word, whose received value the model does not know",
+                            index);
+    end
     case (rec.anc_role[c])
-      ANC_DID: sum[s][c] = word[8:0];
-      ANC_SDID, ANC_DC, ANC_UDW: sum[s][c] = sum[s][c] + word[8:0];
+      ANC_DID: begin
+        sum[s][c] = summed[8:0];
+        spanned[s][c] = 0;
+      end
+      ANC_SDID, ANC_DC, ANC_UDW: begin
+        sum[s][c] = sum[s][c] + summed[8:0];
+        if (summed[8:0] != word[8:0])
+          spanned[s][c] = 1;
+      end
+      ANC_CS: begin
+        if (spanned[s][c] && rec.position_role == 0)
+          spans_checked++;
+        spanned[s][c] = 0;
+      end
       default: ;
     endcase
 

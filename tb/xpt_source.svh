@@ -24,6 +24,7 @@ class xpt_source;
   longint sent;
   longint line_index;
   bit line_built;
+  bit trs_start;
   logic [9:0] y_words[4][];
   logic [9:0] c_words[4][];
   bit audio_enable;
@@ -112,6 +113,7 @@ class xpt_source;
     valid = 0;
     sub = 0;
     data = '0;
+    trs_start = 0;
     if (mode == DARK)
       return;
     if (!pacer.valid(t))
@@ -130,6 +132,7 @@ class xpt_source;
       build_line(line, t);
     sub = 2'(word % 4);
     data = {y_words[word % 4][word / 4], c_words[word % 4][word / 4]};
+    trs_start = (word / 4 == 0) || (word / 4 == 8 + hanc);
     sent++;
   endfunction
 
@@ -259,14 +262,17 @@ class xpt_source;
     packet[30] = checksum_word(sum);
   endfunction
 
-  // Write another ANC packet with a wrong checksum
-  function int put_other(ref logic [9:0] words[], input int at, input int limit, input logic [9:0] did);
+  // Write another ANC packet with a wrong checksum, of count user words or of a random length
+  function int put_other(ref logic [9:0] words[], input int at, input int limit, input logic [9:0] did,
+                         input int forced = -1);
     int count;
     count = 1 + int'(random() % 6);
 
     // Make the packet longer than an audio packet where it fits, so that its checksum comes after word 31
     if (long_anc && at + 7 + 30 <= limit)
       count = 25 + int'(random() % 6);
+    if (forced >= 0)
+      count = forced;
     if (at + 7 + count > limit)
       return at;
     words[at] = TRS_ZERO;
@@ -379,8 +385,14 @@ class xpt_source;
         end
         void'(put_other(y_words[s], 8 + 3, hanc_end, 10'h162));
 
-        // Keep the active part of the switching line free of packets, because the splice falls there
-        if (line % 3 == 1 && s == 1 && !splice_line)
+        // Start a packet before the commit point of every switching line, so that the splice cuts it
+        // Its checksum word comes nine words before the line ends. A new source up to eight words of each
+        // sub-stream ahead thus takes the cut packet's checksum in the active part, as in a real line, and one
+        // further ahead carries the packet across its EAV group.
+        if (s == 1 && splice_line) begin
+          if (per_sub - hanc_end - 21 >= 1)
+            void'(put_other(y_words[s], hanc_end + 6, per_sub, 10'h260, per_sub - hanc_end - 21));
+        end else if (line % 3 == 1 && s == 1)
           void'(put_other(y_words[s], hanc_end + 6, per_sub, 10'h260));
       end
     end

@@ -37,6 +37,10 @@
   // TRS check state of each output and sub-stream
   int trs_stage[OUTPUTS][4];
   int trs_last_kind[OUTPUTS][4];
+  bit trs_from_start[OUTPUTS][4];
+
+  // Input words that begin a TRS in their source, by input and cycle
+  bit trs_first[INPUTS][16];
 
   // Fade ramp check state of each output and channel of group 1 to 4
   bit ramp_known[OUTPUTS][16];
@@ -79,6 +83,7 @@
       for (int s = 0; s < 4; s++) begin
         trs_stage[o][s] = 0;
         trs_last_kind[o][s] = 0;
+        trs_from_start[o][s] = 0;
       end
       for (int ch = 0; ch < 16; ch++) begin
         ramp_known[o][ch] = 0;
@@ -154,6 +159,7 @@
     if (stream_ready) begin
       for (int i = 0; i < INPUTS; i++) begin
         sources[i].next(cycle + 1, v, s, d);
+        trs_first[i][int'(cycle + 1) & 15] = sources[i].trs_start;
         if (probe_at >= 0 && cycle + 1 >= probe_at && cycle + 1 < probe_at + 31) begin
           v = 1;
           s = 0;
@@ -194,7 +200,8 @@
         if (!sdi_out_valid[o] || !model.has_record(o, c))
           continue;
         if (trs_check && trs_mask[o])
-          check_trs(o, int'(sdi_out_sub[2 * o +: 2]), sdi_out_data[20 * o + 10 +: 10]);
+          check_trs(o, int'(sdi_out_sub[2 * o +: 2]), sdi_out_data[20 * o + 10 +: 10],
+                    trs_first[model.ring[o][int'(c) & 15].source][int'(c) & 15]);
         if (ramp_check && ramp_mask[o] && model.ring[o][int'(c) & 15].audio && !model.ring[o][int'(c) & 15].audio_silence)
           check_ramp(o, model.ring[o][int'(c) & 15].anc_index[0], model.ring[o][int'(c) & 15].audio_group,
                      model.ring[o][int'(c) & 15].audio_set, sdi_out_data[20 * o +: 10]);
@@ -256,10 +263,25 @@
   endfunction
 
   // Check that no TRS of the output is broken or repeated
-  task automatic check_trs(int o, int s, logic [9:0] y);
+  // A 3FF that did not begin a TRS in its source, such as the flag word that a lagging source repeats at a
+  // splice, may be followed by any word.
+  task automatic check_trs(int o, int s, logic [9:0] y, bit first);
     case (trs_stage[o][s])
-      0: if (y == TRS_ONES) trs_stage[o][s] = 1;
-      1: trs_stage[o][s] = (y == TRS_ZERO) ? 2 : (y == TRS_ONES) ? 0 : -1;
+      0: begin
+        if (y == TRS_ONES)
+          trs_stage[o][s] = 1;
+        trs_from_start[o][s] = first;
+      end
+      1: begin
+        if (y == TRS_ZERO)
+          trs_stage[o][s] = 2;
+        else if (y == TRS_ONES || !trs_from_start[o][s])
+          trs_stage[o][s] = (y == TRS_ONES) ? 1 : 0;
+        else
+          trs_stage[o][s] = -1;
+        if (y == TRS_ONES)
+          trs_from_start[o][s] = first;
+      end
       2: trs_stage[o][s] = (y == TRS_ZERO) ? 3 : -1;
       default: begin
         if (trs_stage[o][s] == 3) begin

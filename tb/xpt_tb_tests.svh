@@ -177,7 +177,7 @@
     xpt_config c;
     int commits[OUTPUTS];
     longint lead[4] = '{0, 16, 32, -32};
-    setup_streams(3, 4, 72, 40, 3, 0, 1);
+    setup_streams(3, 4, 102, 40, 3, 0, 1);
     for (int i = 0; i < 12; i++)
       sources[i].offset = longint'((real'(i) - 5.5) / 5.5 * 0.42 * real'(4 * per_sub));
     for (int i = 12; i < INPUTS; i++) begin
@@ -214,6 +214,12 @@
         fail($sformatf("output %0d committed %0d times at its commit word, expected 2", o,
                        model.outputs[o].window_commits - commits[o]));
     part_splice(c);
+
+    // Require checksums of packets that a splice carried across an EAV group
+    if (model.spans_checked() == 0)
+      fail("no checksum was checked on a packet that a splice carried across an EAV group");
+    $display("[%s] %0d checksums checked on packets that a splice carried across an EAV group", test_name,
+             model.spans_checked());
   endtask
 
   // Switch outputs 12 to 15 four times between sources up to 32 words apart, with audio packets at the splice
