@@ -76,7 +76,8 @@
       "+test=offset",
       "+test=fade",
       "+test=creset",
-      "+test=workload"
+      "+test=workload",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

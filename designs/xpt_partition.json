@@ -60,7 +60,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=offset",
+      "+test=fade",
+      "+test=creset",
+      "+test=workload",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

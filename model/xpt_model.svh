@@ -271,8 +271,12 @@ class xpt_model;
         fifo_error.set_bit(o, t, t + EVENT_DELAY_MAX);
         underflows++;
       end
+      if (outputs[o].underflow_maybe_now)
+        fifo_error.maybe_bit(o, t + EVENT_DELAY_MAX);
+      // Take the overflow that a packet of this cycle recorded before the output stepped
       if (outputs[o].overflow_now)
         fifo_error.set_bit(16 + o, t, t + SET_WRITE_MAX + EVENT_DELAY_MAX);
+      outputs[o].overflow_now = 0;
       if (outputs[o].problem != "") begin
         problems.push_back(outputs[o].problem);
         outputs[o].problem = "";

@@ -20,4 +20,5 @@ typedef struct {
   int audio_group;
   int audio_set;
   bit audio_silence;
+  bit audio_maybe_silent;
 } out_word_t;

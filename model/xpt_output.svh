@@ -20,6 +20,7 @@ class xpt_output;
   xpt_sample_set audio_set;
   int audio_set_id;
   bit audio_silence;
+  bit audio_maybe_silent;
   int set_count;
   // Fade lanes
   bit fading[FADE_GROUPS];
@@ -35,8 +36,12 @@ class xpt_output;
   xpt_sample_set fifo[FADE_GROUPS][$];
   // Events for the status model
   bit underflow_now;
+  bit underflow_maybe_now;
   bit overflow_now;
   bit picked_now;
+  int overflows;
+  int picks;
+  int picks_open;
   string problem;
   bit verbose;
 
@@ -73,6 +78,7 @@ class xpt_output;
     audio_set = null;
     audio_set_id = -1;
     audio_silence = 0;
+    audio_maybe_silent = 0;
     for (int g = 0; g < FADE_GROUPS; g++) begin
       fading[g] = 0;
       sets_written[g] = 0;
@@ -81,7 +87,11 @@ class xpt_output;
       fifo[g].delete();
     end
     underflow_now = 0;
+    underflow_maybe_now = 0;
     overflow_now = 0;
+    overflows = 0;
+    picks = 0;
+    picks_open = 0;
     problem = "";
   endfunction
 
@@ -184,6 +194,7 @@ class xpt_output;
     if (fifo[g].size() >= 16) begin
       void'(fifo[g].pop_front());
       overflow_now = 1;
+      overflows++;
     end
     fifo[g].push_back(set);
   endfunction
@@ -191,20 +202,34 @@ class xpt_output;
   // Pick the FIFO set for an audio packet whose DC word enters now
   function void pick_set(int g, longint t);
     int occupancy;
+    int open;
     occupancy = 0;
+    open = 0;
     foreach (fifo[g][k]) begin
       if (fifo[g][k].write_high < t)
         occupancy++;
       else if (fifo[g][k].write_low <= t + LATENCY)
-        problem = $sformatf("output %0d group %0d: a FIFO write may meet the packet entering at cycle %0d",
-                            index, g + 1, t);
+        open++;
     end
+
+    // An empty FIFO whose oldest set may be written by the DC word gives silence or that set, which stays at the
+    // read pointer either way; other writes that may meet the DC word leave the order open
+    if (open > 0 && !(occupancy == 0 && open == 1))
+      problem = $sformatf("output %0d group %0d: a FIFO write may meet the packet entering at cycle %0d",
+                          index, g + 1, t);
     audio_set = null;
     audio_silence = 0;
+    audio_maybe_silent = 0;
     set_count++;
     audio_set_id = set_count;
     picked_now = 1;
-    if (occupancy == 0) begin
+    picks++;
+    if (occupancy == 0 && open == 1) begin
+      audio_set = fifo[g][0];
+      audio_maybe_silent = 1;
+      underflow_maybe_now = 1;
+      picks_open++;
+    end else if (occupancy == 0) begin
       audio_silence = 1;
       underflow_now = 1;
     end else if (occupancy == 1) begin
@@ -261,7 +286,7 @@ class xpt_output;
     int s;
     logic [9:0] channel_value[2];
     underflow_now = 0;
-    overflow_now = 0;
+    underflow_maybe_now = 0;
     picked_now = 0;
     retire_lanes(t);
 
@@ -298,6 +323,7 @@ class xpt_output;
     rec.audio_group = 0;
     rec.audio_set = -1;
     rec.audio_silence = 0;
+    rec.audio_maybe_silent = 0;
 
     if (pass) begin
       s = in_sub[active];
@@ -342,6 +368,7 @@ class xpt_output;
           rec.audio_group = group_of_did(parsers[0][0].did);
           rec.audio_set = audio_set_id;
           rec.audio_silence = audio_silence;
+          rec.audio_maybe_silent = audio_maybe_silent;
         end
         if (parsers[0][0].role == ANC_CS)
           audio_packet = 0;

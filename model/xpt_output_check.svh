@@ -6,6 +6,8 @@ class xpt_output_check;
   logic [9:0] packet[31];
   logic [7:0] ecc[6];
   bit alive[4][$];
+  bit silent_alive;
+  bit set_alive;
   string problem;
   bit spanned[4][2];
   int spans_checked;
@@ -53,9 +55,12 @@ class xpt_output_check;
     end else if (rec.position_role == 4) begin
       allowed.push_back(cr1_word(crc[s][c]));
     end else if (audio_word(rec, c) && i >= 8 && i <= 23) begin
-      for (int k = 0; k < alive[(i - 8) / 4].size(); k++)
-        if (alive[(i - 8) / 4][k])
-          allowed.push_back(channel_word(set == null ? sample_t'('0) : set.choices[(i - 8) / 4][k], (i - 8) % 4));
+      if (!rec.audio_maybe_silent || set_alive)
+        for (int k = 0; k < alive[(i - 8) / 4].size(); k++)
+          if (alive[(i - 8) / 4][k])
+            allowed.push_back(channel_word(set == null ? sample_t'('0) : set.choices[(i - 8) / 4][k], (i - 8) % 4));
+      if (rec.audio_maybe_silent && silent_alive)
+        allowed.push_back(channel_word(sample_t'('0), (i - 8) % 4));
     end else if (audio_word(rec, c) && i >= 24 && i <= 29) begin
       allowed.push_back(user_word(ecc[i - 24]));
     end else if (rec.anc_role[c] == ANC_CS) begin
@@ -116,6 +121,8 @@ class xpt_output_check;
         packet[i] = word;
       end
       if (rec.anc_role[0] == ANC_UDW && i == 6 && rec.audio) begin
+        silent_alive = 1;
+        set_alive = 1;
         for (int ch = 0; ch < 4; ch++) begin
           alive[ch].delete();
           if (set == null)
@@ -124,6 +131,18 @@ class xpt_output_check;
             foreach (set.choices[ch][k])
               alive[ch].push_back(1);
         end
+      end
+      // Keep a packet that may be silence whole: either every channel word is silent or none comes from it
+      if (audio_word(rec, 0) && i >= 8 && i <= 23 && rec.audio_maybe_silent) begin
+        bit any;
+        any = 0;
+        for (int k = 0; k < alive[(i - 8) / 4].size(); k++)
+          if (alive[(i - 8) / 4][k] && channel_word(set.choices[(i - 8) / 4][k], (i - 8) % 4) == word)
+            any = 1;
+        if (!any)
+          set_alive = 0;
+        if (word != channel_word(sample_t'('0), (i - 8) % 4))
+          silent_alive = 0;
       end
       if (audio_word(rec, 0) && i >= 8 && i <= 23) begin
         for (int k = 0; k < alive[(i - 8) / 4].size(); k++)

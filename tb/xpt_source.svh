@@ -27,6 +27,9 @@ class xpt_source;
   bit trs_start;
   logic [9:0] y_words[4][];
   logic [9:0] c_words[4][];
+  logic [9:0] y_before[4][];
+  logic [9:0] c_before[4][];
+  int skew[4];
   bit audio_enable;
   logic [3:0] audio_subs;
   int audio_offset;
@@ -37,6 +40,8 @@ class xpt_source;
   int sample_mode;
   bit extra_anc;
   bit long_anc;
+  bit chain;
+  int double_audio;
   int dbn[4][4];
   longint sample_count[16];
   int inject[4];
@@ -67,6 +72,8 @@ class xpt_source;
     sample_mode = SAMPLE_RANDOM;
     extra_anc = 1;
     long_anc = 0;
+    chain = 0;
+    double_audio = 0;
     state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ (input_index * 32'hC2B2_AE35);
     if (state == 0)
       state = 1;
@@ -75,6 +82,8 @@ class xpt_source;
         dbn[s][g] = 1 + int'(random() % 255);
     for (int c = 0; c < 16; c++)
       sample_count[c] = 0;
+    for (int k = 0; k < 4; k++)
+      skew[k] = 0;
     for (int g = 0; g < 4; g++)
       inject[g] = INJECT_NONE;
     injected = 0;
@@ -110,6 +119,7 @@ class xpt_source;
     longint position;
     longint line;
     int word;
+    int j;
     valid = 0;
     sub = 0;
     data = '0;
@@ -131,8 +141,16 @@ class xpt_source;
     if (!line_built || line != line_index)
       build_line(line, t);
     sub = 2'(word % 4);
-    data = {y_words[word % 4][word / 4], c_words[word % 4][word / 4]};
-    trs_start = (word / 4 == 0) || (word / 4 == 8 + hanc);
+
+    // Take a skewed sub-stream's first words from the end of the line before
+    j = word / 4 - skew[word % 4];
+    if (j >= 0)
+      data = {y_words[sub][j], c_words[sub][j]};
+    else if (y_before[sub].size() == per_sub)
+      data = {y_before[sub][per_sub + j], c_before[sub][per_sub + j]};
+    else
+      data = {10'h040, 10'h200};
+    trs_start = (j == 0) || (j == 8 + hanc);
     sent++;
   endfunction
 
@@ -287,6 +305,26 @@ class xpt_source;
     return at + 7 + count;
   endfunction
 
+  // Lay two chains of packets over each other in the active part of the C channel of sub-stream 0
+  // Packet A starts at the first active word and holds the flag of packet B after the commit point. B runs
+  // into packet A of the next line, past its flag. A parser that found A skips B, and one that found B skips A
+  // and every audio packet of the next line's blanking, so the two parsers never meet again.
+  function void put_chain(ref logic [9:0] words[], input int at);
+    words[at] = TRS_ZERO;
+    words[at + 1] = TRS_ONES;
+    words[at + 2] = TRS_ONES;
+    words[at + 3] = 10'h241;
+    words[at + 4] = parity_word();
+    words[at + 5] = user_word(8'd9);
+    for (int i = 6; i <= 15; i++)
+      words[at + i] = parity_word();
+    words[at + 8] = TRS_ZERO;
+    words[at + 9] = TRS_ONES;
+    words[at + 10] = TRS_ONES;
+    words[at + 11] = 10'h151;
+    words[at + 13] = user_word(8'(per_sub - 10));
+  endfunction
+
   function void build_line(longint line, longint t);
     int own;
     int hanc_end;
@@ -323,7 +361,15 @@ class xpt_source;
           (groups_per_line == 1 && (((line + group_phase) % 4 + 4) % 4) == g - 1))
         groups.push_back(g);
     end
+
+    // Send the first group of the line twice, back to back, on the next lines with a faded group that the test asks for
+    if (audio_now && double_audio > 0 && groups.size() > 0 && groups[0] <= FADE_GROUPS) begin
+      groups.insert(1, groups[0]);
+      double_audio--;
+    end
     for (int s = 0; s < 4; s++) begin
+      y_before[s] = y_words[s];
+      c_before[s] = c_words[s];
       y_words[s] = new[per_sub];
       c_words[s] = new[per_sub];
       eav = xyz_word(1);
@@ -375,6 +421,8 @@ class xpt_source;
           end
         end
       end
+      if (chain && s == 0 && per_sub >= hanc_end + 20)
+        put_chain(c_words[s], hanc_end + 4);
       if (extra_anc) begin
         at = put_other(c_words[s], at + 1, hanc_end, (s == 0 && line % 4 == 3) ? 10'h2E7 : 10'h241);
 

@@ -202,7 +202,8 @@
         if (trs_check && trs_mask[o])
           check_trs(o, int'(sdi_out_sub[2 * o +: 2]), sdi_out_data[20 * o + 10 +: 10],
                     trs_first[model.ring[o][int'(c) & 15].source][int'(c) & 15]);
-        if (ramp_check && ramp_mask[o] && model.ring[o][int'(c) & 15].audio && !model.ring[o][int'(c) & 15].audio_silence)
+        if (ramp_check && ramp_mask[o] && model.ring[o][int'(c) & 15].audio && !model.ring[o][int'(c) & 15].audio_silence &&
+            !model.ring[o][int'(c) & 15].audio_maybe_silent)
           check_ramp(o, model.ring[o][int'(c) & 15].anc_index[0], model.ring[o][int'(c) & 15].audio_group,
                      model.ring[o][int'(c) & 15].audio_set, sdi_out_data[20 * o +: 10]);
       end

@@ -146,6 +146,13 @@
     // Let the odd inputs lead by 20 words, so that their EAV comes after the line number has stepped
     for (int i = 1; i < INPUTS; i += 2)
       sources[i].offset = 20;
+
+    // Skew the sub-streams of every input, so that no two TRS words of the four sub-streams line up
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].skew[0] = 2;
+      sources[i].skew[2] = 1;
+      sources[i].skew[3] = 3;
+    end
     start(c);
     for (int k = 0; k < 2; k++) begin
       wait_cycles(frame_cycles() / 2);
@@ -1113,6 +1120,90 @@
     $display("[%s] %0d switches committed", test_name, switches);
   endtask
 
+  // Outputs whose re-embedder misses every audio packet that their fade lanes write, until the FIFOs overflow
+  // Inputs 8 to 15 lay a second chain of packets over the first (see put_chain). An output that switches to
+  // one of them from an input without it finds the second chain after the commit point, so it sees none of the
+  // packets that the de-embedder, which follows the first chain, writes to the audio buffer. Each FIFO then fills,
+  // and every set after the sixteenth discards the oldest. When the second chain stops, the re-embedder finds
+  // the audio packets again, and the occupancy rule takes the older of the two newest sets.
+  task automatic test_overflow();
+    xpt_config c;
+    int picks_before[OUTPUTS];
+    logic [31:0] flags;
+    longint limit;
+    setup_streams(3, 4, 100, 72, 4, 1, 2);
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+    c = plan.copy();
+    start(c);
+    for (int i = 8; i < INPUTS; i++)
+      sources[i].chain = 1;
+    wait_cycles(2 * line_period);
+
+    // Move outputs 0 to 7 onto the chained inputs, and outputs 8 to 15 there through inputs 0 to 7
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (o + 8) % 16;
+    switch_to(c, "outputs 0 to 7 to the chained inputs");
+    for (int o = 8; o < OUTPUTS; o++)
+      c.source[o] = o;
+    switch_to(c, "outputs 8 to 15 to the chained inputs");
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].window_guard = 0;
+
+    // Wait for the seventeenth set of both groups on every output
+    limit = cycle + 60 * line_period;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (model.outputs[o].overflows < 2 * FADE_GROUPS) begin
+        wait_cycles(line_period);
+        if (cycle > limit)
+          fail($sformatf("output %0d: %0d overflows in the model, its FIFO did not fill", o, model.outputs[o].overflows));
+      end
+    end
+    wait_cycles(SET_WRITE_MAX + 100);
+    check_status();
+    set_op(0, 0, 12'h214, '0);
+    run_plain(1);
+    flags = u_ahb.result_rdata[0];
+    if (flags[31:16] != 16'hFFFF)
+      fail($sformatf("UNDERFLOW reads %08h after every FIFO overflowed, expected bits 31 to 16 set", flags));
+    $display("[%s] every output's FIFO overflowed, UNDERFLOW reads %08h", test_name, flags);
+
+    // Stop the second chain; each output then re-embeds from its full FIFO
+    for (int o = 0; o < OUTPUTS; o++)
+      picks_before[o] = model.outputs[o].picks;
+    for (int i = 8; i < INPUTS; i++)
+      sources[i].chain = 0;
+    wait_cycles(8 * line_period);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].picks - picks_before[o] < 2 * FADE_GROUPS)
+        fail($sformatf("output %0d re-embedded %0d sets after the second chain stopped, expected at least %0d", o,
+                       model.outputs[o].picks - picks_before[o], 2 * FADE_GROUPS));
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    $display("[%s] re-embedding resumed from the full FIFOs at core cycle %0d", test_name, cycle);
+
+    // Reset the core, which empties the FIFOs, and send one group twice on the next line with audio
+    // The first packet finds its FIFO empty and is re-embedded as silence. The lane writes that packet's set
+    // while the second packet passes, and the occupancy at the second packet's DC word decides, for the whole
+    // packet, between silence and that set.
+    core_reset(5);
+    wait_cycles(40);
+    for (int o = 0; o < OUTPUTS; o++)
+      picks_before[o] = model.outputs[o].picks_open;
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].double_audio = 1;
+    wait_cycles(4 * line_period);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].picks_open == picks_before[o])
+        fail($sformatf("output %0d: no packet met a FIFO write that may come before or after its DC word", o));
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    $display("[%s] packets behind an empty FIFO's first write done at core cycle %0d", test_name, cycle);
+  endtask
+
   bit test_known;
 
   initial begin : main
@@ -1173,6 +1264,16 @@
     if (test_name == "workload") begin
       test_known = 1;
       test_workload();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_overflow
+    #0.5;
+    if (test_name == "overflow") begin
+      test_known = 1;
+      test_overflow();
       wait_cycles(LATENCY + 2);
       finish_run();
     end
