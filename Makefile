@@ -49,14 +49,14 @@ ci-early: part-place top-synth
 
 .PHONY: signoff signoff-part signoff-top own-checks
 
-# Rebuild both levels to GDS, sign each off and run the project's own checks. A level that fails signoff does not
-# stop the others, so every figure of a run is recorded; the misses are listed at the end.
+# Rebuild both levels to GDS, sign each off and run the project's own checks and the bench's long runs. A level
+# that fails signoff does not stop the others, so every figure of a run is recorded; the misses are listed at the end.
 SIGNOFF_MISSES := $(SIGNOFF_RUNS)/misses.txt
 
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@rm -f $(SIGNOFF_MISSES)
-	$(MAKE) -k signoff-part signoff-top own-checks || echo "make stopped on an error" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k signoff-part signoff-top own-checks bench-long-signoff || echo "make stopped on an error" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and check passed"
 
@@ -68,6 +68,11 @@ signoff-part: part-route
 signoff-top: top-route signoff-part $(BUMPS_TOML)
 	signoff run signoff/muhabura_xpt.toml --record --out $(SIGNOFF_RUNS)/muhabura_xpt \
 	  || echo "muhabura_xpt: signoff did not pass" >> $(SIGNOFF_MISSES)
+
+# Run the bench's long runs, which the signoff bench leaves out for their length
+.PHONY: bench-long-signoff
+bench-long-signoff:
+	$(MAKE) bench-long || echo "bench: a long run did not pass" >> $(SIGNOFF_MISSES)
 
 # Feed points of the assumed bump map on the top's M9 straps, for the top's IR analysis
 BUMPS_TOML := signoff/muhabura_xpt.bumps.toml

@@ -77,7 +77,8 @@
       "+test=fade",
       "+test=creset",
       "+test=workload",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=stamp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,7 +65,8 @@
       "+test=fade",
       "+test=creset",
       "+test=workload",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=stamp"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

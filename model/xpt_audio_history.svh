@@ -2,6 +2,8 @@
 class xpt_audio_history;
   longint times[INPUTS * 16][$];
   sample_t values[INPUTS * 16][$];
+  int limit_inside;
+  int limit_outside;
 
   function void reset();
     for (int i = 0; i < INPUTS * 16; i++) begin
@@ -47,6 +49,12 @@ class xpt_audio_history;
 
       // Apply the stamp rule for either phase of the stamp counter
       delta = new_time - times[key][k];
+
+      // Count pairings in the last unit inside the 511-unit limit, and in the 32 units beyond it
+      if (k == latest_sure && delta > 510 * 64 && delta <= 511 * 64)
+        limit_inside++;
+      if (k == latest_sure && delta > 511 * 64 && delta < 544 * 64)
+        limit_outside++;
       units_low = (delta >= 0) ? delta / 64 : -((-delta + 63) / 64);
       units_high = (delta % 64 == 0) ? units_low : units_low + 1;
       used_low = ((units_low % 1024 + 1024) % 1024) <= 511;

@@ -8,6 +8,7 @@ class xpt_output;
   longint active_since;
   bit waiting;
   longint last_commit;
+  longint commit_audio_gap;
   int commits;
   int window_commits;
   // Output stream structure
@@ -377,6 +378,7 @@ class xpt_output;
 
     // A packet whose notes may fall on either side of the commit leaves the order open
     if (commit) begin
+      commit_audio_gap = t - last_packet[active];
       if (last_packet[pending] >= t - NOTE_DELAY_MAX || last_packet[active] >= t - NOTE_DELAY_MAX)
         problem = $sformatf("output %0d commits at cycle %0d next to an audio packet of input %0d or %0d", index, t,
                             active, pending);

@@ -6,9 +6,12 @@ BENCH_MODELS ?= tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/mo
 BENCH_FILES = model/xpt_model_pkg.sv tb/xpt_tb_pkg.sv tb/xpt_ahb_master.sv tb/xpt_tb.sv
 BENCH_PERIOD ?= 0.941
 BENCH_JOBS ?= 8
-BENCH_RUNS ?= basic offset fade creset workload overflow
+BENCH_RUNS ?= basic offset fade creset workload overflow stamp
 
-.PHONY: bench bench-build
+# Runs too long for the signoff bench's 40 seconds, which make signoff runs
+BENCH_LONG_RUNS ?= line
+
+.PHONY: bench bench-long bench-build
 
 bench-build: $(BENCH_BUILD)/obj/Vxpt_tb
 
@@ -21,9 +24,9 @@ $(BENCH_BUILD)/obj/Vxpt_tb: $(BENCH_RTL_PKG) $(BENCH_RTL) $(BENCH_MODELS) $(BENC
 
 # Run each test and report its verdict from the last line of its log
 # Verilator's own report lines follow $finish and start with a dash, so they are skipped.
-bench: bench-build
+define run_bench
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 		start=$$(date +%s%N); \
 		$(BENCH_BUILD)/obj/Vxpt_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; \
 		code=$$?; \
@@ -37,3 +40,10 @@ bench: bench-build
 		fi; \
 	done; \
 	exit $$status
+endef
+
+bench: bench-build
+	$(call run_bench,$(BENCH_RUNS))
+
+bench-long: bench-build
+	$(call run_bench,$(BENCH_LONG_RUNS))

@@ -42,6 +42,7 @@ class xpt_source;
   bit long_anc;
   bit chain;
   int double_audio;
+  longint audio_until;
   int dbn[4][4];
   longint sample_count[16];
   int inject[4];
@@ -74,6 +75,7 @@ class xpt_source;
     long_anc = 0;
     chain = 0;
     double_audio = 0;
+    audio_until = -1;
     state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ (input_index * 32'hC2B2_AE35);
     if (state == 0)
       state = 1;
@@ -338,7 +340,7 @@ class xpt_source;
     line_built = 1;
     own = int'(((line % 1125) + 1125) % 1125) + 1;
     hanc_end = 8 + hanc;
-    audio_now = audio_enable;
+    audio_now = audio_enable && (audio_until < 0 || line < audio_until);
     splice_line = genlock != null && plan != null && genlock.switching_line(line, plan);
 
     // Leave the line after a switching line without audio, as ST 299 does

@@ -71,8 +71,8 @@
     return longint'(line_period) * frame_lines;
   endfunction
 
-  // Release both resets and load the plan
-  task automatic start(xpt_config c);
+  // Release both resets and load the plan, by default once every slot has seen its first frame strobe
+  task automatic start(xpt_config c, longint commit_at = -1);
     #(5.0 * HCLK_PERIOD);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -83,7 +83,7 @@
     write_config(c);
 
     // Let every slot see its first frame strobe, so that each line has its steady number
-    wait_until(4 * line_period);
+    wait_until((commit_at >= 0) ? commit_at : 4 * line_period);
     commit();
     $display("[%s] plan loaded at core cycle %0d", test_name, cycle);
   endtask
@@ -1204,6 +1204,108 @@
     $display("[%s] packets behind an empty FIFO's first write done at core cycle %0d", test_name, cycle);
   endtask
 
+  // Lines of the 1125-line format, 15,741 cycles long, with audio of four groups on every line, the
+  // switching line included
+  // The bench's other runs keep audio off the lines near a window, because their lines are too short for a
+  // lane's 768 cycles. Here every packet of the switching line ends more than a thousand cycles before the
+  // commit point, so every output commits with its old source's audio of that line behind it.
+  task automatic test_line();
+    xpt_config c;
+    longint limit;
+    setup_streams(800, 1431, 2200, 268, 4, 0, 4);
+
+    // Strobe every slot's frame on line 1, after the core reset, and load the switch before line 4 ends, so
+    // that every output switches on line 5 of the first frame
+    for (int s = 0; s < SLOTS; s++)
+      genlock.frame_phase[s] = 1;
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].plan = plan;
+      sources[i].window_guard = 0;
+      sources[i].offset = 8 * (i % 8) - 28;
+    end
+
+    // Switch every output between sources up to 56 words apart, half of them with a fade of two sets
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      c.source[o] = (o + 5) % 16;
+      c.fade_step[o] = (o % 2 == 1) ? 32768 : 0;
+    end
+    start(c, 5 * line_period / 2);
+    limit = cycle + 2 * frame_cycles();
+    while (!outputs_settled(16'hFFFF) || model.outputs[0].pending != c.source[0]) begin
+      wait_cycles(line_period / 4);
+      check_status();
+      if (cycle > limit)
+        fail("outputs did not switch and end their fades within two frames in the model");
+    end
+    expect_active(c, "switch on a line of the 1125-line format");
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap > splice_cycles)
+        fail($sformatf("output %0d committed %0d cycles after its old source's last audio packet, not on the same line",
+                       o, model.outputs[o].commit_audio_gap));
+    wait_cycles(2 * line_period);
+    check_status();
+    $display("[%s] every output committed %0d to %0d cycles after an audio packet of its switching line", test_name,
+             min_commit_gap(), max_commit_gap());
+  endtask
+
+  function automatic longint min_commit_gap();
+    longint value;
+    value = model.outputs[0].commit_audio_gap;
+    for (int o = 1; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap < value)
+        value = model.outputs[o].commit_audio_gap;
+    return value;
+  endfunction
+
+  function automatic longint max_commit_gap();
+    longint value;
+    value = model.outputs[0].commit_audio_gap;
+    for (int o = 1; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap > value)
+        value = model.outputs[o].commit_audio_gap;
+    return value;
+  endfunction
+
+  // Fades that pair new samples with an old sample 511 units of 64 cycles before them, the last that pairs
+  // Input 15 lags the other inputs by 48 words, 64 cycles, and outputs 0 to 14 fade slowly to it. Each old
+  // input stops its audio after its packets of one line, two lines after the one before, so that its last
+  // sample lies 30 group periods and 64 cycles before a new packet, exactly 511 units, and at a new stamp of
+  // its own. That packet pairs with the old sample, and the next, 17 units further, does not.
+  task automatic test_stamp();
+    xpt_config c;
+    int first;
+    setup_streams(3, 4, 100, 72, 1, 1, 2);
+    for (int i = 0; i < INPUTS - 1; i++) begin
+      sources[i].offset = 48;
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+    end
+    sources[15].sample_mode = xpt_source::SAMPLE_COUNTED;
+    c = plan.copy();
+    start(c);
+    for (int o = 0; o < OUTPUTS - 1; o++) begin
+      c.source[o] = 15;
+      c.fade_step[o] = 1024;
+    end
+    switch_to(c, "fade outputs 0 to 14 to input 15");
+
+    // Keep audio on every line from here, since nothing switches any more
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].plan = null;
+    first = int'(sources[0].line_index) + 3;
+    first += first % 2;
+    for (int i = 0; i < INPUTS - 1; i++)
+      sources[i].audio_until = first + 2 * (i % 8);
+    wait_until(longint'(first + 14 + 62) * line_period);
+    if (model.history.limit_inside < 8 * 4 * FADE_GROUPS || model.history.limit_outside < 8 * 4 * FADE_GROUPS)
+      fail($sformatf("%0d pairings were decided in the last unit inside the stamp limit and %0d beyond it, expected %0d of each",
+                     model.history.limit_inside, model.history.limit_outside, 8 * 4 * FADE_GROUPS));
+    check_status();
+    $display("[%s] %0d samples paired 511 units back and %0d not paired beyond it", test_name,
+             model.history.limit_inside, model.history.limit_outside);
+  endtask
+
   bit test_known;
 
   initial begin : main
@@ -1264,6 +1366,26 @@
     if (test_name == "workload") begin
       test_known = 1;
       test_workload();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_line
+    #0.5;
+    if (test_name == "line") begin
+      test_known = 1;
+      test_line();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_stamp
+    #0.5;
+    if (test_name == "stamp") begin
+      test_known = 1;
+      test_stamp();
       wait_cycles(LATENCY + 2);
       finish_run();
     end
