@@ -191,8 +191,9 @@ packet is cut, and every packet that the output carries keeps its header. A pack
 commit point in the active part of the switching line is cut. The output still counts the cut packet's remaining
 words in the new source, at most 260 of them (the rest of the flag, DID, SDID or DBN, DC, 255 user words and the
 checksum), and writes its checksum word where that count ends. For a new source within 32 words this is an active
-word of the switching line. Packets of the new source that begin before it are not seen, so their checksums pass
-unchanged, and audio packets among them are not re-embedded.
+word of the switching line. Packets of the new source that begin before it in the same channel and sub-stream are
+not seen, so their checksums pass unchanged, and audio packets among them in the C channel of sub-stream 0 are not
+re-embedded.
 
 A longer lead loses more active words, and stays clean up to four times the number of active words of a sub-stream
 less 32 (7,648 words in the 1125-line format). Where a packet crosses the commit point, the limit is four times

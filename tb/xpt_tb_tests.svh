@@ -1275,29 +1275,35 @@
   // its own. That packet pairs with the old sample, and the next, 17 units further, does not.
   task automatic test_stamp();
     xpt_config c;
-    int first;
     setup_streams(3, 4, 100, 72, 1, 1, 2);
-    for (int i = 0; i < INPUTS - 1; i++) begin
-      sources[i].offset = 48;
+
+    // Strobe every slot's frame on line 1, after the core reset, and load the switch before line 4 ends, so
+    // that the outputs switch on line 5 of the first frame
+    for (int s = 0; s < SLOTS; s++)
+      genlock.frame_phase[s] = 1;
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].plan = plan;
       sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+      if (i < INPUTS - 1) begin
+        sources[i].offset = 48;
+        sources[i].audio_until = 8 + 2 * (i % 8);
+      end
     end
-    sources[15].sample_mode = xpt_source::SAMPLE_COUNTED;
     c = plan.copy();
-    start(c);
     for (int o = 0; o < OUTPUTS - 1; o++) begin
       c.source[o] = 15;
       c.fade_step[o] = 1024;
     end
-    switch_to(c, "fade outputs 0 to 14 to input 15");
+    start(c, 5 * line_period / 2);
+    while (model.outputs[OUTPUTS - 2].commits == 0 && cycle < 6 * line_period)
+      wait_cycles(8);
+    expect_active(c, "fade outputs 0 to 14 to input 15");
 
     // Keep audio on every line from here, since nothing switches any more
     for (int i = 0; i < INPUTS; i++)
       sources[i].plan = null;
-    first = int'(sources[0].line_index) + 3;
-    first += first % 2;
-    for (int i = 0; i < INPUTS - 1; i++)
-      sources[i].audio_until = first + 2 * (i % 8);
-    wait_until(longint'(first + 14 + 62) * line_period);
+    wait_until(longint'(8 + 14 + 62) * line_period);
     if (model.history.limit_inside < 8 * 4 * FADE_GROUPS || model.history.limit_outside < 8 * 4 * FADE_GROUPS)
       fail($sformatf("%0d pairings were decided in the last unit inside the stamp limit and %0d beyond it, expected %0d of each",
                      model.history.limit_inside, model.history.limit_outside, 8 * 4 * FADE_GROUPS));
