@@ -198,8 +198,8 @@ re-embedded.
 A longer lead loses more active words, and stays clean up to four times the number of active words of a sub-stream
 less 32 (7,648 words in the 1125-line format). Where a packet crosses the commit point, the limit is four times
 the number of active words less 1,072 (6,608 words), because beyond it the cut packet's checksum word can fall on
-the TRS of the next EAV. A lag of more than 32 words can repeat an SAV or blanking word of the
-switching line, and the receiver may flag one errored line. A source beyond half a line commits at the window's
+the TRS of the next EAV. A lag of more than 32 words can repeat an SAV or blanking word of the switching line, and
+the receiver may flag one errored line. A source beyond half a line commits at the window's
 end, which can break one line.
 
 Line number and CRC rewriting

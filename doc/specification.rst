@@ -106,13 +106,13 @@ The ANC and CRC stages work on the output stream after the crossbar, so the chec
 actually sent, and the CRC stage follows the ANC stage because the CRC covers the rewritten line numbers.
 
 A packet that spans an EAV group is the one exception. ST 291 places no packet there, but a splice can make one,
-because the ANC stage counts the rest of a packet cut at the commit point in the new source's words, and a new
-source that leads by more than that rest carries the packet across the next EAV group. The ANC stage then sums CR0
-and CR1 as it receives them, since the CRC stage rewrites them one stage later. The checksum sent disagrees with
-the words sent only where the rewritten CRC words differ from the received ones, and only on a packet that a
-receiver discards anyway, since a TRS lies inside it. Summing the rewritten CRC words would cost a further stage
-after the CRC stage for a packet that is already broken, so the design keeps the received words. The rule is in
-the Line number and CRC rewriting section of :doc:`interface`.
+because the ANC stage counts the rest of a packet cut at the commit point in the new source's words, and in a new
+source that leads far enough that rest reaches across the next EAV group. The ANC stage then sums CR0 and CR1 as
+it receives them, since the CRC stage rewrites them one stage later. The checksum sent disagrees with the words
+sent only where the rewritten CRC words differ from the received ones, and only on a packet that a receiver
+discards anyway, since a TRS lies inside it. Summing the rewritten CRC words would need the CRC stage's
+result fed back into the checksum stage for a packet that is already broken, so the design keeps the received
+words. The rule is in the Line number and CRC rewriting section of :doc:`interface`.
 
 Per-sub-stream state (TRS detection, packet parser, ANC checksum, both CRC-18 registers, ECC) is held in four copies,
 selected by the word's tag, read and written back in the cycle in which the word passes. The state is kept in

@@ -56,9 +56,10 @@ Layout figures come from the runs named, which are described in `runs/`: run 10 
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 11 the
 partition on commit e700fb7 (detailed routing on 5e07fd1, fill and views on bbe8703), run 12 the top on commit
 60021f1 to global routing, and run 13 the partition on commit 29a46c1. Bench, coverage and mutant figures come from
-the CI run of commit eb98320: all five bench runs pass at both levels; at the top 29 of 30 mutants over all modules
-and 18 of 20 in control logic are caught, in the partition 27 of 30 and 18 of 20; line and branch coverage are 99.5%
-and 98.9% from the top's bench (98.3% and 96.9% from the partition's workload run alone), with no exclusion.
+`signoff run --only lock,design,bench,mutants,coverage` on three cores at each level for commit 8599480, not from
+CI: all seven bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control
+logic are caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the
+top's bench and 99.5% and 99.3% from the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
@@ -96,16 +97,24 @@ What is open:
 - Detailed routing time at the top. The partition's per-layer adjustments shortened its routing by half, but at the
   top they cost setup at global route (run 12), so the top still needs about five hours.
 
-Known weaknesses of the bench and checks: the model sums rewritten CRC words in an ANC packet that spans an EAV
-group after a splice, where the design sums the received ones, so the bench keeps splices out of ANC packets; FIFO
-overflow cannot be reached by any stream that the model follows, so its logic is not exercised; four of the five
-bench runs still keep audio away from the switching windows, because the bench's lines are 30 to 50 times shorter
-than real ones, and only the offset run carries audio on the switching line; the partition's own signoff bench runs
-only the workload, so the directed tests reach the partition through the top's bench; surviving mutants sit in logic
-whose effect the specification leaves free (pairing inside 512 cycles, set write times inside 768 cycles, read order),
-in a long stamp counter, and in the TRS preamble tracking of skewed sub-streams, which no source of the bench makes.
-Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA passes no clock edge through a
-gate whose test enable is 1.
+Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the seven
+runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
+line run, with the 1125-line format's lines of 15,741 cycles, carries audio of four groups on every switching line,
+but at about 16 s it does not fit the 40 s that signoff asks of all runs together, so only `make bench-long` and
+`make signoff` run it. The seven runs themselves took 41.7 s (top) and 44.8 s (partition) in signoff's bench on a
+machine with a load of about 21 from routing runs, and signoff notes that this slows its mutants and gate-level
+runs. In the short lines a cut packet's checksum lands on the next EAV when the new source leads by more than eight
+words of a sub-stream, so the switching line's packet ends nine words before the line, which keeps it in the active
+part for splices within 32 words, as in a real line. CI runs signoff's mutants at both levels through
+`make ci-function`, in signoff's own draw (30 over all modules and 20 in control logic, with no seed or kept module in
+`signoff/`), and three of that draw survive. At the top, `waiting_copy` stuck at 0 in a fade lane shows only when a
+commit comes while the lane still works on a set of its old source and a second complete set waits behind it. A set
+without a fade takes four reads, and no run builds the read contention that holds a lane that long, so this stays
+open. In the partition, a stuck bit of the lane arbiter's round robin changes only which lane's read is granted
+first, and an inverted bit in the increment of the fade time-out counter moves its tick every 65,536 cycles by 512
+cycles. The specification leaves both free (the order of a partition's reads, and a time-out anywhere from 65,536 to
+131,072 cycles after the last set), so no output shows them. Flat timing holds the test enable of clock gates at 0
+in shift mode, because OpenSTA passes no clock edge through a gate whose test enable is 1.
 
 ## Tools
 
@@ -117,15 +126,20 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
 
     make test                  # what CI runs: function checks, four-state simulation, partition through placement,
                                # floorplan and scan check, failing-input tests, early checks
-    make bench                 # the bench's five runs on the RTL with Verilator
+    make bench                 # the bench's seven runs on the RTL with Verilator, as the signoff bench runs them
+    make bench-long            # the bench's line run at the 1125-line format's line length, also in make signoff
     make part-route part-views # the partition to GDS, with its LEF and Liberty at SS, TT and FF
     make top-route             # the top to GDS, after the partition
-    make signoff               # both levels from a clean checkout, signoff on each, and the own checks
+    make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
 committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit f918531, from an
 empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while routing
-runs used the other cores, it passed in 18 minutes (11 minutes on an idle machine for commit 6b779ad).
+runs used the other cores, it passed in 18 minutes (11 minutes on an idle machine for commit 6b779ad). The bench
+has grown since: for commit 8599480 the top's function checks alone took 23.6 minutes on three cores under a load
+of about 21 (bench 211 s, coverage 218 s, mutants 974 s) and the partition's 17.4 minutes, against 14.8 minutes for
+the top's bench and mutants alone of commit 31aa28d earlier on the same machine, so CI is likely to run past its
+20 minutes on a shared machine. CI itself was not run on this commit.
 
 ## Contents
 
