@@ -76,7 +76,9 @@
       "+test=offset",
       "+test=fade",
       "+test=creset",
-      "+test=workload"
+      "+test=workload",
+      "+test=overflow",
+      "+test=stamp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -271,8 +271,12 @@ class xpt_model;
         fifo_error.set_bit(o, t, t + EVENT_DELAY_MAX);
         underflows++;
       end
+      if (outputs[o].underflow_maybe_now)
+        fifo_error.maybe_bit(o, t + EVENT_DELAY_MAX);
+      // Take the overflow that a packet of this cycle recorded before the output stepped
       if (outputs[o].overflow_now)
         fifo_error.set_bit(16 + o, t, t + SET_WRITE_MAX + EVENT_DELAY_MAX);
+      outputs[o].overflow_now = 0;
       if (outputs[o].problem != "") begin
         problems.push_back(outputs[o].problem);
         outputs[o].problem = "";
@@ -445,6 +449,10 @@ class xpt_model;
         problem = checks[o].problem_text(ring[o][k], set, valid[o], int'(sub[2 * o +: 2]), data[20 * o +: 20]);
         return o;
       end
+      if (checks[o].problem != "") begin
+        problems.push_back(checks[o].problem);
+        checks[o].problem = "";
+      end
       if (ring[o][k].care && ring[o][k].valid) begin
         if (!valid[o])
           words_lost++;
@@ -455,6 +463,15 @@ class xpt_model;
       end
     end
     return -1;
+  endfunction
+
+  // Count the checksums checked on packets whose sum took a received CRC word that was rewritten
+  function int spans_checked();
+    int total;
+    total = 0;
+    for (int o = 0; o < OUTPUTS; o++)
+      total += checks[o].spans_checked;
+    return total;
   endfunction
 
   function bit has_record(int o, longint c);

@@ -71,8 +71,8 @@
     return longint'(line_period) * frame_lines;
   endfunction
 
-  // Release both resets and load the plan
-  task automatic start(xpt_config c);
+  // Release both resets and load the plan, by default once every slot has seen its first frame strobe
+  task automatic start(xpt_config c, longint commit_at = -1);
     #(5.0 * HCLK_PERIOD);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -83,7 +83,7 @@
     write_config(c);
 
     // Let every slot see its first frame strobe, so that each line has its steady number
-    wait_until(4 * line_period);
+    wait_until((commit_at >= 0) ? commit_at : 4 * line_period);
     commit();
     $display("[%s] plan loaded at core cycle %0d", test_name, cycle);
   endtask
@@ -146,6 +146,13 @@
     // Let the odd inputs lead by 20 words, so that their EAV comes after the line number has stepped
     for (int i = 1; i < INPUTS; i += 2)
       sources[i].offset = 20;
+
+    // Skew the sub-streams of every input, so that no two TRS words of the four sub-streams line up
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].skew[0] = 2;
+      sources[i].skew[2] = 1;
+      sources[i].skew[3] = 3;
+    end
     start(c);
     for (int k = 0; k < 2; k++) begin
       wait_cycles(frame_cycles() / 2);
@@ -177,7 +184,7 @@
     xpt_config c;
     int commits[OUTPUTS];
     longint lead[4] = '{0, 16, 32, -32};
-    setup_streams(3, 4, 72, 40, 3, 0, 1);
+    setup_streams(3, 4, 102, 40, 3, 0, 1);
     for (int i = 0; i < 12; i++)
       sources[i].offset = longint'((real'(i) - 5.5) / 5.5 * 0.42 * real'(4 * per_sub));
     for (int i = 12; i < INPUTS; i++) begin
@@ -214,6 +221,12 @@
         fail($sformatf("output %0d committed %0d times at its commit word, expected 2", o,
                        model.outputs[o].window_commits - commits[o]));
     part_splice(c);
+
+    // Require checksums of packets that a splice carried across an EAV group
+    if (model.spans_checked() == 0)
+      fail("no checksum was checked on a packet that a splice carried across an EAV group");
+    $display("[%s] %0d checksums checked on packets that a splice carried across an EAV group", test_name,
+             model.spans_checked());
   endtask
 
   // Switch outputs 12 to 15 four times between sources up to 32 words apart, with audio packets at the splice
@@ -1107,6 +1120,198 @@
     $display("[%s] %0d switches committed", test_name, switches);
   endtask
 
+  // Outputs whose re-embedder misses every audio packet that their fade lanes write, until the FIFOs overflow
+  // Inputs 8 to 15 lay a second chain of packets over the first (see put_chain). An output that switches to
+  // one of them from an input without it finds the second chain after the commit point, so it sees none of the
+  // packets that the de-embedder, which follows the first chain, writes to the audio buffer. Each FIFO then fills,
+  // and every set after the sixteenth discards the oldest. When the second chain stops, the re-embedder finds
+  // the audio packets again, and the occupancy rule takes the older of the two newest sets.
+  task automatic test_overflow();
+    xpt_config c;
+    int picks_before[OUTPUTS];
+    logic [31:0] flags;
+    longint limit;
+    setup_streams(3, 4, 100, 72, 4, 1, 2);
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+    c = plan.copy();
+    start(c);
+    for (int i = 8; i < INPUTS; i++)
+      sources[i].chain = 1;
+    wait_cycles(2 * line_period);
+
+    // Move outputs 0 to 7 onto the chained inputs, and outputs 8 to 15 there through inputs 0 to 7
+    for (int o = 0; o < OUTPUTS; o++)
+      c.source[o] = (o + 8) % 16;
+    switch_to(c, "outputs 0 to 7 to the chained inputs");
+    for (int o = 8; o < OUTPUTS; o++)
+      c.source[o] = o;
+    switch_to(c, "outputs 8 to 15 to the chained inputs");
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].window_guard = 0;
+
+    // Wait for the seventeenth set of both groups on every output
+    limit = cycle + 60 * line_period;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (model.outputs[o].overflows < 2 * FADE_GROUPS) begin
+        wait_cycles(line_period);
+        if (cycle > limit)
+          fail($sformatf("output %0d: %0d overflows in the model, its FIFO did not fill", o, model.outputs[o].overflows));
+      end
+    end
+    wait_cycles(SET_WRITE_MAX + 100);
+    check_status();
+    set_op(0, 0, 12'h214, '0);
+    run_plain(1);
+    flags = u_ahb.result_rdata[0];
+    if (flags[31:16] != 16'hFFFF)
+      fail($sformatf("UNDERFLOW reads %08h after every FIFO overflowed, expected bits 31 to 16 set", flags));
+    $display("[%s] every output's FIFO overflowed, UNDERFLOW reads %08h", test_name, flags);
+
+    // Stop the second chain; each output then re-embeds from its full FIFO
+    for (int o = 0; o < OUTPUTS; o++)
+      picks_before[o] = model.outputs[o].picks;
+    for (int i = 8; i < INPUTS; i++)
+      sources[i].chain = 0;
+    wait_cycles(8 * line_period);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].picks - picks_before[o] < 2 * FADE_GROUPS)
+        fail($sformatf("output %0d re-embedded %0d sets after the second chain stopped, expected at least %0d", o,
+                       model.outputs[o].picks - picks_before[o], 2 * FADE_GROUPS));
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    $display("[%s] re-embedding resumed from the full FIFOs at core cycle %0d", test_name, cycle);
+
+    // Reset the core, which empties the FIFOs, and send one group twice on the next line with audio
+    // The first packet finds its FIFO empty and is re-embedded as silence. The lane writes that packet's set
+    // while the second packet passes, and the occupancy at the second packet's DC word decides, for the whole
+    // packet, between silence and that set.
+    core_reset(5);
+    wait_cycles(40);
+    for (int o = 0; o < OUTPUTS; o++)
+      picks_before[o] = model.outputs[o].picks_open;
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].double_audio = 1;
+    wait_cycles(4 * line_period);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].picks_open == picks_before[o])
+        fail($sformatf("output %0d: no packet met a FIFO write that may come before or after its DC word", o));
+    check_status();
+    commit(0, 1);
+    wait_cycles(100);
+    check_status();
+    $display("[%s] packets behind an empty FIFO's first write done at core cycle %0d", test_name, cycle);
+  endtask
+
+  // Lines of the 1125-line format, 15,741 cycles long, with audio of four groups on every line, the
+  // switching line included
+  // The bench's other runs keep audio off the lines near a window, because their lines are too short for a
+  // lane's 768 cycles. Here every packet of the switching line ends more than a thousand cycles before the
+  // commit point, so every output commits with its old source's audio of that line behind it.
+  task automatic test_line();
+    xpt_config c;
+    longint limit;
+    setup_streams(800, 1431, 2200, 268, 4, 0, 4);
+
+    // Strobe every slot's frame on line 1, after the core reset, and load the switch before line 4 ends, so
+    // that every output switches on line 5 of the first frame
+    for (int s = 0; s < SLOTS; s++)
+      genlock.frame_phase[s] = 1;
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].plan = plan;
+      sources[i].window_guard = 0;
+      sources[i].offset = 8 * (i % 8) - 28;
+    end
+
+    // Switch every output between sources up to 56 words apart, half of them with a fade of two sets
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      c.source[o] = (o + 5) % 16;
+      c.fade_step[o] = (o % 2 == 1) ? 32768 : 0;
+    end
+    start(c, 5 * line_period / 2);
+    limit = cycle + 2 * frame_cycles();
+    while (!outputs_settled(16'hFFFF) || model.outputs[0].pending != c.source[0]) begin
+      wait_cycles(line_period / 4);
+      check_status();
+      if (cycle > limit)
+        fail("outputs did not switch and end their fades within two frames in the model");
+    end
+    expect_active(c, "switch on a line of the 1125-line format");
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap > splice_cycles)
+        fail($sformatf("output %0d committed %0d cycles after its old source's last audio packet, not on the same line",
+                       o, model.outputs[o].commit_audio_gap));
+    wait_cycles(2 * line_period);
+    check_status();
+    $display("[%s] every output committed %0d to %0d cycles after an audio packet of its switching line", test_name,
+             min_commit_gap(), max_commit_gap());
+  endtask
+
+  function automatic longint min_commit_gap();
+    longint value;
+    value = model.outputs[0].commit_audio_gap;
+    for (int o = 1; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap < value)
+        value = model.outputs[o].commit_audio_gap;
+    return value;
+  endfunction
+
+  function automatic longint max_commit_gap();
+    longint value;
+    value = model.outputs[0].commit_audio_gap;
+    for (int o = 1; o < OUTPUTS; o++)
+      if (model.outputs[o].commit_audio_gap > value)
+        value = model.outputs[o].commit_audio_gap;
+    return value;
+  endfunction
+
+  // Fades that pair new samples with an old sample 511 units of 64 cycles before them, the last that pairs
+  // Input 15 lags the other inputs by 48 words, 64 cycles, and outputs 0 to 14 fade slowly to it. Each old
+  // input stops its audio after its packets of one line, two lines after the one before, so that its last
+  // sample lies 30 group periods and 64 cycles before a new packet, exactly 511 units, and at a new stamp of
+  // its own. That packet pairs with the old sample, and the next, 17 units further, does not.
+  task automatic test_stamp();
+    xpt_config c;
+    setup_streams(3, 4, 100, 72, 1, 1, 2);
+
+    // Strobe every slot's frame on line 1, after the core reset, and load the switch before line 4 ends, so
+    // that the outputs switch on line 5 of the first frame
+    for (int s = 0; s < SLOTS; s++)
+      genlock.frame_phase[s] = 1;
+    plan = make_plan(line_period / 2 + splice_cycles, line_period, line_period / 2);
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].plan = plan;
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+      if (i < INPUTS - 1) begin
+        sources[i].offset = 48;
+        sources[i].audio_until = 8 + 2 * (i % 8);
+      end
+    end
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS - 1; o++) begin
+      c.source[o] = 15;
+      c.fade_step[o] = 1024;
+    end
+    start(c, 5 * line_period / 2);
+    while (model.outputs[OUTPUTS - 2].commits == 0 && cycle < 6 * line_period)
+      wait_cycles(8);
+    expect_active(c, "fade outputs 0 to 14 to input 15");
+
+    // Keep audio on every line from here, since nothing switches any more
+    for (int i = 0; i < INPUTS; i++)
+      sources[i].plan = null;
+    wait_until(longint'(8 + 14 + 62) * line_period);
+    if (model.history.limit_inside < 8 * 4 * FADE_GROUPS || model.history.limit_outside < 8 * 4 * FADE_GROUPS)
+      fail($sformatf("%0d pairings were decided in the last unit inside the stamp limit and %0d beyond it, expected %0d of each",
+                     model.history.limit_inside, model.history.limit_outside, 8 * 4 * FADE_GROUPS));
+    check_status();
+    $display("[%s] %0d samples paired 511 units back and %0d not paired beyond it", test_name,
+             model.history.limit_inside, model.history.limit_outside);
+  endtask
+
   bit test_known;
 
   initial begin : main
@@ -1167,6 +1372,36 @@
     if (test_name == "workload") begin
       test_known = 1;
       test_workload();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_line
+    #0.5;
+    if (test_name == "line") begin
+      test_known = 1;
+      test_line();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_stamp
+    #0.5;
+    if (test_name == "stamp") begin
+      test_known = 1;
+      test_stamp();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_overflow
+    #0.5;
+    if (test_name == "overflow") begin
+      test_known = 1;
+      test_overflow();
       wait_cycles(LATENCY + 2);
       finish_run();
     end
