@@ -137,12 +137,15 @@ while {[llength $pending] > 0} {
   }
 }
 
-# Rule 2: clock wiring above the leaf drivers only on the clock layers. A wire of at most PIN_ACCESS_UM on another
-# layer is the drop from the clock layers to a cell's pin, and is counted apart.
+# Rule 2: clock wiring above the leaf drivers only on the clock layers. A wire of at most PIN_ACCESS_UM (0.2 um by
+# default) on another layer is the drop from the clock layers to a cell's pin, and is counted apart. In a straight
+# via stack each lower layer joins two vias whose tracks differ by less than one pitch (M2 0.036, M3 0.036 to the
+# M4 pitch of 0.048, M4 0.024 to the nearest M5 track), plus the vias' enclosures of about 0.046 um, so no piece of
+# a drop is longer than about 0.1 um; the bound leaves one more track for an access point beside the pin's centre.
 if {[info exists ::env(PIN_ACCESS_UM)]} {
   set pin_access_length [expr {round($::env(PIN_ACCESS_UM) * $dbu)}]
 } else {
-  set pin_access_length [expr {round(1.0 * $dbu)}]
+  set pin_access_length [expr {round(0.2 * $dbu)}]
 }
 set clock_violations 0
 set pin_access_wires 0

@@ -23,7 +23,7 @@ check() {
   fi
 }
 
-for case_name in good pin_access no_padding clock_layer m7_track m7_via; do
+for case_name in good pin_access short_detour no_padding clock_layer m7_track m7_via; do
   echo "Building case $case_name"
   if ! CASE=$case_name CASE_DB=$work/$case_name.odb openroad -exit tests/cases/tech_rules/make_case.tcl \
     > "$work/$case_name.build.log" 2>&1; then
@@ -36,6 +36,7 @@ done
 check good 0 "^TECH RULES PASS"
 check pin_access 0 "taken as pin access: [1-9]"
 check no_padding 1 "^cell padding, five or more signal pins +[1-9]"
+check short_detour 1 "^clock wiring off M5/M6 above leaf drivers +[1-9]"
 check clock_layer 1 "^clock wiring off M5/M6 above leaf drivers +[1-9]"
 check m7_track 1 "^wires on kept-free M7 tracks +[1-9]"
 check m7_via 1 "^wires on kept-free M7 tracks +[1-9]"

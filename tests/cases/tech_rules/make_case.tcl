@@ -1,7 +1,7 @@
 # Small case for the technology rule report
 
-# Build case CASE (good, pin_access, no_padding, clock_layer, m7_track or m7_via) into CASE_DB; each bad case breaks
-# one rule
+# Build case CASE (good, pin_access, short_detour, no_padding, clock_layer, m7_track or m7_via) into CASE_DB;
+# each bad case breaks one rule
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -45,13 +45,16 @@ proc draw {net_name paths} {
   $encoder end
 }
 
-# Clock trunk from the port to the clock buffer, with a short drop on M3 in the pin_access case
+# Clock trunk from the port to the clock buffer, with a drop of 0.15 um on M3 in the pin_access case and a piece of
+# 0.4 um in the short_detour case
 set m5_track [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] 40]}]
 set m3_track [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX] 40]}]
 if {$::env(CASE) eq "clock_layer"} {
   draw core_clk [list [list M3 $m3_track 0.5 2.7]]
 } elseif {$::env(CASE) eq "pin_access"} {
-  draw core_clk [list [list M5 $m5_track 0.5 2.7] [list M3 $m3_track 0.5 1.0]]
+  draw core_clk [list [list M5 $m5_track 0.5 2.7] [list M3 $m3_track 0.5 0.65]]
+} elseif {$::env(CASE) eq "short_detour"} {
+  draw core_clk [list [list M5 $m5_track 0.5 2.7] [list M3 $m3_track 0.5 0.9]]
 } else {
   draw core_clk [list [list M5 $m5_track 0.5 2.7]]
 }
