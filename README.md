@@ -8,97 +8,88 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 10 and the routed partition of run 11. At the top, the four partitions are
+The pictures are the routed top of run 10 and the routed partition of run 14. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze) and the outline is
-fixed at 222.156 x 297.72 um (298.08 um as built, see below).
+The partition is **signed off**; the top is **not**. The RTL is frozen (see the specification, section RTL freeze)
+and the outline is fixed at 222.156 x 297.72 um, which the top is now built at.
 
-The partition of record is run 11's: routed in 115 minutes to no violation, taken through fill, finish and views
-without an ECO round (the round stopped on a router error, now handled), and signed off in full with 22 checks
-passed. Setup (+6.7 ps), hold (+3.2 ps), clock slew, static IR drop (0.435%), the RTL comparison, DRC and LVS pass.
-Slew fails at 6 pins (0.341 ns against 0.32 ns), which the ECO round mends on the extracted routes; the structure
-check's one miss, the unread parity bit `abuf_rsp_data[27]`, is now listed with its reason and passed alone. Run 13,
-the partition with M5 straps at the macros' row ends, split clock leaves and buffered long nets, is routed with no
-violation; its ECO round met the same router error, and its signoff run with fill only failed, mostly because a net
-and a buffer of the clock-leaf split shared a name, which stopped Yosys from reading its netlist (fixed in the flow).
+The partition of record is run 14's, built from an empty folder: `signoff run --record` gave SIGNOFF PASS with 28
+checks passed, with setup +27.1 ps at SS, hold +7.0 ps at FF, worst slew 0.248 ns, 0.262% of static IR drop, and
+DRC and LVS passing. Its scan chains are put in clock-leaf order after the tree, which cut hold buffers after the
+tree from 4,595 (run 11) to 1,746, and global route repairs slew after each round's hold buffers, so the routed
+database reached the ECO stage with no electrical miss and the ECO only filled. Detailed routing took 80 minutes.
+The ECO router's false start of about 270 M1/M2 spacing violations on a saved routed database came from the clock
+tree's non-default rule, whose double spacing a new router session applies to the tapered pin vias of those nets;
+the ECO now holds that spacing at the layers' own while it routes. The partition's abstract is written from its
+grid database, with the whole outline as an obstruction up to M6, so it no longer changes with the routes.
 
-The top's last routed build is run 10's (on run 07's views), whose first full `signoff` run failed. Its three
-layout faults are traced and mended in the flow: the GDS stream lost the RVT and SLVT LEFs (run 10's DEF streamed
-again passes DRC), pdngen dropped 81 of 86 VSS straps on M7 (the grid now keeps both supplies' straps, and a mesh of
-5.2 um on M8/M9 read 1.95% of drop on run 10's database), and the outputs' routes jogged at the partitions' east
-edge (the outputs are now level with their partition pins). Run 12 rebuilt the top with these fixes to global
-routing; its first global route missed setup by 67.7 ps with the partition's per-layer adjustments, which the top no
-longer uses, and the repeat with a uniform adjustment reached -22.1 ps and +9.3 ps, within the limits for detailed
-routing. The open items are listed below and in `signoff/pending`.
+The top (run 15) is built at the frozen outline on run 14's abstract and early timing views, to global routing,
+which was still running when this was written. Every partition pin now lies on the top's track grid (none did
+before), and hold repair after the tree added 3,213 buffers (8.1% of the cells; run 12 stopped at the 20% limit with
+8,516). The top's last routed build is still run 10's, whose first full `signoff` run failed; its layout faults (GDS
+stream, VSS straps on M7, output jogs) are mended in the flow but not yet in a full run. The open items are listed
+below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +6.7 ps at SS (`signoff`), +17.6 ps in the flow's own extraction | run 11 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +3.2 ps worst at FF (`signoff`), +6.9 ps in the flow | run 11 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | not met without an ECO round: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps | run 10 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +27.1 ps at SS (`signoff`), +36.8 ps in the flow's own extraction | run 14 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.0 ps worst at FF (`signoff`), +10.6 ps in the flow | run 14 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last routed build: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps; run 15 after the tree: +26.2 / +7.5 ps in the flow | run 10, run 15 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 16.6% partition; 14.8% top, routed | run 11, run 10 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 298.08 um as built, 1.342, 0.36 um taller than the 297.72 um stated at RTL freeze (own target report: pass, with SLVT 14.8% and channels of 2.136 um) | run 10 |
-| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 65.8% routed | run 11 |
-| Channels between partitions | at most 10 um | 2 um | run 05 |
-| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 90 clock wires over 1 um on M2 to M4 (not met); top: padding 0, kept-free M7 tracks 0, clock layers 551 (not met) | run 11, run 10 |
-| Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.406% on VDD and 0.435% on VSS (28.0 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 11, run 10, run 12 |
-| DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 11, run 10, run 12 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.4% top after the tree | run 14, run 15 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 15 |
+| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.5% routed; die 9,995 um2 against 9,996 | run 14 |
+| Channels between partitions | at most 10 um | 1.944 um | run 15 |
+| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 692 clock trunk wires over the 0.2 um of a pin drop (71 over 1 um), not met; top: padding 0, kept-free M7 tracks 0, clock layers 551 at the 1 um bound, not met | run 14, run 10 |
+| Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.262% (27.9 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 14, run 10, run 12 |
+| DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 14, run 10, run 12 |
 | Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
-views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 11 the
-partition on commit e700fb7 (detailed routing on 5e07fd1, fill and views on bbe8703), run 12 the top on commit
-60021f1 to global routing, and run 13 the partition on commit 29a46c1. Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,mutants,coverage` on three cores at each level for commit 8599480, not from
-CI: all seven bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control
-logic are caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the
-top's bench and 99.5% and 99.3% from the partition's, with no exclusion.
+views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
+top on commit 60021f1 to global routing, run 14 the partition on commit b078017 (ECO stage of eff0e28), and run 15
+the top on commit 742519a. Run 14's signoff figures are those of its last `--record` run, on commit 101403a with the
+merged bench. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on
+three cores at each level for commit 8599480, not from CI: all seven bench runs pass at both levels; at the top 30
+of 30 mutants over all modules and 19 of 20 in control logic are caught, in the partition 28 of 30 and 20 of 20;
+line and branch coverage are 99.7% and 99.6% from the top's bench and 99.5% and 99.3% from the partition's, with no
+exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; the partition's flow from synthesis to GDS
-and views; the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation,
-four-state simulation, flat timing, target report, GDS merge-log check), each shown to fail on bad inputs;
-`make signoff`.
+coverage in CI; the constraints of both modes with their port budgets; the partition, from synthesis to signoff;
+the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
+simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta), each shown to fail on bad
+inputs; `make signoff`.
 
 What is open:
 
-- The partition's slew at 6 pins (run 11). The ECO round upsizes one driver, which clears them on the extracted
-  routes, but its router does not finish: in run 11 it first stopped with DRT-1231 on a scan input that the round
-  had not touched, and after the ECO learned to take that net's wires off and route again, it held 261 metal-spacing
-  violations on M1 and M2 from its fifth pass to its 16th. Each ECO router starts from about 270 violations on a
-  database that the route stage left with none (a plain router pass on the saved database, with no ECO edit, left
-  261 as well, while signoff's DRC passes the GDS), and passes over the whole block at about 20 minutes a pass;
-  the cause is not yet traced. Run 13 was taken through fill only for the same reason; its signoff run also missed an
-  output budget by 3.6 ps (`stat_overflow[0]`).
-- The top level. Run 12 has the mended grid and aligned outputs up to global routing, on run 07's views. Its first
-  global route, with per-layer adjustments, missed setup by 67.7 ps on paths from the top's input registers to the
-  de-embedders' clock gates; the repeat with the uniform adjustment reached -22.1 ps, on a path from an input
-  register to a clock gate whose clock arrives 200 ps before the registers'. The top must be routed on the
-  partition of record, since the partition's LEF obstruction moved by 0.24 um from run 07 to run 11, and a build of
-  the top on run 11's views was started towards global routing; detailed routing took 290 minutes on twelve threads
-  in run 10, and its ECO needs 21 GB. The top's
-  last signoff run (run 10, fill only) also failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing
-  (13 violations at the partitions' east edge) and levels, and its crossings, structure and SDC configuration is
+- The top level. Run 15 is at global routing on the partition's early views. Its first global route took 1 h 56 min
+  to reach no overflow; the routing over the east SRAM, where only M6 runs horizontally, is the tightest. Its worst
+  path after the tree runs from an input register to a de-embedder's clock gate, which is clocked 193 ps before the
+  registers (+26.2 ps). The partitions' final views put their registers about 14 ps earlier than the early views
+  the top was built for, which the ECO must absorb. Detailed routing took 290 minutes on twelve threads in run 10
+  and the ECO needed 21 GB; the pin grid is now aligned, but no run has yet measured the effect. The top's last
+  signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations
+  at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is
   written and passed in `--only` runs.
-- Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF
-  inside the top, and 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
-  each partition's `rst_q`). Those flops take only `core_rst_n`, through the reset bypass, and the shift
-  constraints left that port unclocked. It is now a `core_clk` input in shift mode, with the scan inputs' budget,
-  and the synthesized netlists of both levels, timed flat in sta, have no unconstrained endpoint in either mode
-  (not yet run on routed netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
-- The technology rule on clock layers: 90 clock wires over 1 um on M2 to M4 in run 11's routed partition (119 in
-  run 07), and 551 at run 10's top, where the detailed router leaves the M5/M6 (M6/M7) guides near the pins of
-  clock gates and buffers.
-- Detailed routing time at the top. The partition's per-layer adjustments shortened its routing by half, but at the
-  top they cost setup at global route (run 12), so the top still needs about five hours.
+- Hold-buffer limit: the top's settings still let hold repair add 30% of the instances, which run 15 did not need
+  (8.1%); it is to be set back to OpenROAD's 20% at the next rebuild of the top's clock tree.
+- Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary and hold -21.8 ps at FF
+  inside the top. The 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
+  each partition's `rst_q`) took only `core_rst_n`, through the reset bypass, and the shift constraints left that
+  port unclocked. It is now a `core_clk` input in shift mode, with the scan inputs' budget, and the synthesized
+  netlists of both levels, timed flat in sta, have no unconstrained endpoint in either mode (not yet run on routed
+  netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
+- The technology rule on clock layers: 692 clock trunk wires off M5/M6 in run 14's partition (71 over 1 um, 53 of
+  them on M4) and 551 at run 10's top. The global route already puts trunk guides on M2 to M4 for about ten nets,
+  often beside a strap pair that fills its gcell row on M6; see run 14's record.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the seven
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
