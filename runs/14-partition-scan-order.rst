@@ -74,6 +74,9 @@ power on the workload          28.0 mW             27.9 mW
 die area                       9,995 um2           9,995 um2 (goal 9,996)
 =============================  ==================  ==================
 
+The output budget that run 13 missed by 3.6 ps at ``stat_overflow[0]`` is met here, as every port budget is (36 of
+36 slack items), with the worst output at ``out_data[43]`` +61.1 ps; run 13's miss was not traced to a cause.
+
 The project's own checks on the final database: the target report passes (SLVT 18.1%, 55.6% at the floorplan,
 64.5% routed, insertion delay 273 ps mean at SS with 48.6 ps of skew), and scan shift passes. The technology-rule
 report fails on the clock-layer rule. With the bound for a pin drop tightened from 1 um to 0.2 um (see the report's
@@ -86,10 +89,12 @@ Clock-layer rule
 Of the 71 pieces over 1 um, 53 are on M4, 9 on M3 and 9 on M2, on 27 trunk nets. Their global-route guides already
 run there: a fresh global route from the tree's database put 24 trunk guides of over 1.2 um on M2 to M4 (5 nets),
 and after the repair rounds' incremental routes there were 35 (10 nets). The longest piece (10.8 um on M4, on
-``clknet_1_1__leaf_core_clk`` at y = 19.8 um) follows such a guide beside an M6 strap pair that fills the gcell row
-on M6. Of the 71 pieces, 40 lie within 0.6 um of an M6 strap pair (for horizontal pieces) or an M5 strap (for
-vertical ones); the strap bands take about 35% of the area at that distance. The straps explain part of the count,
-the global router's layer choice for clock trunks under congestion the rest. Not fixed in this run.
+``clknet_1_1__leaf_core_clk`` at y = 19.8 um) follows such a guide. Of the fresh route's 23 guides on M4, 8 lie in a
+gcell row (0.57 um) that an M6 strap pair (0.672 um at a pitch of 5.4 um) covers by more than half, and 6 more touch
+or adjoin such a row. Since 5.4 um is not a multiple of the gcell, every other strap pair takes nearly all of one
+row's M6 tracks, and a clock trunk whose horizontal run falls in that row is given M4. The rest follow the global
+router's choices under congestion. A strap pitch that puts every pair across a gcell boundary would leave M6 tracks
+in every row; it is not tried yet.
 
 ECO router
 ----------

@@ -134,13 +134,10 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`; in a fresh clone of commit f918531, from an
-empty build folder and with an empty HOME, on the 15-core development machine with `FLOW_THREADS=3` while routing
-runs used the other cores, it passed in 18 minutes (11 minutes on an idle machine for commit 6b779ad). The bench
-has grown since: for commit 8599480 the top's function checks alone took 23.6 minutes on three cores under a load
-of about 21 (bench 211 s, coverage 218 s, mutants 974 s) and the partition's 17.4 minutes, against 14.8 minutes for
-the top's bench and mutants alone of commit 31aa28d earlier on the same machine, so CI is likely to run past its
-20 minutes on a shared machine. CI itself was not run on this commit.
+committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit 1d22bff, with the
+bench's seven runs, from an empty build folder and with an empty HOME, on the 15-core development machine with
+`FLOW_THREADS=3` while routing runs used four to eight of the other cores, it passed in 19.5 minutes. The function
+checks take most of it (the top's mutants 574 s, the partition's 360 s).
 
 ## Contents
 
