@@ -104,5 +104,16 @@ cause is the clock tree's non-default rule, with double spacing on M1 to M3: a n
 vias and patches of those nets with the rule's spacing, while the session that routed them did not. A reduced case
 (the kit's gcd design with the rule on its leaf nets) showed 34 such violations on restart and none with the
 rule's M1/M2 spacing held at the layers'. The ECO stage now holds that spacing while it routes and restores it
-after. On this database the ECO stage had nothing to repair. A probe forced a round with raised margins
-(``ECO_SETUP_MARGIN=40``, ``ECO_HOLD_MARGIN=12``: 2 cells swapped, 4 hold buffers): see the last section.
+after. On this database the ECO stage had nothing to repair, so a probe ran the stage on the same routed database
+with raised margins (``ECO_SETUP_MARGIN=40``, ``ECO_HOLD_MARGIN=12``), which forced a round: 2 cells swapped to
+another Vt and 4 hold buffers, 14 nets routed again. Its router then ran::
+
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+against 534, then 261 held from the fifth pass to the 16th, in run 11's second attempt. The round ended with setup
++40.2 ps and hold +12.2 ps in the flow's extraction, and 0 router and 0 antenna violations. On four threads beside
+other runs it took 108 minutes, 97 of them in the router, whose first two passes each go over the whole block
+(about 35 minutes a pass); an ECO round at the top will meet the same cost. Run 11's database no longer exists
+(the machine was replaced), so the fix was shown on this run's database instead.
