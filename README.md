@@ -25,7 +25,8 @@ tree from 4,595 (run 11) to 1,746, and global route repairs slew after each roun
 database reached the ECO stage with no electrical miss and the ECO only filled. Detailed routing took 80 minutes.
 The ECO router's false start of about 270 M1/M2 spacing violations on a saved routed database came from the clock
 tree's non-default rule, whose double spacing a new router session applies to the tapered pin vias of those nets;
-the ECO now holds that spacing at the layers' own while it routes. The partition's abstract is written from its
+the ECO now holds that spacing at the layers' own while it routes, and a round forced on run 14's database routed
+to no violation in three passes (17, 1, 0). The partition's abstract is written from its
 grid database, with the whole outline as an obstruction up to M6, so it no longer changes with the routes.
 
 The top (run 15) is built at the frozen outline on run 14's abstract and early timing views, to global routing,
