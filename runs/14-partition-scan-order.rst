@@ -93,8 +93,20 @@ and after the repair rounds' incremental routes there were 35 (10 nets). The lon
 gcell row (0.57 um) that an M6 strap pair (0.672 um at a pitch of 5.4 um) covers by more than half, and 6 more touch
 or adjoin such a row. Since 5.4 um is not a multiple of the gcell, every other strap pair takes nearly all of one
 row's M6 tracks, and a clock trunk whose horizontal run falls in that row is given M4. The rest follow the global
-router's choices under congestion. A strap pitch that puts every pair across a gcell boundary would leave M6 tracks
-in every row; it is not tried yet.
+router's choices under congestion. A strap pitch that puts every pair across a gcell boundary leaves M6 tracks in every
+row. A probe rebuilt this run from its technology-rule database to global route with the M6 pitch at 5.13 um
+(nine gcells, every pair's centre within 0.015 um of a gcell boundary), everything else unchanged:
+
+=======================================  =================  =================
+Global route, clock trunks               M6 pitch 5.4 um    M6 pitch 5.13 um
+=======================================  =================  =================
+guides over 1.2 um on M2 to M4           35 (146 um)        9 (74 um)
+trunk nets with such guides              10                 3
+setup / hold                             +26.6 / +15.0 ps   +26.3 / +15.1 ps
+=======================================  =================  =================
+
+The probe was not routed in detail, and the partition of record keeps the 5.4 um pitch; the next partition build
+is to take 5.13 um, with the drop checked again.
 
 ECO router
 ----------
