@@ -90,7 +90,9 @@ What is open:
   netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
 - The technology rule on clock layers: 692 clock trunk wires off M5/M6 in run 14's partition (71 over 1 um, 53 of
   them on M4) and 551 at run 10's top. The global route already puts trunk guides on M2 to M4 for about ten nets,
-  often beside a strap pair that fills its gcell row on M6; see run 14's record.
+  often beside a strap pair that fills its gcell row on M6. An M6 strap pitch of whole gcells (5.13 um) cut those
+  guides from 10 nets to 3 at global route in a probe, which is to go into the next partition build; see run 14's
+  record.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the seven
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
