@@ -132,7 +132,9 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
                                # floorplan and scan check, failing-input tests, early checks
     make bench                 # the bench's seven runs on the RTL with Verilator, as the signoff bench runs them
     make bench-long            # the bench's line run at the 1125-line format's line length, also in make signoff
-    make part-route part-views # the partition to GDS, with its LEF and Liberty at SS, TT and FF
+    make part-abstract         # the partition's LEF, from its grid database, which the top can start from
+    make part-early-views      # the partition's Liberty at SS and FF from its global route, for the top's early stages
+    make part-route part-views # the partition to GDS, with its Liberty at SS, TT and FF
     make top-route             # the top to GDS, after the partition
     make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
 
