@@ -63,7 +63,15 @@ about 14 ps earlier than the top was built for; the ECO reads the final views.
 
 The worst setup path after the tree runs from the input register ``in_data[304]`` through two placement buffers and
 the de-embedder's enable logic to ``u_audio_buffer/g_input[15].u_deembedder/u_ecc_gate/u_icg`` (+26.2 ps). The gate
-is clocked at 387 ps, 193 ps before the registers, and its setup time is 67.8 ps.
+is clocked at 387 ps, 193 ps before the registers, and its setup time is 67.8 ps. The gate is an ICGx1 at
+(43.0, 67.2) um with 48 registers behind it, through two levels of five buffers; the tree builder brings its clock
+through a chain of delay buffers to 387 ps so that those registers meet the rest. The data side spends 175 ps from
+the input register to the de-embedder's logic (an inverter and two BUFx3 placement buffers).
+
+A probe rebuilt the tree with all 160 de-embedder clock gates swapped to ICGx4 before it: the gate's clock came
+6 ps later (392.7 ps), that path +27.9 ps against +26.2 ps, but another de-embedder gate path fell to +20.5 ps,
+and hold repair added 3,104 buffers. A stronger gate does not move its clock enough, so it was not taken. What is
+left is to bring the enable logic next to its input registers, or to retime the enable by one register stage.
 
 Global route
 ------------
