@@ -29,8 +29,8 @@ the ECO now holds that spacing at the layers' own while it routes, and a round f
 to no violation in three passes (17, 1, 0). The partition's abstract is written from its
 grid database, with the whole outline as an obstruction up to M6, so it no longer changes with the routes.
 
-The top (run 15) is built at the frozen outline on run 14's abstract and early timing views, to global routing,
-which was still running when this was written. Every partition pin now lies on the top's track grid (none did
+The top (run 15) is built at the frozen outline on run 14's abstract and early timing views. Its first global route
+reached no overflow after 1 h 56 min, and the stage's repair rounds were still running when this was landed. Every partition pin now lies on the top's track grid (none did
 before), and hold repair after the tree added 3,213 buffers (8.1% of the cells; run 12 stopped at the 20% limit with
 8,516). The top's last routed build is still run 10's, whose first full `signoff` run failed; its layout faults (GDS
 stream, VSS straps on M7, output jogs) are mended in the flow but not yet in a full run. The open items are listed
@@ -74,9 +74,12 @@ What is open:
 - The top level. Run 15 is at global routing on the partition's early views. Its first global route took 1 h 56 min
   to reach no overflow; the routing over the east SRAM, where only M6 runs horizontally, is the tightest. Its worst
   path after the tree runs from an input register to a de-embedder's clock gate, which is clocked 193 ps before the
-  registers (+26.2 ps). The partitions' final views put their registers about 14 ps earlier than the early views
+  registers (+26.2 ps); stronger gates moved that clock by only 6 ps in a probe, so the enable logic is to be placed
+  beside its input registers or retimed. The partitions' final views put their registers about 14 ps earlier than the early views
   the top was built for, which the ECO must absorb. Detailed routing took 290 minutes on twelve threads in run 10
-  and the ECO needed 21 GB; the pin grid is now aligned, but no run has yet measured the effect. The top's last
+  and the ECO needed 21 GB; the pin grid is now aligned, but no run has yet measured the effect. In the partition a
+  forced ECO round's router took two passes of about 35 minutes over the whole block on four threads, so an ECO
+  round at the top will cost more than its few edits suggest. The top's last
   signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations
   at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is
   written and passed in `--only` runs.
