@@ -22,8 +22,8 @@ on track                            0                 2,792
 off track                           2,792             0
 ==================================  ================  ==================
 
-On the row pitch (0.27 um) the first origin was 1.08 um, 22.5 M4 pitches, so every pin stood half a track or more
-off the top's grid, and the router had to reach each one off its tracks. The SRAMs are now placed so that their M4 pins
+On the row pitch (0.27 um) the first origin was 1.08 um, 22.5 M4 pitches, and none of the partitions' origins was a
+multiple of both pitches, so no pin lay on the top's tracks and the router reached each one off its tracks. The SRAMs are now placed so that their M4 pins
 lie on M4 tracks, as the partition's FIFO macros are.
 
 Hold repair
