@@ -49,6 +49,12 @@ leaf order. The scan links are therefore not what fills the routing over the SRA
 Clock tree
 ----------
 
+.. image:: muhabura_xpt_cts.png
+   :width: 360
+
+The picture is the placement after the tree: the top's cells fill the west column around and below the two SRAMs,
+and the four partitions stand along the east side.
+
 =============================  ====================  =================
 Figure (flow, after the tree)  Run 12                This run
 =============================  ====================  =================
@@ -79,3 +85,17 @@ Global route
 The first global route took 1 h 56 min to reach no overflow, after 100 congestion iterations and with the
 non-default rule taken off two clock nets. Its overflow after five iterations (94, on M6 and M7) sat over the east
 SRAM (x 58 to 67 um), where only M6 runs horizontally: input bus bits, SRAM read data and switching-line nets.
+
+The first global route's final report, before the repair rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              495560        133934           27.03%             0 /  0 /  0
+    M3              663742        323621           48.76%             0 /  0 /  0
+    M4              505532        103639           20.50%             0 /  0 /  0
+    M5              559973        201335           35.95%             0 /  0 /  0
+    M6              423409         83500           19.72%             0 /  0 /  0
+    M7              331270         45246           13.66%             0 /  0 /  0
+    Total          2979486        891275           29.91%             0 /  0 /  0
+
+The stage then repaired slew and long wires (1,390 buffers on 722 nets) and routed the changed nets again in 40
+minutes, and was in its first repair round when this record was written; detailed routing is for the next session.
