@@ -15,10 +15,11 @@ stitched along a snake through the placement before the tree existed, so that tw
 on different clock leaves. The shift path from one flop's QN to the next flop's SI has no logic, so any skew in the
 wrong direction needs buffers. The clock-tree stage now reorders each chain after the tree is built: the flops of
 one leaf net follow each other, leaves in the order of their flops' mean position in the old chain, with the first
-and last flops kept. A probe on this build's tree measured the hold slack at every SI pin at FF before repair:
+and last flops kept. A probe on this build's tree measured the hold slack at every SI pin before repair, the worse
+of the two corners:
 
 ==================================  ================  ==================
-Scan inputs at FF, before repair    Location order    Clock-leaf order
+Scan inputs, before repair          Location order    Clock-leaf order
 ==================================  ================  ==================
 on the same leaf as their driver    1,058             4,168
 below the 15 ps repair margin       2,282             273
@@ -93,8 +94,8 @@ and after the repair rounds' incremental routes there were 35 (10 nets). The lon
 gcell row (0.57 um) that an M6 strap pair (0.672 um at a pitch of 5.4 um) covers by more than half, and 6 more touch
 or adjoin such a row. Since 5.4 um is not a multiple of the gcell, every other strap pair takes nearly all of one
 row's M6 tracks, and a clock trunk whose horizontal run falls in that row is given M4. The rest follow the global
-router's choices under congestion. A strap pitch that puts every pair across a gcell boundary leaves M6 tracks in every
-row. A probe rebuilt this run from its technology-rule database to global route with the M6 pitch at 5.13 um
+router's choices under congestion. A strap pitch that puts every pair across a gcell boundary leaves M6 tracks in
+every row. A probe rebuilt this run from its technology-rule database to global route with the M6 pitch at 5.13 um
 (nine gcells, every pair's centre within 0.015 um of a gcell boundary), everything else unchanged:
 
 =======================================  =================  =================
@@ -114,7 +115,7 @@ ECO router
 Any router session on a saved routed database started from about 270 false M1/M2 spacing violations (run 11). The
 cause is the clock tree's non-default rule, with double spacing on M1 to M3: a new session checks the tapered pin
 vias and patches of those nets with the rule's spacing, while the session that routed them did not. A reduced case
-(the kit's gcd design with the rule on its leaf nets) showed 34 such violations on restart and none with the
+(the flow's gcd example with the rule on its leaf nets) showed 34 such violations on restart and none with the
 rule's M1/M2 spacing held at the layers'. The ECO stage now holds that spacing while it routes and restores it
 after. On this database the ECO stage had nothing to repair, so a probe ran the stage on the same routed database
 with raised margins (``ECO_SETUP_MARGIN=40``, ``ECO_HOLD_MARGIN=12``), which forced a round: 2 cells swapped to
