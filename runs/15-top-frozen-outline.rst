@@ -23,8 +23,8 @@ off track                           2,792             0
 ==================================  ================  ==================
 
 On the row pitch (0.27 um) the first origin was 1.08 um, 22.5 M4 pitches, and none of the partitions' origins was a
-multiple of both pitches, so no pin lay on the top's tracks and the router reached each one off its tracks. The SRAMs are now placed so that their M4 pins
-lie on M4 tracks, as the partition's FIFO macros are.
+multiple of both pitches, so no pin lay on the top's tracks and the router reached each one off its tracks. The
+SRAMs are now placed so that their M4 pins lie on M4 tracks, as the partition's FIFO macros are.
 
 Hold repair
 -----------
