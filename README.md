@@ -19,22 +19,22 @@ The partition is **signed off**; the top is **not**. The RTL is frozen (see the 
 and the outline is fixed at 222.156 x 297.72 um, which the top is now built at.
 
 The partition of record is run 14's, built from an empty folder: `signoff run --record` gave SIGNOFF PASS with 28
-checks passed, with setup +27.1 ps at SS, hold +7.0 ps at FF, worst slew 0.248 ns, 0.262% of static IR drop, and
-DRC and LVS passing. Its scan chains are put in clock-leaf order after the tree, which cut hold buffers after the
-tree from 4,595 (run 11) to 1,746, and global route repairs slew after each round's hold buffers, so the routed
-database reached the ECO stage with no electrical miss and the ECO only filled. Detailed routing took 80 minutes.
-The ECO router's false start of about 270 M1/M2 spacing violations on a saved routed database came from the clock
-tree's non-default rule, whose double spacing a new router session applies to the tapered pin vias of those nets;
-the ECO now holds that spacing at the layers' own while it routes, and a round forced on run 14's database routed
-to no violation in three passes (17, 1, 0). The partition's abstract is written from its
-grid database, with the whole outline as an obstruction up to M6, so it no longer changes with the routes.
+checks passed, with setup +27.1 ps at SS, hold +7.0 ps at FF, worst slew 0.248 ns, 0.262% of static IR drop, and DRC
+and LVS passing. Its scan chains are put in clock-leaf order after the tree, which cut hold buffers after the tree
+from 4,595 (run 11) to 1,746, and global route repairs slew after each round's hold buffers, so the routed database
+reached the ECO stage with no electrical miss and the ECO only filled. Detailed routing took 80 minutes. The ECO
+router's false start of about 270 M1/M2 spacing violations on a saved routed database came from the clock tree's
+non-default rule, whose double spacing a new router session applies to the tapered pin vias of those nets; the ECO
+now holds that spacing at the layers' own while it routes, and a round forced on run 14's database routed to no
+violation in three passes (17, 1, 0). The partition's abstract is written from its grid database, with the whole
+outline as an obstruction up to M6, so it no longer changes with the routes.
 
 The top (run 15) is built at the frozen outline on run 14's abstract and early timing views. Its first global route
-reached no overflow after 1 h 56 min, and the stage's repair rounds were still running when this was landed. Every partition pin now lies on the top's track grid (none did
-before), and hold repair after the tree added 3,213 buffers (8.1% of the cells; run 12 stopped at the 20% limit with
-8,516). The top's last routed build is still run 10's, whose first full `signoff` run failed; its layout faults (GDS
-stream, VSS straps on M7, output jogs) are mended in the flow but not yet in a full run. The open items are listed
-below and in `signoff/pending`.
+reached no overflow after 1 h 56 min, and the stage's repair rounds were still running when this was landed. Every
+partition pin now lies on the top's track grid (none did before), and hold repair after the tree added 3,213 buffers
+(8.1% of the cells; run 12 stopped at the 20% limit with 8,516). The top's last routed build is still run 10's,
+whose first full `signoff` run failed; its layout faults (GDS stream, VSS straps on M7, output jogs) are mended in
+the flow but not yet in a full run. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
