@@ -98,4 +98,6 @@ The first global route's final report, before the repair rounds::
     Total          2979486        891275           29.91%             0 /  0 /  0
 
 The stage then repaired slew and long wires (1,390 buffers on 722 nets) and routed the changed nets again in 40
-minutes, and was in its first repair round when this record was written; detailed routing is for the next session.
+minutes. Its first repair round, on the global routes' parasitics, ended at +15.8 ps of setup (17 endpoints
+repaired, 26 cells resized) and +10.0 ps of hold (160 buffers), and was routing the changed nets again when this
+record was written; detailed routing is for the next session.
