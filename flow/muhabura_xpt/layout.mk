@@ -6,13 +6,14 @@ export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/muhabura_xpt.layout.sdc
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+# Give only the trees' root nets double spacing. The trunks above the leaves run on M6 and M7 alone, and over the
+# SRAMs M6 is the only horizontal layer: with every trunk net at double spacing (518 of 1,672 clock nets), the first
+# global route of run 15 needed 117 congestion iterations and 1 h 56 min.
+export CTS_APPLY_NDR = root_only
 
 # Timing repair margins, in ps
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 10
-# Let hold repair add buffers up to 30% of the instances. The scan inputs of ASAP7's SDFH flops take most of them: run
-# 09's tree needed 8,419 for 3,855 endpoints, and run 12's stopped at OpenROAD's 20% (8,516, RSZ-0060) at -22 ps.
-export HOLD_MAX_BUFFER_PERCENT = 30
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -32,8 +32,12 @@ foreach cell [get_cells -hierarchical -filter "is_memory==1"] {
 puts "Took [llength $sram_clocks] SRAM clock pins off the clock nets"
 
 # Build the tree
+set ndr full
+if {[info exists ::env(CTS_APPLY_NDR)]} {
+  set ndr $::env(CTS_APPLY_NDR)
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr full
+  -repair_clock_nets -apply_ndr $ndr
 
 # Leaf buffers of the ungated tree below a clock port, those whose output reaches a flip-flop's clock pin
 proc leaf_buffers {port_name} {

@@ -18,7 +18,10 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.05 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # Lay the M6 pairs at 5.13 um, nine global-route rows of 0.57 um, so that every pair takes the same place in its
+  # rows. At 5.4 um the pairs drifted through the rows, and where a pair filled a whole row the global router sent
+  # clock trunks down to M2 to M4 (run 14: guides over 1.2 um on 10 trunk nets; 3 nets at 5.13 um).
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.13 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -28,7 +31,8 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # Lay the M6 pairs at 5.13 um, nine global-route rows, as in the partition
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.13 -offset 0.513
 
   # Put M7 straps of the least width on signal tracks 1 (VSS) and 3 (VDD) of every group of four, because the
   # kept-free tracks (track 0) leave no room for a wider pair. pdngen starts the pair with the ground strap and
