@@ -11,6 +11,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tests/own.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 .PHONY: test ci-function ci-function-part ci-function-top ci-flow ci-floorplan ci-rule-tests ci-early
 
@@ -42,6 +43,7 @@ ci-rule-tests: part-place
 	tests/four_state.sh
 	tests/check_merge_log.sh
 	tests/icg_test_enable.sh
+	tests/handoff.sh
 
 # Check constraints and taps before routing
 ci-early: part-place top-synth

@@ -147,6 +147,18 @@ bench's seven runs, from an empty build folder and with an empty HOME, on the 15
 `FLOW_THREADS=3` while routing runs used four to eight of the other cores, it passed in 19.5 minutes. The function
 checks take most of it (the top's mutants 574 s, the partition's 360 s).
 
+## Hand-off
+
+`make handoff-part` builds the partition's hand-off set in `build/handoff/xpt_partition/` from its routed results in
+`build/xpt_partition/` (run 14): GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without
+physical cells, the SDC of the func and shift modes (the project's SDC read on the routed database and written out
+whole by OpenSTA's `write_sdc`), and the scan chains. It then reads the views back in OpenROAD, Yosys and sta, checks
+the netlists' and the Liberty's ports against the LEF, and holds each Liberty arc at the ports to signoff's slack at
+its corner within 10 ps, before it writes a manifest of every file with its run, commit and SHA-256.
+`make handoff-top` builds the top's set with its own abstract and Liberty, but the top's set is not built yet: the
+top has no routed database, so the target stops on the missing `build/muhabura_xpt/final.odb`. `tests/handoff.sh`
+shows each read-back check failing on a broken view.
+
 ## Contents
 
 | Folder | Contents |
