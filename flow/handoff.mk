@@ -67,11 +67,13 @@ $(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$(mode),constra
 
 # Describe the scan chains from the netlist and the shift constraints
 $$(eval $$(call handoff_inputs,$(1),scan,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.v $(3) \
-  $$($(1)_BLOCK_LIBS) scripts/handoff_scan.tcl scripts/scan_chains.tcl,$(HANDOFF)/$(1)/$(1).shift.sdc))
+  $$($(1)_BLOCK_LIBS) scripts/handoff_scan.tcl scripts/scan_chains.tcl,$(HANDOFF)/$(1)/$(1).func.sdc \
+  $(HANDOFF)/$(1)/$(1).shift.sdc))
 $(HANDOFF)/$(1)/$(1).scan.rst: $(HANDOFF_WORK)/$(1)/scan.inputs
 	tclsh scripts/scan_chains.tcl $(1) $(HANDOFF_WORK)/$(1)/chains.args $(FLOW_BUILD)/$(1)/final.v $(3) \
 	  > $(HANDOFF_WORK)/$(1)/chains.log || { cat $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
 	HANDOFF_DB=$(abspath $(FLOW_BUILD)/$(1)/final.odb) HANDOFF_SDC=$(abspath $(HANDOFF)/$(1)/$(1).shift.sdc) \
+	  HANDOFF_FUNC_SDC=$(abspath $(HANDOFF)/$(1)/$(1).func.sdc) \
 	  HANDOFF_CHAINS_LOG=$(abspath $(HANDOFF_WORK)/$(1)/chains.log) HANDOFF_SCAN=$(abspath $$@) $$($(1)_SESSION) \
 	  $$(call handoff_stage,$(1),handoff_scan,handoff_scan)
 
