@@ -87,7 +87,7 @@ $(BUMPS_TOML): $(TOP)/4_pdn.odb flow/scripts/bumps.tcl
 OWN_OUT := $(SIGNOFF_RUNS)/own
 
 own-checks: tech-rules-part tech-rules-top scan-shift-part scan-shift-top four-state flat-timing targets-part \
-  targets-top
+  targets-top clock-insertion
 
 .PHONY: tech-rules-part tech-rules-top
 tech-rules-part tech-rules-top: SHELL := /bin/bash

@@ -3,6 +3,7 @@
 set started [clock seconds]
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/scripts/liberty.tcl
+source $project/scripts/hierarchy.tcl
 
 # Stop with status 2 when the run cannot go on
 proc fail_to_run {message} {
@@ -24,38 +25,6 @@ proc item {name ok detail} {
 
 proc progress {message} {
   puts [format "\[%4d s\] %s" [expr {[clock seconds] - $::started}] $message]
-}
-
-# Run a command and return what it printed, warnings included
-proc captured {command} {
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    append text "\nError: [regsub {^Error: } $message {}]\n"
-  }
-  return $text
-}
-
-# Tell whether a driver, an instance pin or a port, has a load anywhere in the flat design
-proc has_load {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq {}} {
-    set port [get_ports -quiet $name]
-    if {$port eq {}} {
-      fail_to_run "report_parasitic_annotation names $name, which is no pin or port"
-    }
-    set pin [sta::get_port_pin $port]
-  }
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  set loaded 0
-  while {[$edges has_next]} {
-    if {[[$edges next] role] eq "wire"} {
-      set loaded 1
-    }
-  }
-  $edges finish
-  return $loaded
 }
 
 proc setting {name {default {}}} {
@@ -95,55 +64,18 @@ dict for {label path} $inputs {
   puts "  $label: $path"
 }
 
-# Read one corner's Liberty alone, because a session with several corners mixes their clock latencies
-progress "Reading the $corner Liberty"
-# Silence the kit's warnings about timing groups from output pins, thousands of lines that bury the report
-suppress_msg 1212
-if {[catch {liberty_files $corner} files]} {
-  fail_to_run $files
-}
-foreach file $files {
-  if {[catch {read_liberty $file} message]} {
-    fail_to_run $message
-  }
-}
+read_corner_liberty $corner
 
 # Link the top over the partition's own netlist
-progress "Reading the netlists"
-set modules [dict create]
-foreach label {"partition netlist" "top netlist"} {
-  if {[catch {read_verilog [dict get $inputs $label]} message]} {
-    fail_to_run $message
-  }
-
-  # List the modules that each netlist defines, because the reader lets a second definition replace the first
-  set channel [open [dict get $inputs $label]]
-  foreach {line name} [regexp -all -inline -line {^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)} [read $channel]] {
-    dict lappend modules $name $label
-  }
-  close $channel
-}
-set twice [dict keys [dict filter $modules script {name labels} {expr {[llength $labels] > 1}}]]
-if {![dict exists $modules $partition] || [dict get $modules $partition] ne {{partition netlist}}} {
-  fail_to_run "the partition netlist must define $partition and the top netlist must not"
-}
-set link_text [captured {set linked [link_design -no_black_boxes $top]}]
-puts -nonewline $link_text
-if {![info exists linked] || !$linked} {
-  fail_to_run "$top does not link"
-}
-set partitions [get_cells -quiet -filter "ref_name == $partition" *]
-set partition_names [lmap inst $partitions {get_full_name $inst}]
-set hollow {}
-foreach inst $partitions {
-  if {![get_property $inst is_hierarchical]
-    || [llength [get_cells -quiet -filter "is_hierarchical == 0" [get_full_name $inst]/*]] == 0} {
-    lappend hollow [get_full_name $inst]
-  }
-}
-set unresolved [regexp -all -line {not found|black box|unknown} $link_text]
-item link [expr {[llength $partitions] == $partition_count && $hollow eq {} && $unresolved == 0 && $twice eq {}}] \
-  "$top with [llength $partitions] of $partition_count $partition instances ([join $partition_names {, }]),\
+set linked [link_hierarchy $top $partition [dict get $inputs "top netlist"] [dict get $inputs "partition netlist"]]
+puts -nonewline [dict get $linked text]
+set partition_names [dict get $linked names]
+set partitions [expr {$partition_names eq {} ? {} : [get_cells $partition_names]}]
+set twice [dict get $linked twice]
+set hollow [dict get $linked hollow]
+set unresolved [dict get $linked unresolved]
+item link [expr {[llength $partition_names] == $partition_count && $hollow eq {} && $unresolved == 0 && $twice eq {}}] \
+  "$top with [llength $partition_names] of $partition_count $partition instances ([join $partition_names {, }]),\
   [sta::network_leaf_instance_count] leaf cells, $unresolved unresolved references,\
   [expr {$hollow eq {} ? {none empty} : "empty: [join $hollow {, }]"}],\
   [llength $twice] modules defined in both netlists[expr {$twice eq {} ? {} : " ([join [lrange $twice 0 4] {, }])"}]"
@@ -160,33 +92,12 @@ if {[regexp -line {^Error} $sdc_text]} {
 }
 set_propagated_clock [all_clocks]
 
-# Hold the test enable of every clock gate that the mode ties to 1 at 0 on the gate's own pin. The ICG's Liberty
-# has a fall-only CLK to GCLK arc under ENA + SE, and when case analysis makes that 1, OpenSTA disables the
-# unconditional arc with its rising edge, which leaves every register behind the gate untimed without a
-# check_setup warning (tests/icg_test_enable.sh). With SE at 0 and ENA free the rising edge takes the unconditional
-# arc, as it does through the real gate in shift mode.
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-set test_enables [get_pins -quiet -filter "lib_pin_name == SE" -of_objects $gates]
-set open_gates {}
-foreach pin $test_enables {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend open_gates $pin
-  }
-}
-if {[llength $open_gates] > 0} {
-  suppress_msg 1521
-  set_case_analysis 0 $open_gates
-}
-puts "Note: [llength $open_gates] of [llength $test_enables] clock gate test enables held at 0 in place of 1"
-
-# Count the gates whose enable is still constant 1, since they drop the rising edge in the same way
-set stuck_gates {}
-foreach pin [get_pins -quiet -filter "lib_pin_name == ENA" -of_objects $gates] {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend stuck_gates [get_full_name $pin]
-  }
-}
-item clock_gates [expr {$stuck_gates eq {}}] "[llength $stuck_gates] of [llength $gates] clock gates with ENA\
+# Hold the clock gates' test enables at 0 where the mode ties them to 1, and count the gates whose enable is
+# still constant 1, since OpenSTA drops their rising edge
+set gates [hold_gate_test_enables]
+puts "Note: [dict get $gates held] of [dict get $gates enables] clock gate test enables held at 0 in place of 1"
+set stuck_gates [dict get $gates stuck]
+item clock_gates [expr {$stuck_gates eq {}}] "[llength $stuck_gates] of [dict get $gates gates] clock gates with ENA\
   constant 1, whose registers OpenSTA leaves untimed[expr {$stuck_gates eq {} ? {} :
   " ([join [lrange $stuck_gates 0 4] {, }])"}]"
 
@@ -196,38 +107,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # Read the parasitics after the constraints, because a load set later would be timed without them
-progress "Reading the top's parasitics"
-set spef_text [captured {read_spef [dict get $inputs "top SPEF"]}]
-foreach name $partition_names {
-  progress "Reading the partition's parasitics for $name"
-  append spef_text [captured {read_spef -path $name [dict get $inputs "partition SPEF"]}]
-}
-puts -nonewline $spef_text
-set spef_warnings [regexp -all -line {^(Warning|Error)} $spef_text]
-set annotation [captured {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-  || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts [string range $annotation 0 2000]
-  fail_to_run "report_parasitic_annotation printed no counts"
-}
-set split [string first "partially unannotated drivers" $annotation]
-set unannotated_list [string range $annotation 0 $split]
-set partial_list [string range $annotation $split end]
-
-# Count the unannotated drivers that have a load, since an extraction writes nothing for a net without one (the
-# tree's dummy loads, unused SRAM outputs), and every partially annotated driver
-set missing {}
-set unloaded 0
-foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $unannotated_list] {
-  if {[has_load $driver]} {
-    lappend missing $driver
-  } else {
-    incr unloaded
-  }
-}
-foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $partial_list] {
-  lappend missing $driver
-}
+set parasitics [read_hierarchy_parasitics [dict get $inputs "top SPEF"] [dict get $inputs "partition SPEF"] \
+  $partition_names]
+puts -nonewline [dict get $parasitics text]
+dict with parasitics {}
+set spef_warnings $warnings
 set owners [dict create top 0]
 foreach name $partition_names {
   dict set owners $name 0

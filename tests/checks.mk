@@ -29,11 +29,14 @@ FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),fl
 TARGETS_PART_DB ?= $(CHECKS_BUILD)/xpt_partition/final.odb
 TARGETS_TOP_DB  ?= $(CHECKS_BUILD)/muhabura_xpt/final.odb
 
-.PHONY: flat-timing $(FLAT_RUNS) targets-part targets-top checks-tests
+CLOCK_RUNS  := $(subst flat-timing,clock-insertion,$(FLAT_RUNS))
+CLOCK_LABEL ?= the routed netlists and parasitics of both levels
+
+.PHONY: flat-timing $(FLAT_RUNS) targets-part targets-top checks-tests clock-insertion $(CLOCK_RUNS) pin-map
 
 # Keep each run's log, and fail the recipe on the tool's status rather than on tee's
-$(FLAT_RUNS) targets-part targets-top: SHELL := /bin/bash
-$(FLAT_RUNS) targets-part targets-top: .SHELLFLAGS := -o pipefail -c
+$(FLAT_RUNS) $(CLOCK_RUNS) targets-part targets-top: SHELL := /bin/bash
+$(FLAT_RUNS) $(CLOCK_RUNS) targets-part targets-top: .SHELLFLAGS := -o pipefail -c
 
 # Time the flat design once for each mode and corner, in a session of its own
 flat-timing: $(FLAT_RUNS)
@@ -46,6 +49,24 @@ $(FLAT_RUNS): flat-timing-%:
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(flat_corner)) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(flat_corner)) \
 	FLAT_THREADS=$(CHECKS_THREADS) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_OUT)/$@.log
+
+# Measure clock arrival at the registers of both levels, once for each mode and corner
+clock-insertion: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clock-insertion-%:
+	@mkdir -p $(CHECKS_OUT)
+	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_LABEL="$(CLOCK_LABEL)" \
+	CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CLOCK_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	CLOCK_TOP_SPEF=$(FLAT_TOP_SPEF_$(flat_corner)) CLOCK_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(flat_corner)) \
+	CLOCK_THREADS=$(CHECKS_THREADS) sta -no_init -exit scripts/clock_insertion.tcl 2>&1 | tee $(CHECKS_OUT)/$@.log
+
+# Write the top's pin map for the integration notes from its floorplan database
+PIN_MAP_DB  ?= $(CHECKS_BUILD)/muhabura_xpt/2_floorplan.odb
+PIN_MAP_RUN ?= the current build
+
+pin-map:
+	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_RUN="$(PIN_MAP_RUN)" PIN_MAP_CSV=doc/pins/muhabura_xpt.csv \
+	PIN_MAP_TABLE=doc/pins/muhabura_xpt.inc openroad -exit -no_init scripts/pin_map.tcl
 
 # Judge the targets of each level on its routed database
 targets-part:
@@ -63,3 +84,5 @@ checks-tests:
 	tests/flat_timing.sh
 	tests/icg_test_enable.sh
 	tests/targets_report.sh
+	tests/clock_insertion.sh
+	tests/pin_map.sh
