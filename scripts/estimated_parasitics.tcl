@@ -39,6 +39,18 @@ foreach file [concat $files $block_libs] {
 puts "Reading $::env(ESTIMATE_DB)"
 read_db $::env(ESTIMATE_DB)
 
+# Rename each net that has an instance's name. SPEF names a net's inner nodes NET:INDEX, and sta takes such a node
+# for a pin of the instance, so the net would be read without parasitics.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that had an instance's name"
+
 # Estimate clock wires on the lowest clock layer, as the clock tree stage does
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer $::env(ESTIMATE_CLOCK_LAYER)

@@ -22,6 +22,16 @@ proc item {name ok detail} {
   }
 }
 
+# Print a figure with the run that it comes from. Every value must be a finite number, or the report cannot run.
+proc figure {name run text args} {
+  foreach value $args {
+    if {![string is double -strict $value] || $value != $value || abs($value) > 1e12} {
+      fail_to_run "figure $name has the value '$value'"
+    }
+  }
+  puts "Figure $name ($run): [format $text {*}$args]"
+}
+
 proc progress {message} {
   puts [format "\[%4d s\] %s" [expr {[clock seconds] - $::started}] $message]
 }
@@ -47,6 +57,7 @@ if {![info exists ::env(TARGETS_LEVEL)] || $::env(TARGETS_LEVEL) ni {xpt_partiti
 set level $::env(TARGETS_LEVEL)
 set database [need_file database [setting TARGETS_DB $project/build/$level/final.odb]]
 set level_dir [file dirname $database]
+set run [setting TARGETS_RUN "the database in $level_dir"]
 set spef [need_file SPEF [setting TARGETS_SPEF $level_dir/final.spef]]
 set sdc [need_file SDC [setting TARGETS_SDC $project/constraints/$level.func.sdc]]
 if {$level eq "xpt_partition"} {
@@ -54,11 +65,12 @@ if {$level eq "xpt_partition"} {
 } else {
   set partition_dir [setting TARGETS_PARTITION_DIR $level_dir/../xpt_partition]
   set partition_db [need_file "partition database" $partition_dir/final.odb]
+  set partition_run [setting TARGETS_PARTITION_RUN "the partition in $partition_dir"]
   set partition_libs [dict create \
     slow [need_file "partition slow Liberty" $partition_dir/xpt_partition_slow.lib] \
     fast [need_file "partition fast Liberty" $partition_dir/xpt_partition_fast.lib]]
 }
-puts "Targets of $level in $database"
+puts "Targets of $level in $database, $run"
 
 # Count standard cells by threshold voltage, without fill, decap and tap cells, and macros apart
 proc vt_counts {block} {
@@ -152,8 +164,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set counts [vt_counts $block]
 lassign [slvt_share $counts] share cells
 item slvt [expr {$share <= 28.0}] [format "%.1f%% SLVT of %d standard cells (LVT %d, RVT %d, SLVT %d, other %d),\
-  fill, decap and tap cells left out, %d macros not counted, limit 28%%" $share $cells [dict get $counts L] \
-  [dict get $counts R] [dict get $counts SL] [dict get $counts other] [dict get $counts macros]]
+  fill, decap and tap cells left out, %d macros not counted, limit 28%%, %s" $share $cells [dict get $counts L] \
+  [dict get $counts R] [dict get $counts SL] [dict get $counts other] [dict get $counts macros] $run]
+
+# Compare the level's own standard cells with the specification's estimate, which counts no fill, decap or tap
+set estimate [dict get {xpt_partition 26000 muhabura_xpt 15000} $level]
+figure cells $run "%d standard cells of the level's own, %.2f times the specification's estimate of about %d,\
+  fill, decap and tap cells left out" $cells [expr {double($cells) / $estimate}] $estimate
 
 if {$level eq "xpt_partition"} {
   # Report the start utilization, before scan, repair and padding, and the routed figure. The floorplan check
@@ -165,9 +182,9 @@ if {$level eq "xpt_partition"} {
   }
   lassign [utilization [[$floorplan getChip] getBlock]] start
   lassign [utilization $block] final padded_final used core_area padded
-  puts [format "Figure utilization: %.1f%% at the floorplan (target 56%%), %.1f%% routed (%.1f um2 of cells and\
-    macros in %.1f um2 of core, fill and taps left out), %.1f%% with one site each side of the %d cells with five\
-    or more signal pins" $start $final $used $core_area $padded_final $padded]
+  figure utilization $run "%.1f%% at the floorplan (target 56%%), %.1f%% final (%.1f um2 of cells and macros in\
+    %.1f um2 of core, fill and taps left out), %.1f%% with one site each side of the %d cells with five or more\
+    signal pins" $start $final $used $core_area $padded_final $padded
 } else {
   # Check the outline's aspect ratio
   set die [$block getDieArea]
@@ -175,7 +192,7 @@ if {$level eq "xpt_partition"} {
   set height [expr {double([$die dy]) / $dbu}]
   set aspect [expr {max($width, $height) / min($width, $height)}]
   item aspect [expr {$aspect >= 1.2 && $aspect <= 1.4}] \
-    [format "outline %.3f x %.3f um, aspect ratio %.3f, target 1.2 to 1.4" $width $height $aspect]
+    [format "outline %.3f x %.3f um, aspect ratio %.3f, target 1.2 to 1.4, %s" $width $height $aspect $run]
 
   # Measure the channels between facing partitions, from each to its nearest neighbour above and to the east
   set partitions {}
@@ -225,7 +242,26 @@ if {$level eq "xpt_partition"} {
     }
   }
   item channels [expr {$channels > 0 && $widest <= 10.0 && $overlaps == 0}] \
-    [format "%d channels between partitions, widest %.3f um, %d overlaps, limit 10 um" $channels $widest $overlaps]
+    [format "%d channels between partitions, widest %.3f um, %d overlaps, limit 10 um, %s" $channels $widest \
+      $overlaps $run]
+
+  # Report the top's utilization over its whole core, partitions and SRAMs counted as placed area, and that of its
+  # own cells and SRAMs in the core left beside the partitions
+  lassign [utilization $block] whole padded_whole used core_area padded
+  set partition_area 0.0
+  foreach inst $partitions {
+    set master [$inst getMaster]
+    set partition_area [expr {$partition_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set own_area [expr {$core_area - $partition_area}]
+  if {$own_area <= 0} {
+    fail_to_run "the partitions cover the whole core"
+  }
+  figure utilization $run "%.1f%% of the %.1f um2 core with the partitions and SRAMs as placed area; the top's own\
+    cells and SRAMs take %.1f%% of the %.1f um2 beside the %d partitions (%.1f%% with one site each side of the\
+    %d cells with five or more signal pins)" $whole $core_area \
+    [expr {100.0 * ($used - $partition_area) / $own_area}] $own_area [llength $partitions] \
+    [expr {100.0 * ($used - $partition_area + ($padded_whole - $whole) * $core_area / 100.0) / $own_area}] $padded
 
   # Count the Vt mix of the whole block, with the partition once for each copy
   progress "Reading $partition_db"
@@ -242,8 +278,13 @@ if {$level eq "xpt_partition"} {
   dict set whole macros 0
   lassign [slvt_share $whole] whole_share whole_cells
   item slvt-block [expr {$whole_share <= 28.0}] \
-    [format "%.1f%% SLVT of %d standard cells in the top and %d partitions, limit 28%%" \
-      $whole_share $whole_cells $copies]
+    [format "%.1f%% SLVT of %d standard cells in the top and %d partitions, limit 28%%, %s and %s" \
+      $whole_share $whole_cells $copies $run $partition_run]
+  lassign [slvt_share $partition_counts] partition_share partition_cells
+  figure cells-block "$run and $partition_run" "%d standard cells, %d at the top and %d in each of %d partitions,\
+    against the specification's estimates of about 15,000 and 26,000 (119,000 in all); %d SRAMs at the top and %d\
+    in each partition" $whole_cells $cells $partition_cells $copies [expr {[dict get $counts macros] - $copies}] \
+    [dict get $partition_counts macros]
 }
 
 # Read the constraints and the routed parasitics for the clock figures
@@ -302,14 +343,21 @@ proc report_clock_figures {blocks} {
 
     foreach {corner side label} {slow max SS fast min FF} {
       set arrivals {}
+      set unclocked {}
       foreach pin $pins {
         set arrival [clock_arrival $pin $corner $side $clock_name]
         if {$arrival ne {}} {
           lappend arrivals $arrival
+        } else {
+          lappend unclocked [get_full_name $pin]
         }
       }
       if {[llength $arrivals] == 0} {
         continue
+      }
+      if {$unclocked ne {}} {
+        fail_to_run "[llength $unclocked] of [llength $pins] $clock_name register clock pins have no arrival at\
+          $label: [join [lrange $unclocked 0 4] {, }]"
       }
       incr measured
       set least [tcl::mathfunc::min {*}$arrivals]
@@ -320,10 +368,9 @@ proc report_clock_figures {blocks} {
         lappend root_arrivals {*}[clock_arrival $pin $corner $side $clock_name]
       }
       set root [expr {[llength $root_arrivals] ? [tcl::mathfunc::min {*}$root_arrivals] : 0.0}]
-      puts [format "Figure clock %s at %s: insertion delay %.1f ps mean, %.1f to %.1f ps, skew %.1f ps at %d of %d\
-        register clock pins (%s arrival), of which %.1f ps before the tree's first cell" $clock_name $label \
-        $mean $least $most [expr {$most - $least}] [llength $arrivals] [llength $pins] \
-        [dict get {max late min early} $side] $root]
+      figure "clock $clock_name at $label" $::run "insertion delay %.1f ps mean, %.1f to %.1f ps, skew %.1f ps\
+        at %d register clock pins ([dict get {max late min early} $side] arrival), of which %.1f ps before the tree's\
+        first cell" $mean $least $most [expr {$most - $least}] [llength $arrivals] $root
     }
   }
   return $measured
