@@ -1,7 +1,6 @@
 # Hierarchy reading for sta
 
-# The caller defines fail_to_run and progress. These procedures read the kit's Liberty of one corner, link the top
-# over the partition's own netlist, hold the clock gates' test enables, and read both levels' parasitics.
+# The caller defines fail_to_run and progress.
 
 # Run a command and return what it printed, warnings included
 proc captured {command} {
