@@ -26,14 +26,16 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 13    2026-12-21  29a46c1  xpt_partition  signoff      -3.6      -3.6     +10.2        0          pass    68%; row-end straps, split clock leaves, long nets buffered; fill only; SIGNOFF FAIL
 14    2026-12-21  b078017  xpt_partition  signoff      +27.1     0        +7.0         0          pass    65%; scan chains in clock-leaf order, 1,746 hold buffers; routed in 80 min; SIGNOFF PASS
 15    2026-12-21  742519a  muhabura_xpt   clock tree   +26.2     0        +7.5         0          no      81%; frozen outline, pins on the track grid, 3,213 hold buffers; global route still running
+16    2026-12-21  68a6a10  xpt_partition  signoff      +18.8     0        +7.9         0          pass    65%; M6 straps at 5.13 um; 662 clock wires off M5/M6 (692 in run 14); SIGNOFF PASS
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
 :doc:`05-first-top-layout`, :doc:`06-partition-frozen-rtl`, :doc:`07-partition-strap-pitch`, :doc:`08-top-trial`,
 :doc:`09-top-routed-views`, :doc:`10-top-routed`, :doc:`11-partition-dead-logic`, :doc:`12-top-grid-outputs`,
-:doc:`13-partition-row-ends`, :doc:`14-partition-scan-order`, :doc:`15-top-frozen-outline`. Run 02 is described in
+:doc:`13-partition-row-ends`, :doc:`14-partition-scan-order`, :doc:`15-top-frozen-outline`,
+:doc:`16-partition-m6-pitch`. Run 02 is described in
 the record of run 03, and the second row of run 04 (the first run on the review fixes) in the record of run 04. The
 setup figure of run 05 is a path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run 14 (``xpt_partition``, in place of run 11's), run 10 (``top10n``, the top's
+``signoff run --record`` wrote for run 16 (``xpt_partition``, in place of run 14's), run 10 (``top10n``, the top's
 configuration copied with that build's database) and run 13 (``part13``, the partition's configuration copied with
 that build's files). Run 12 shows the flow's own figures for its repeated global route.

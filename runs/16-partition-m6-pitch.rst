@@ -1,0 +1,53 @@
+Partition with the M6 straps at 5.13 um, signed off
+==================================================
+
+The partition was built again from its grid stage with the flow of commit 68a6a10, on eight threads. The only
+change that reaches it is the M6 strap pitch, 5.13 um in place of 5.4 um, which run 14's probe had judged at global
+route. Placement, the tree and the hold buffers after it (1,746) are those of run 14, since nothing before the grid
+changed and the placer does not see M6. This is the partition of record, and the top's run 17 is built on its
+abstract.
+
+Clock trunks off the clock layers
+---------------------------------
+
+At 5.4 um a strap pair (0.672 um) drifted through the 0.57 um global-route rows and, where it covered a whole row,
+the global router put clock trunks on M4 and M2. At 5.13 um every pair stands at the same place in its rows. The
+technology-rule report on the routed database, at the report's bound of 0.2 um for a pin drop and, for comparison,
+at the old bound of 1 um:
+
+==========================================  ==========  ==========
+Clock wiring off M5/M6 above leaf drivers   Run 14      This run
+==========================================  ==========  ==========
+longer than 0.2 um                          692         662
+longer than 1 um                            71          31
+==========================================  ==========  ==========
+
+The report's sample at the 1 um bound names the delay chain that the tree builder puts ahead of the register tree
+(``delaynet_1_core_clk``, four M4 wires of 7.7 to 13.5 um), which follows its global-route guides on M4. The wires
+between 0.2 and 1 um (0.22 to 0.89 um on M3 and M4 in the report's sample) were not traced further in this run. The
+rule is not met.
+
+Detailed route and signoff
+--------------------------
+
+Detailed routing took 82 minutes to no violation (run 14: 80), and the ECO stage found nothing to repair. The full
+``signoff run --record`` gave::
+
+    SIGNOFF PASS xpt_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============================  ====================  ====================
+Figure (``signoff``)             Run 14                This run
+===============================  ====================  ====================
+setup at SS                      +27.1 ps              +18.8 ps
+hold at FF                       +7.0 ps               +7.9 ps
+worst slew                       0.248 ns              0.236 ns
+static IR drop                   0.262%                0.250%
+clock slew / port skew           23.3 / 20.5 ps        24.4 / 19.1 ps
+power on the workload            27.9 mW               28.0 mW
+===============================  ====================  ====================
+
+The worst setup path is now the output budget at ``stat_overflow[3]`` (+18.8 ps); the worst internal path is
++22.6 ps. The flow's own extraction gave +25.6 ps and +9.3 ps after the ECO stage.
+
+.. image:: xpt_partition_route.png
+   :width: 640
