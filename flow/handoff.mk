@@ -7,8 +7,8 @@ HANDOFF_MODES   := func shift
 
 # Runs whose routed results the views come from, and signoff's output folder of each, for the manifests and the
 # Liberty check. The top has no routed run yet.
-HANDOFF_PART_RUN     ?= run 14
-HANDOFF_PART_COMMIT  ?= b078017, ECO stage eff0e28
+HANDOFF_PART_RUN     ?= run 16
+HANDOFF_PART_COMMIT  ?= 68a6a10
 HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_RUNS)/xpt_partition
 HANDOFF_TOP_RUN      ?=
 HANDOFF_TOP_COMMIT   ?=
