@@ -150,7 +150,7 @@ checks take most of it (the top's mutants 574 s, the partition's 360 s).
 ## Hand-off
 
 `make handoff-part` builds the partition's hand-off set in `build/handoff/xpt_partition/` from its routed results in
-`build/xpt_partition/` (run 14): GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without
+`build/xpt_partition/` (run 16, whose manifest is `runs/16-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without
 physical cells, the SDC of the func and shift modes (the project's SDC read on the routed database and written out
 whole by OpenSTA's `write_sdc`), and the scan chains. It then reads the views back in OpenROAD, Yosys and sta, checks
 the netlists' and the Liberty's ports against the LEF, and holds each Liberty arc at the ports to signoff's slack at
