@@ -1,8 +1,9 @@
 # Netlist and estimated parasitics
 
-# Write the netlist of a placed, not yet routed database and its parasitics as the placement estimates them, so
-# that sta can time a level that has no extraction yet. The figures rest on the platform's layer RC and on
-# straight-line wires, not on routes.
+# Write the netlist of a database that is not yet routed in detail and its estimated parasitics, so that sta can
+# time a level that has no extraction yet. ESTIMATE_SOURCE chooses the estimate: placement (the default) takes
+# straight-line wires, global_routing takes the global routes that the database holds. Both rest on the
+# platform's layer RC, not on extraction.
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/scripts/liberty.tcl
 
@@ -12,7 +13,18 @@ proc fail_to_run {message} {
 }
 
 # Settings
-foreach name {ESTIMATE_DB ESTIMATE_NETLIST ESTIMATE_SPEF ESTIMATE_CLOCK_LAYER} {
+set source placement
+if {[info exists ::env(ESTIMATE_SOURCE)] && $::env(ESTIMATE_SOURCE) ne {}} {
+  set source $::env(ESTIMATE_SOURCE)
+}
+if {$source ni {placement global_routing}} {
+  fail_to_run "ESTIMATE_SOURCE is $source, not placement or global_routing"
+}
+set required {ESTIMATE_DB ESTIMATE_NETLIST ESTIMATE_SPEF}
+if {$source eq "placement"} {
+  lappend required ESTIMATE_CLOCK_LAYER
+}
+foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq {}} {
     fail_to_run "$name is not set"
   }
@@ -51,10 +63,37 @@ foreach net [$block getNets] {
 }
 puts "Renamed $renamed nets that had an instance's name"
 
-# Estimate clock wires on the lowest clock layer, as the clock tree stage does
+# Estimate from placement with clock wires on the lowest clock layer, as the clock tree stage does, or from the
+# global routes
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer $::env(ESTIMATE_CLOCK_LAYER)
-estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
+if {$source eq "placement"} {
+  set_wire_rc -clock -layer $::env(ESTIMATE_CLOCK_LAYER)
+  estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
+} else {
+  # Require a global route on every net with two or more pins, because a net without one would be written
+  # without parasitics and timed as ideal
+  set routed 0
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]]
+      + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      incr routed
+    } else {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {$routed == 0 || $unrouted ne {}} {
+    fail_to_run "[llength $unrouted] of [expr {$routed + [llength $unrouted]}] nets with two or more pins have no\
+      global route[expr {$unrouted eq {} ? {} : " ([join [lrange $unrouted 0 4] {, }])"}]"
+  }
+  puts "Global routes on all $routed nets with two or more pins"
+  if {[catch {estimate_parasitics -global_routing -spef_file $::env(ESTIMATE_SPEF)} message]} {
+    fail_to_run $message
+  }
+}
 
 # Leave the tap, fill and decap cells out of the netlist, since they have no Liberty
 set physical {}

@@ -86,3 +86,4 @@ checks-tests:
 	tests/targets_report.sh
 	tests/clock_insertion.sh
 	tests/pin_map.sh
+	tests/estimated_parasitics.sh
