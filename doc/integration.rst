@@ -6,17 +6,18 @@ Muhabura-XPT comes to you as one hardened block, ``muhabura_xpt``, with four har
 freeze. It uses M1 to M7 for signals, and M8 and M9 carry its power mesh. The function at the ports and the register
 map are in :doc:`interface`, and the design behind these notes is in :doc:`specification`.
 
-The partition is signed off: run 14 gave SIGNOFF PASS. The top has been built through the clock tree and global
-route (run 15) and has not been routed yet. Every figure below names its run. A figure of the top is either from
-run 15 before routing, and marked so, or stated as not yet measured.
+The partition is signed off: run 16 gave SIGNOFF PASS. The top has been built through global route (run 17, on run
+16's abstract and early timing views) and has not been routed yet. Every figure below names its run. A figure of the
+top is from run 17 before routing and marked so, from an older run where that run is named, or stated as not yet
+measured.
 
 Pins
 ----
 
 The table gives each pin group with its edge, layer and span along the edge. The full list, with every pin's centre,
-is ``doc/pins/muhabura_xpt.csv``. Both files are written by ``scripts/pin_map.tcl`` from the top's floorplan database,
-here from run 15's. To write them again from another build, run ``make pin-map PIN_MAP_DB=DATABASE PIN_MAP_RUN=RUN``.
-The script stops when a signal pin has no shape or touches no edge of the outline.
+is ``doc/pins/muhabura_xpt.csv``. Both files are written by ``scripts/pin_map.tcl`` from the top's floorplan
+database, here from run 17's. To write them again from another build, run ``make pin-map PIN_MAP_DB=DATABASE
+PIN_MAP_RUN=RUN``. The script stops when a signal pin has no shape or touches no edge of the outline.
 
 .. include:: pins/muhabura_xpt.inc
 
@@ -56,9 +57,10 @@ In functional mode ``core_rst_n`` has no budget. It is bounded by one core perio
 core reset synchronizer, without a hold check. In shift mode the synchronizer is bypassed, so ``core_rst_n`` is timed
 as a tester input like ``scan_in[7:0]``.
 
-No port slack of the top has been measured on a routed database. For orientation only, run 15 after the clock tree
-(flow timing on estimated parasitics, not routed) ended at +26.2 ps of setup at SS and +7.5 ps of hold at FF over all
-paths, port paths included. Its worst path was internal.
+No port slack of the top has been measured on a routed database. For orientation only, run 17 at the end of global
+route (flow timing on parasitics estimated from the global routes, not routed) ended at -16.5 ps of setup at SS and
++0.7 ps of hold at FF over all paths, port paths included. Its worst setup path is internal, from a stream input
+register to a clock gate in a de-embedder. Its worst hold path runs from ``sdi_in_data[117]`` to its input register.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -77,27 +79,27 @@ west outputs   600 ps       0 ps         313 ps               ``scan_out``, ``ab
 east outputs   450 ps       0 ps         463 ps               ``out_*``
 =============  ===========  ===========  ===================  =======================================================
 
-The slack of each group was taken from run 14's signoff timing check in functional mode, with the extracted
+The slack of each group was taken from run 16's signoff timing check in functional mode, with the extracted
 parasitics of each corner. Each figure is the worst slack of the endpoints whose worst path starts at an input of the
 group or ends at an output of it. In shift mode the hold figures are the same and every setup slack is above 9 ns.
 
 =======================  =========  ==========  ==========  ==========  ==========
 Ports                    Endpoints  Setup, SS   Setup, FF   Hold, SS    Hold, FF
 =======================  =========  ==========  ==========  ==========  ==========
-``rst_n``                1          +165.6 ps   +240.7 ps   +40.5 ps    +15.2 ps
-``scan_in``              2          +148.1 ps   +216.0 ps   +46.0 ps    +23.4 ps
-``in_*``                 368        +107.3 ps   +205.3 ps   +23.2 ps    +10.1 ps
-``abuf_note_*``          26         +144.5 ps   +224.1 ps   +22.0 ps    +9.8 ps
-``abuf_rsp_*``           39         +99.2 ps    +194.2 ps   +32.6 ps    +15.1 ps
-``sw_*``                 48         +121.0 ps   +218.4 ps   +34.9 ps    +14.4 ps
-``cfg_*``                88         +51.0 ps    +166.5 ps   +29.0 ps    +14.0 ps
-``scan_out``             2          +63.9 ps    +183.3 ps   +138.8 ps   +73.4 ps
-``abuf_req_*``           13         +29.9 ps    +157.8 ps   +178.2 ps   +94.0 ps
-``stat_*``               16         +27.1 ps    +165.2 ps   +143.5 ps   +74.2 ps
-``out_*``                92         +187.7 ps   +321.7 ps   +119.4 ps   +61.1 ps
+``rst_n``                1          +164.9 ps   +241.0 ps   +40.1 ps    +15.6 ps
+``scan_in``              2          +148.3 ps   +215.6 ps   +19.6 ps    +10.9 ps
+``in_*``                 368        +102.7 ps   +203.9 ps   +25.4 ps    +12.3 ps
+``abuf_note_*``          26         +145.9 ps   +226.5 ps   +24.3 ps    +12.5 ps
+``abuf_rsp_*``           39         +100.3 ps   +196.9 ps   +32.0 ps    +14.0 ps
+``sw_*``                 48         +120.3 ps   +218.7 ps   +36.7 ps    +16.5 ps
+``cfg_*``                88         +60.3 ps    +175.1 ps   +29.7 ps    +14.1 ps
+``scan_out``             2          +93.0 ps    +201.0 ps   +128.5 ps   +68.8 ps
+``abuf_req_*``           13         +40.1 ps    +166.0 ps   +183.0 ps   +95.9 ps
+``stat_*``               16         +18.8 ps    +164.8 ps   +151.1 ps   +75.9 ps
+``out_*``                92         +193.1 ps   +314.4 ps   +114.9 ps   +57.9 ps
 =======================  =========  ==========  ==========  ==========  ==========
 
-The worst output slack, +27.1 ps at ``stat_overflow[0]``, is also the partition's worst setup slack at SS. Note that
+The worst output slack, +18.8 ps at ``stat_overflow[3]``, is also the partition's worst setup slack at SS. Note that
 these figures hold each partition alone against its budget. Whether the top meets the other side of each budget is
 known only from flat timing of a routed top (``make flat-timing``), which has not been run on one.
 
@@ -123,47 +125,48 @@ partitions, across the hierarchy, for each clock, mode and corner (``make clock-
 arrival at SS and the early arrival at FF, and stops without a figure on a missing file, missing parasitics, or a
 register clock pin without an arrival. Signoff's own clock figures count the registers of one level only.
 
-Because the top is not routed, the figures below were measured on run 15's netlist after the clock tree with
-placement-estimated parasitics (``scripts/estimated_parasitics.tcl``, clock wires estimated on M6), linked with run
-14's partition netlist and its signoff extraction. The arrival counts from the ``core_clk`` or ``hclk`` pin, with no
-driver outside the block. The SRAMs' clock pins, 2 at the top and 4 in each partition, are counted apart and are not
-in the "all" rows. The top's own figures agree with the flow's report after the clock tree (490.2 to 597.6 ps at SS
-for ``core_clk``).
+Because the top is not routed, the figures below were measured on run 17's netlist at the end of global route, with
+parasitics estimated from its global routes (``scripts/estimated_parasitics.tcl`` with
+``ESTIMATE_SOURCE=global_routing``), linked with run 16's partition netlist and its signoff extraction. They are
+global-route estimates and will change with routing. The arrival counts from the ``core_clk`` or ``hclk`` pin, with
+no driver outside the block. The SRAMs' clock pins, 2 at the top and 4 in each partition, are counted apart and are
+not in the "all" rows. The top's own figures lie up to 2.6 ps below the flow's report at the end of global route
+(522.3 to 633.9 ps at SS for ``core_clk``, mean 557.8 ps). That difference was not traced.
 
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
 Clock       Mode  Corner  Level      Pins     Min, ps   Max, ps   Mean, ps  Skew, ps
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
-core_clk    func  SS      top        6,163    490.2     597.6     565.5     107.4
-core_clk    func  SS      u_part0    4,748    556.1     604.7     584.9     48.5
-core_clk    func  SS      u_part1    4,748    556.3     604.8     585.0     48.5
-core_clk    func  SS      u_part2    4,748    558.4     606.9     587.1     48.5
-core_clk    func  SS      u_part3    4,748    563.3     611.8     592.0     48.5
-core_clk    func  SS      all        25,155   490.2     611.8     581.9     121.6
-core_clk    func  SS      SRAMs      18       579.4     604.8     593.6     25.5
-core_clk    func  FF      top        6,163    248.5     308.5     291.3     60.1
-core_clk    func  FF      u_part0    4,748    280.0     315.0     301.3     35.1
-core_clk    func  FF      u_part1    4,748    278.4     313.5     299.7     35.1
-core_clk    func  FF      u_part2    4,748    280.3     315.4     301.6     35.1
-core_clk    func  FF      u_part3    4,748    283.1     318.2     304.4     35.1
-core_clk    func  FF      all        25,155   248.5     318.2     299.2     69.7
-core_clk    func  FF      SRAMs      18       305.4     315.0     309.5     9.7
-hclk        func  SS      top        1,453    327.2     357.2     339.0     30.1
-hclk        func  FF      top        1,453    156.8     181.2     164.3     24.4
+core_clk    func  SS      top        6,163    520.1     631.4     555.2     111.3
+core_clk    func  SS      u_part0    4,748    544.3     589.8     571.0     45.6
+core_clk    func  SS      u_part1    4,748    543.4     588.9     570.1     45.6
+core_clk    func  SS      u_part2    4,748    553.7     599.3     580.4     45.6
+core_clk    func  SS      u_part3    4,748    563.5     609.0     590.2     45.6
+core_clk    func  SS      all        25,155   520.1     631.4     572.4     111.3
+core_clk    func  SS      SRAMs      18       547.7     602.5     580.4     54.9
+core_clk    func  FF      top        6,163    271.9     354.3     291.7     82.5
+core_clk    func  FF      u_part0    4,748    279.4     314.6     299.4     35.2
+core_clk    func  FF      u_part1    4,748    276.8     312.1     296.9     35.2
+core_clk    func  FF      u_part2    4,748    280.9     316.1     300.9     35.2
+core_clk    func  FF      u_part3    4,748    290.6     325.9     310.7     35.3
+core_clk    func  FF      all        25,155   271.9     354.3     299.5     82.5
+core_clk    func  FF      SRAMs      18       292.9     320.8     307.4     27.9
+hclk        func  SS      top        1,453    321.2     349.9     332.6     28.7
+hclk        func  FF      top        1,453    154.7     181.1     162.4     26.4
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
 
 Shift mode (``make clock-insertion``, all four runs passed) gave the same figures to 0.1 ps at both corners. The
 script holds each clock gate's test enable at 0 in place of 1, because OpenSTA drops the rising edge through the ICG
 with it at 1 (see Known misses), and the gate's clock arc is then the one that functional mode uses.
 
-Each partition's registers are clocked 19 to 27 ps later than the top's on average at SS, and 8 to 13 ps later at
-FF. The clock tree stage delays each partition's clock pin so that the insertion delay of the partition's timing
-view brings its registers to the top's mean arrival (:doc:`specification`, Clock). The offset measured here was not
-traced further. Its share between the early views that run 15 read and the parasitics of this measurement is not
-known.
+Each partition's registers are clocked 15 to 35 ps later than the top's on average at SS, and 5 to 19 ps later at FF.
+``u_part3`` is the latest at both corners. The clock tree stage delays each partition's clock pin so that the
+insertion delay of the partition's timing view brings its registers to the top's mean arrival (:doc:`specification`,
+Clock). The offset measured here was not traced further. Its share between the early views that run 17 read, which
+come from run 16's global route, and the parasitics of this measurement is not known.
 
-Alone, with the flow's extraction and the driving cell of its constraints on ``core_clk``, run 14's partition gives
-273.0 ps of mean insertion delay at SS (244.2 to 292.9 ps, 48.6 ps of skew over 4,748 register clock pins) and 135.1
-ps at FF (113.9 to 148.9 ps), as the project's target report measured it. Signoff gave 46.4 ps of skew and 20.5 ps
+Alone, with the flow's extraction and the driving cell of its constraints on ``core_clk``, run 16's partition gives
+276.1 ps of mean insertion delay at SS (249.3 to 294.9 ps, 45.6 ps of skew over 4,748 register clock pins) and 136.5
+ps at FF (116.5 to 151.7 ps), as the project's target report measured it. Signoff gave 43.8 ps of skew and 19.1 ps
 at the port registers.
 
 Resets and modes
@@ -224,7 +227,7 @@ Latency and the switching line
 A word that is on ``sdi_in_*`` in cycle t leaves on ``sdi_out_*`` in cycle t+8, on every one of the 256 routes, with
 its valid bit and tag (:doc:`interface`, Latency). The latency is fixed. It does not depend on the route, the switch
 state or the audio path, and there is no back-pressure. The specification's limit is 10 cycles, and the two spare
-cycles are not used. When ``sdi_out_valid`` is low, ``sdi_out_data`` and ``sdi_out_sub`` are zero. In run 14's
+cycles are not used. When ``sdi_out_valid`` is low, ``sdi_out_data`` and ``sdi_out_sub`` are zero. In run 16's
 signoff, the top-level testbench measured 8 cycles in each of its runs.
 
 The genlock strobes are sampled like the stream inputs: a strobe high on the port in cycle t counts for the words
@@ -250,7 +253,7 @@ One M7 track in four is kept free over the whole outline for your nets that cros
 specification, section Technology rules). These are the tracks whose index on the kit's M7 grid is a multiple of
 four. The grid starts 0.016 um from the block's west edge at a pitch of 0.064 um, so the kept-free tracks lie at
 x = 0.016 + 0.256k um (k = 0, 1, 2 and so on). Of the 3,471 M7 tracks over the outline, 868 are kept free (count
-from run 15's database). The block leaves them empty. Its M7 power straps lie on the three tracks between two
+from run 17's database). The block leaves them empty. Its M7 power straps lie on the three tracks between two
 kept-free tracks (:doc:`specification`, Power). M7 is vertical, so your nets can cross the block only from south to
 north on these tracks.
 
@@ -263,14 +266,14 @@ M8, M9            the block's power mesh (1.6 um straps, a VDD and VSS pair ever
                   your signals off them
 ================  =================================================================================
 
-The project's technology-rule report counts any shape of the block on a kept-free track. It read 0 on run 14's
+The project's technology-rule report counts any shape of the block on a kept-free track. It read 0 on run 16's
 partition and on run 10's routed top. It has not run on a routed top since the grid and the outline changed.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. Its power pins are the straps of its M9
-mesh, 42 for each net in run 15's database, where your bumps or your grid connect. The static drop from the bumps to
+mesh, 42 for each net in run 17's database, where your bumps or your grid connect. The static drop from the bumps to
 any cell is limited to 3% of the supply, shared out as 2.5% in the top level and 0.5% in each partition
 (:doc:`specification`, Power).
 
@@ -293,7 +296,7 @@ measured drops are these:
 =========================================  ==========================  ================  ==================
 Level and database                         Sources                     VDD               VSS
 =========================================  ==========================  ================  ==================
-partition, run 14 (signoff)                its M6 straps               0.262%            0.260%
+partition, run 16 (signoff)                its M6 straps               0.250%            0.248%
 top, run 10 routed, 20 um M8/M9 mesh       assumed bumps               5.25%             not in one piece
 top, run 10 re-gridded, 5.2 um mesh        assumed bumps               2.14%             1.90%
 top, routed with the present grid          assumed bumps               not yet measured  not yet measured
@@ -309,31 +312,33 @@ Targets that signoff does not measure
 ``scripts/targets_report.tcl`` gives the specification's targets that signoff does not measure, from a level's
 database (``make targets-part``, ``make targets-top``). It stops without a figure on a missing database, SPEF or
 partition view, and on a figure it cannot form, such as a register clock pin without a clock arrival. The partition
-was measured on run 14's routed database and its floorplan database. The top has no routed database, so its figures
-come from run 15's database after the clock tree, with placement-estimated parasitics, and will change with routing.
+was measured on run 16's routed database and its floorplan database. The top has no routed database, so its figures
+come from run 17's database at the end of global route, with parasitics estimated from its global routes, and will
+change with routing.
 
 =====================================  =================================  =========================================
-Figure                                 Partition, run 14 (routed)         Top, run 15 (after the clock tree)
+Figure                                 Partition, run 16 (routed)         Top, run 17 (global route)
 =====================================  =================================  =========================================
 utilization at the start               55.6% (target 56%)
-utilization, final                     64.5%, 67.4% with the padding      81.2% of the core with partitions and
-                                                                          SRAMs; 51.0% of the core beside the
-                                                                          partitions (52.4% with the padding)
+utilization, final                     64.6%, 67.4% with the padding      82.0% of the core with partitions and
+                                                                          SRAMs; 53.2% of the core beside the
+                                                                          partitions (54.6% with the padding)
 outline and aspect ratio               138.132 x 72.36 um                 222.156 x 297.72 um, 1.340
                                                                           (target 1.2 to 1.4)
 channels between partitions                                               3 of 1.944 um (limit 10 um)
-SLVT share of instances                18.1% of 33,145 (limit 28%)        17.4% of 39,448; 17.9% of the whole
-                                                                          block, 172,028 (limit 28%)
-standard cells, own                    33,145 (estimate about 26,000)     39,448 (estimate about 15,000)
-``core_clk`` insertion, mean at SS     273.0 ps, skew 48.6 ps             565.5 ps, skew 107.4 ps
-``core_clk`` insertion, mean at FF     135.1 ps, skew 35.0 ps             291.3 ps, skew 60.1 ps
-``hclk`` insertion, mean at SS                                            339.0 ps, skew 30.1 ps
-``hclk`` insertion, mean at FF                                            164.3 ps, skew 24.4 ps
+SLVT share of instances                18.1% of 33,185 (limit 28%)        16.8% of 41,285; 17.8% of the whole
+                                                                          block, 174,025 (limit 28%)
+standard cells, own                    33,185 (estimate about 26,000)     41,285 (estimate about 15,000)
+``core_clk`` insertion, mean at SS     276.1 ps, skew 45.6 ps             555.2 ps, skew 111.3 ps
+``core_clk`` insertion, mean at FF     136.5 ps, skew 35.3 ps             291.7 ps, skew 82.5 ps
+``hclk`` insertion, mean at SS                                            332.6 ps, skew 28.7 ps
+``hclk`` insertion, mean at FF                                            162.4 ps, skew 26.4 ps
 =====================================  =================================  =========================================
 
 The cell counts leave out fill, decap and tap cells and include the clock tree and the hold buffers (1,746 added
-after the tree in run 14's partition, 3,213 in run 15's top), which the specification's estimates do not hold. The
-whole block has 172,028 standard cells against the specification's estimate of about 119,000. The clock figures of
+after the tree in run 16's partition, 2,508 after the tree and 642 at global route in run 17's top), which the
+specification's estimates do not hold. The whole block has 174,025 standard cells against the specification's
+estimate of about 119,000. The top's report read run 16's final timing views of the partition. The clock figures of
 each level count its own registers only. The figures across the hierarchy are under Clocks.
 
 Known misses
@@ -350,17 +355,19 @@ top grid and macros         run 10: the partitions' VSS pins were cut off from t
 top IR drop                 run 10: 5.25% on VDD against 2.5%. 2.14% and 1.90% with the present mesh on run
                             10's re-gridded database; not yet in a routed run.
 top electrical              run 10, fill only: slew over 0.32 ns at 68 pins at SS.
-top slack                   run 10, no ECO round: setup -13.2 ps at SS, hold -9.0 ps at FF.
+top slack                   run 10, no ECO round: setup -13.2 ps at SS, hold -9.0 ps at FF. Run 17 at global
+                            route, in the flow: setup -16.5 ps at SS, hold +0.7 ps at FF.
 top routing                 run 10: 13 router violations at the partitions' east edge; the output pins are now
                             level with the partition pins, not yet routed.
 top constraints             run 10: the scan outputs had no budget in functional mode; mended and passed in a
                             partial signoff run, not yet in a full run.
 top crossings, structure    run 10: missing entries, now written and passed in partial signoff runs.
-top levels                  the top's levels check has not run on run 14's signed-off partition.
+top levels                  the top's levels check has not run on run 16's signed-off partition.
 top layout, DRC, LVS        run 10: routed with fill only; the GDS and the database differed in 198,838 cells
                             through the stream rule, since mended; LVS found VSS open (see grid).
-technology rules            run 14 partition: the clock-layer rule is not met (692 clock wires off M5/M6);
-                            padding and kept-free M7 tracks 0. Run 10 top: clock-layer rule not met.
+technology rules            run 16 partition: the clock-layer rule is not met (662 clock wires off M5/M6, 31
+                            of them over 1 um); padding and kept-free M7 tracks 0. Run 10 top: clock-layer rule
+                            not met.
 flat timing                 run 10: setup -34.0 ps at SS across a partition boundary, hold -21.8 ps at FF;
                             routed netlists not yet timed since.
 flat timing of clock gates  a fault of OpenSTA 3.1.0 with the ICG's test enable held at 1, worked around by
