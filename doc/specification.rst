@@ -155,6 +155,12 @@ checksum, ECC and DBN, and writes each sample as a 39-bit entry into the audio b
 SRAMs (inputs 0 to 7 and 8 to 15), with a ring of 16 samples for each of the 256 channels. After each write the top
 sends a write note to all four partitions.
 
+The de-embedders do not read the input registers directly, because those stay by the partitions' bus, too far away
+for the flag compares to reach the de-embedder's clock gate enables in the same cycle. The audio buffer registers each
+input's C word, valid and tag beside its de-embedder, and delays the arrival stamp with them. Every entry and stamp
+is the same as without this stage. Each write comes one cycle later, still inside the 768 cycles in which a lane
+must write its sample set (`Audio buffer`_).
+
 Each output has ``FADE_GROUPS`` fade lanes. A lane reads every new-source sample of its group and, during a fade,
 the paired old-source sample from the audio buffer, forms the crossfaded sample and writes it into the output's
 256x32 FIFO. A new selection never arms while the output's fade runs, so a fade always ends before the next starts.

@@ -19,6 +19,10 @@ module audio_buffer (
 );
 
   logic [15:0]  cycle_count;
+  logic [159:0] deembed_word;
+  logic [15:0]  deembed_valid;
+  logic [31:0]  deembed_sub;
+  logic [9:0]   deembed_stamp;
   logic [15:0]  write_valid;
   logic [63:0]  write_channel;
   logic [63:0]  write_index;
@@ -57,16 +61,36 @@ module audio_buffer (
     end
   end
 
+  // Register the de-embedders' inputs
+  // The input registers stay by the partitions' bus, too far away for the flag compares to reach the clock gate
+  // enables in the same cycle. The stamp is delayed with the words, so every entry is unchanged and only its
+  // write moves one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deembed_valid <= '0;
+    end else begin
+      deembed_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      deembed_word[10 * n +: 10] <= in_data[20 * n +: 10];
+    end
+    deembed_sub <= in_sub;
+    deembed_stamp <= cycle_count[15:6];
+  end
+
   // De-embedders
   for (i = 0; i < 16; i++) begin : g_input
     deembedder u_deembedder (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .in_word       (in_data[20 * i +: 10]),
-      .in_valid      (in_valid[i]),
-      .in_sub        (in_sub[2 * i +: 2]),
-      .stamp         (cycle_count[15:6]),
+      .in_word       (deembed_word[10 * i +: 10]),
+      .in_valid      (deembed_valid[i]),
+      .in_sub        (deembed_sub[2 * i +: 2]),
+      .stamp         (deembed_stamp),
       .write_valid   (write_valid[i]),
       .write_channel (write_channel[4 * i +: 4]),
       .write_index   (write_index[4 * i +: 4]),
