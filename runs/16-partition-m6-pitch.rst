@@ -23,9 +23,24 @@ longer than 1 um                            71          31
 ==========================================  ==========  ==========
 
 The report's sample at the 1 um bound names the delay chain that the tree builder puts ahead of the register tree
-(``delaynet_1_core_clk``, four M4 wires of 7.7 to 13.5 um), which follows its global-route guides on M4. The wires
-between 0.2 and 1 um (0.22 to 0.89 um on M3 and M4 in the report's sample) were not traced further in this run. The
-rule is not met.
+(``delaynet_1_core_clk``, four M4 wires of 7.7 to 13.5 um), which follows its global-route guides on M4. A probe read
+every one of the 662 wires against the pins of its own net:
+
+=====================================  =======  =========  =========
+Wire off M5/M6, over 0.2 um            Touches  Within      Farther
+                                       a pin    0.5 um
+=====================================  =======  =========  =========
+M2, horizontal                         36       107        0
+M3, vertical                           186      63         0
+M4, horizontal                         129      131        10
+=====================================  =======  =========  =========
+
+So 652 of the 662 are the router's way into or out of a cell pin, not trunk wiring: a vertical M3 piece of a few
+tenths of a micron leaving a buffer's input pin, or an M4 or M2 jog of up to 1.5 um beside it. The first nets that
+the probe listed are short trunks from a clock gate to the buffers beside it (the CRC and ANC banks'
+``bank_clock``), where the two pins stand less than a micron apart and any route up to M5 and down again needs such
+pieces. The rule is not met. What keeps the via stack from going straight up at the pin (neighbouring pins, rails or
+other nets' wires) was not traced in this run.
 
 Detailed route and signoff
 --------------------------
