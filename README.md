@@ -8,94 +8,90 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 10 and the routed partition of run 14. At the top, the four partitions are
+The pictures are the routed top of run 10 and the routed partition of run 16. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The partition is **signed off**; the top is **not**. The RTL is frozen (see the specification, section RTL freeze)
-and the outline is fixed at 222.156 x 297.72 um, which the top is now built at.
+The partition is **signed off**; the top is **not**. The outline is fixed at 222.156 x 297.72 um, which the top is
+built at. The RTL is frozen (see the specification, section RTL freeze), with one change after freeze: the
+de-embedders register their inputs beside them (commit 238658c), for the top's worst setup path.
 
-The partition of record is run 14's, built from an empty folder: `signoff run --record` gave SIGNOFF PASS with 28
-checks passed, with setup +27.1 ps at SS, hold +7.0 ps at FF, worst slew 0.248 ns, 0.262% of static IR drop, and DRC
-and LVS passing. Its scan chains are put in clock-leaf order after the tree, which cut hold buffers after the tree
-from 4,595 (run 11) to 1,746, and global route repairs slew after each round's hold buffers, so the routed database
-reached the ECO stage with no electrical miss and the ECO only filled. Detailed routing took 80 minutes. The ECO
-router's false start of about 270 M1/M2 spacing violations on a saved routed database came from the clock tree's
-non-default rule, whose double spacing a new router session applies to the tapered pin vias of those nets; the ECO
-now holds that spacing at the layers' own while it routes, and a round forced on run 14's database routed to no
-violation in three passes (17, 1, 0). The partition's abstract is written from its grid database, with the whole
-outline as an obstruction up to M6, so it no longer changes with the routes.
+The partition of record is run 16's, with the M6 straps at 5.13 um: `signoff run --record` gave SIGNOFF PASS with 28
+checks passed, with setup +18.8 ps at SS (the output budget at `stat_overflow[3]`), hold +7.9 ps at FF, worst slew
+0.236 ns, 0.250% of static IR drop, and DRC and LVS passing. Detailed routing took 82 minutes to no violation and
+the ECO stage found nothing to repair. Its hand-off views are built and read back (`make handoff-part`, manifest in
+`runs/16-partition-handoff.rst`).
 
-The top (run 15) is built at the frozen outline on run 14's abstract and early timing views. Its first global route
-reached no overflow after 1 h 56 min, and the stage's repair rounds were still running when this was landed. Every
-partition pin now lies on the top's track grid (none did before), and hold repair after the tree added 3,213 buffers
-(8.1% of the cells; run 12 stopped at the 20% limit with 8,516). The top's last routed build is still run 10's,
-whose first full `signoff` run failed; its layout faults (GDS stream, VSS straps on M7, output jogs) are mended in
-the flow but not yet in a full run. The open items are listed below and in `signoff/pending`.
+The top is rebuilt on run 16's abstract. In run 17 the clock trees keep double spacing on their root nets only,
+which took the first global route from 1 h 56 min and 117 congestion iterations (run 15) to 19 minutes and 27, and
+the whole global-route stage to 81 minutes; hold repair is back at OpenROAD's 20% cap, with 2,508 buffers after the
+tree. Its global route ended at -16.5 ps, on a path from a stream input register across 220 um of wire into a
+de-embedder's clock-gate enable, which the RTL change above cuts with a register stage. Run 18 is the top on that
+RTL: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after 84 minutes when this was
+landed, with the overflow again over the east SRAM's south end. Run 17's detailed route, started to measure the
+router's passes on the old RTL, had 2,076 violations after three passes and 143 minutes on twelve threads. The top's
+last routed build that went through `signoff` is still run 10. The open items are listed below and in
+`signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +27.1 ps at SS (`signoff`), +36.8 ps in the flow's own extraction | run 14 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.0 ps worst at FF (`signoff`), +10.6 ps in the flow | run 14 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last routed build: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps; run 15 after the tree: +26.2 / +7.5 ps in the flow | run 10, run 15 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +18.8 ps at SS (`signoff`), +25.6 ps in the flow's own extraction | run 16 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.9 ps worst at FF (`signoff`), +9.3 ps in the flow | run 16 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last routed build: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps; run 18 in the flow: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after 84 minutes when this was landed, with the overflow again over the east SRAM's south end_SHORT | run 10, run 18 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.4% top after the tree | run 14, run 15 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 15 |
-| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.5% routed; die 9,995 um2 against 9,996 | run 14 |
-| Channels between partitions | at most 10 um | 1.944 um | run 15 |
-| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 692 clock trunk wires over the 0.2 um of a pin drop (71 over 1 um), not met; top: padding 0, kept-free M7 tracks 0, clock layers 551 at the 1 um bound, not met | run 14, run 10 |
-| Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.262% (27.9 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 14, run 10, run 12 |
-| DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 14, run 10, run 12 |
-| Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis | runs 01 and 06 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.5% top after the tree | run 16, run 18 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 18 |
+| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.6% routed; die 9,995 um2 against 9,996 | run 16 |
+| Channels between partitions | at most 10 um | 1.944 um | run 18 |
+| Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 662 wires off M5/M6 over the 0.2 um of a pin drop (31 over 1 um), 652 of them within 0.5 um of a pin, not met; top: padding 0, kept-free M7 tracks 0, clock layers 551 at the 1 um bound, not met | run 16, run 10 |
+| Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.250% (28.0 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 16, run 10, run 12 |
+| DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 16, run 10, run 12 |
+| Cells | about 26,000 per partition, 15,000 top | 29,656 and 33,752 after synthesis; 33,185 standard cells in the routed partition, 41,285 at the top after global route | runs 01, 06, 16 and 17 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
-top on commit 60021f1 to global routing, run 14 the partition on commit b078017 (ECO stage of eff0e28), and run 15
-the top on commit 742519a. Run 14's signoff figures are those of its last `--record` run, on commit 101403a with the
-merged bench. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on
-three cores at each level for commit 8599480, not from CI: all seven bench runs pass at both levels; at the top 30
-of 30 mutants over all modules and 19 of 20 in control logic are caught, in the partition 28 of 30 and 20 of 20;
-line and branch coverage are 99.7% and 99.6% from the top's bench and 99.5% and 99.3% from the partition's, with no
-exclusion.
+top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
+and run 18 the top on commit 238658c. Bench, coverage and mutant figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
+bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
+caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
+and 99.5% and 99.3% from the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; the partition, from synthesis to signoff;
-the project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
-simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta), each shown to fail on bad
-inputs; `make signoff`.
+coverage in CI; the constraints of both modes with their port budgets; the partition, from synthesis to signoff and
+its hand-off views; the project's own checks (floorplan and scan check, technology-rule report, scan shift
+simulation, four-state simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off
+read-back, pin map, clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
 
 What is open:
 
-- The top level. Run 15 is at global routing on the partition's early views. Its first global route took 1 h 56 min
-  to reach no overflow; the routing over the east SRAM, where only M6 runs horizontally, is the tightest. Its worst
-  path after the tree runs from an input register to a de-embedder's clock gate, which is clocked 193 ps before the
-  registers (+26.2 ps); stronger gates moved that clock by only 6 ps in a probe, so the enable logic is to be placed
-  beside its input registers or retimed. The partitions' final views put their registers about 14 ps earlier than the early views
-  the top was built for, which the ECO must absorb. Detailed routing took 290 minutes on twelve threads in run 10
-  and the ECO needed 21 GB; the pin grid is now aligned, but no run has yet measured the effect. In the partition a
-  forced ECO round's router took two passes of about 35 minutes over the whole block on four threads, so an ECO
-  round at the top will cost more than its few edits suggest. The top's last
+- The top level: detailed routing, ECO, fill, GDS and a full `signoff` run of run 18. Run 17's detailed route still
+  had 2,076 violations after three passes (143 minutes), and run 18's first global route did not settle within 84
+  minutes; the routing capacity over the east SRAM's south end, where M6 is the only horizontal layer, is the cause
+  to work on first (see run 18's record). Run 10's detailed route took 290 minutes on twelve threads and its ECO
+  needed 21 GB; the partition pins now lie on the top's tracks and the global route is no longer congested, but the
+  effect on the whole detailed route is not yet measured. The partitions' final views put their registers about 14
+  ps earlier than the early views that the top is built for (run 15), which the ECO must absorb. The top's last
   signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations
   at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is
   written and passed in `--only` runs.
-- Hold-buffer limit: the top's settings still let hold repair add 30% of the instances, which run 15 did not need
-  (8.1%); it is to be set back to OpenROAD's 20% at the next rebuild of the top's clock tree.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary and hold -21.8 ps at FF
   inside the top. The 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
   each partition's `rst_q`) took only `core_rst_n`, through the reset bypass, and the shift constraints left that
   port unclocked. It is now a `core_clk` input in shift mode, with the scan inputs' budget, and the synthesized
   netlists of both levels, timed flat in sta, have no unconstrained endpoint in either mode (not yet run on routed
   netlists). The top's scan shift passed on its final netlist (9 chains, 26,624 flops).
-- The technology rule on clock layers: 692 clock trunk wires off M5/M6 in run 14's partition (71 over 1 um, 53 of
-  them on M4) and 551 at run 10's top. The global route already puts trunk guides on M2 to M4 for about ten nets,
-  often beside a strap pair that fills its gcell row on M6. An M6 strap pitch of whole gcells (5.13 um) cut those
-  guides from 10 nets to 3 at global route in a probe, which is to go into the next partition build; see run 14's
-  record.
+- The technology rule on clock layers: 662 wires off M5/M6 in run 16's partition (31 over 1 um, against 692 and 71
+  at the old M6 pitch) and 551 at run 10's top. 652 of the partition's 662 lie within 0.5 um of a pin of their own
+  net: they are the router's way into and out of the cells' pins (a vertical M3 piece leaving an input pin, an M4 or
+  M2 jog beside it), often on short trunks from a clock gate to the buffers next to it. What keeps the via stack
+  from going straight up at those pins is not yet traced.
+- Release 1.0 (`signoff run --release` at both levels and a `make signoff` from a fresh clone) waits for the top.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the seven
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
@@ -150,14 +146,14 @@ checks take most of it (the top's mutants 574 s, the partition's 360 s).
 ## Hand-off
 
 `make handoff-part` builds the partition's hand-off set in `build/handoff/xpt_partition/` from its routed results in
-`build/xpt_partition/` (run 16, whose manifest is `runs/16-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without
-physical cells, the SDC of the func and shift modes (the project's SDC read on the routed database and written out
-whole by OpenSTA's `write_sdc`), and the scan chains. It then reads the views back in OpenROAD, Yosys and sta, checks
-the netlists' and the Liberty's ports against the LEF, and holds each Liberty arc at the ports to signoff's slack at
-its corner within 10 ps, before it writes a manifest of every file with its run, commit and SHA-256.
-`make handoff-top` builds the top's set with its own abstract and Liberty, but the top's set is not built yet: the
-top has no routed database, so the target stops on the missing `build/muhabura_xpt/final.odb`. `tests/handoff.sh`
-shows each read-back check failing on a broken view.
+`build/xpt_partition/` (run 16, whose manifest is `runs/16-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF
+at SS, TT and FF, the netlist with and without physical cells, the SDC of the func and shift modes (the project's
+SDC read on the routed database and written out whole by OpenSTA's `write_sdc`), and the scan chains. It then reads
+the views back in OpenROAD, Yosys and sta, checks the netlists' and the Liberty's ports against the LEF, and holds
+each Liberty arc at the ports to signoff's slack at its corner within 10 ps, before it writes a manifest of every
+file with its run, commit and SHA-256. `make handoff-top` builds the top's set with its own abstract and Liberty,
+but the top's set is not built yet: the top has no routed database, so the target stops on the missing
+`build/muhabura_xpt/final.odb`. `tests/handoff.sh` shows each read-back check failing on a broken view.
 
 ## Contents
 
