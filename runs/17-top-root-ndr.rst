@@ -86,10 +86,14 @@ Pass   Minutes     Violations  Most frequent (layer)
 0      41          17,031      M2 end-of-line keep-out 3,258, M2 recheck 2,490
 1      59          2,853       M3 metal spacing 586, M2 end-of-line keep-out 510
 2      43          2,076       M3 metal spacing 452, M2 end-of-line keep-out 378
+3      24          131
+4      6           50
+5      11          22
+6      6           4
 =====  ==========  ==========  =====================================================
 
-The router peaked at 24.3 GB. After three passes and 143 minutes it still had 2,076 violations, the largest groups
-M3 spacing (452) and M2 end-of-line keep-out (378), so the pin grid and the quieter global route have not yet made
-the top's detailed route short. The router does not say where its violations sit until it ends; the next top route
-should write its report after every pass (``detailed_route -drc_report_iter_step``) to find them. The run was still
-routing when this record was written.
+The router peaked at 24.3 GB. The first three passes took 143 minutes and left 2,076 violations, the largest groups
+M3 spacing (452) and M2 end-of-line keep-out (378); the next four went quickly, to 4 violations after 190 minutes in
+all, against run 10's 290. The first passes over the whole top remain the cost. The router does not say where its
+violations sit until it ends; the next top route should write its report after every pass (``detailed_route
+-drc_report_iter_step``) to find them. The run was still routing when this record was written.

@@ -24,10 +24,10 @@ audio read queue (``g_queue[3].u_queue``, +58.5 ps), and the next one from a new
 Global route
 ------------
 
-The first global route did not settle as run 17's did. After its first 50 congestion iterations (about 50
-minutes) it took the non-default rule off the root of ``core_clk`` and started 50 more, and it was still iterating
-after 84 minutes when this record was written (run 17: 27 iterations, 19 minutes). A probe routed this run's tree with
-three congestion iterations to see where the overflow sits:
+The first global route did not settle as run 17's did. After its first 50 congestion iterations (about 50 minutes)
+it took the non-default rule off the root of ``core_clk``, after 50 more off a de-embedder's slot clock, and it was
+still iterating after two hours when this record was written (run 17: 27 iterations, 19 minutes). A probe routed
+this run's tree with three congestion iterations to see where the overflow sits:
 
 =====================  =========  =========
 Overflow after three   Run 17     This run

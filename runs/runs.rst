@@ -27,8 +27,8 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 14    2026-12-21  b078017  xpt_partition  signoff      +27.1     0        +7.0         0          pass    65%; scan chains in clock-leaf order, 1,746 hold buffers; routed in 80 min; SIGNOFF PASS
 15    2026-12-21  742519a  muhabura_xpt   clock tree   +26.2     0        +7.5         0          no      81%; frozen outline, pins on the track grid, 3,213 hold buffers; global route still running
 16    2026-12-21  68a6a10  xpt_partition  signoff      +18.8     0        +7.9         0          pass    65%; M6 straps at 5.13 um; 662 clock wires off M5/M6 (692 in run 14); SIGNOFF PASS
-17    2026-12-21  68a6a10  muhabura_xpt   detail. rt.  -16.5     -36      +0.7         0          2,076   82%; root-only clock rule, global route 81 min; figures at global route; route unfinished (pass 2)
-18    2026-12-21  238658c  muhabura_xpt   clock tree   +58.5     0        +7.0         not ended  no      82%; de-embedder input registers; first global route still iterating after 84 min
+17    2026-12-21  68a6a10  muhabura_xpt   detail. rt.  -16.5     -36      +0.7         0          4       82%; root-only clock rule, global route 81 min; figures at global route; route unfinished (pass 6)
+18    2026-12-21  238658c  muhabura_xpt   clock tree   +58.5     0        +7.0         not ended  no      82%; de-embedder input registers; first global route still iterating after 2 h
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,

@@ -30,10 +30,10 @@ which took the first global route from 1 h 56 min and 117 congestion iterations 
 the whole global-route stage to 81 minutes; hold repair is back at OpenROAD's 20% cap, with 2,508 buffers after the
 tree. Its global route ended at -16.5 ps, on a path from a stream input register across 220 um of wire into a
 de-embedder's clock-gate enable, which the RTL change above cuts with a register stage. Run 18 is the top on that
-RTL: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after 84 minutes when this was
+RTL: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after two hours when this was
 landed, with the overflow again over the east SRAM's south end. Run 17's detailed route, started to measure the
-router's passes on the old RTL, had 2,076 violations after three passes and 143 minutes on twelve threads. The top's
-last routed build that went through `signoff` is still run 10. The open items are listed below and in
+router's passes on the old RTL, was down to 4 violations after seven passes and 190 minutes on twelve threads. The
+top's last routed build that went through `signoff` is still run 10. The open items are listed below and in
 `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
@@ -70,16 +70,15 @@ read-back, pin map, clock insertion across the hierarchy), each shown to fail on
 
 What is open:
 
-- The top level: detailed routing, ECO, fill, GDS and a full `signoff` run of run 18. Run 17's detailed route still
-  had 2,076 violations after three passes (143 minutes), and run 18's first global route did not settle within 84
-  minutes; the routing capacity over the east SRAM's south end, where M6 is the only horizontal layer, is the cause
-  to work on first (see run 18's record). Run 10's detailed route took 290 minutes on twelve threads and its ECO
-  needed 21 GB; the partition pins now lie on the top's tracks and the global route is no longer congested, but the
-  effect on the whole detailed route is not yet measured. The partitions' final views put their registers about 14
-  ps earlier than the early views that the top is built for (run 15), which the ECO must absorb. The top's last
-  signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations
-  at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is
-  written and passed in `--only` runs.
+- The top level: detailed routing, ECO, fill, GDS and a full `signoff` run of run 18. Run 17's detailed route, on
+  the old RTL, took 143 minutes for its first three passes (2,076 violations left) and was at 4 after seven passes
+  and 190 minutes, against run 10's 290 in all, and run 18's first global route did not settle within two hours; the
+  routing capacity over the east SRAM's south end, where M6 is the only horizontal layer, is the cause to work on
+  first (see run 18's record). Run 10's ECO needed 21 GB, and no ECO has run at the top since. The partitions' final
+  views put their registers about 14 ps earlier than the early views that the top is built for (run 15), which the
+  ECO must absorb. The top's last signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold
+  (-9.0 ps), routing (13 violations at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings,
+  structure and SDC configuration is written and passed in `--only` runs.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary and hold -21.8 ps at FF
   inside the top. The 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
   each partition's `rst_q`) took only `core_rst_n`, through the reset bypass, and the shift constraints left that
