@@ -24,7 +24,7 @@ time to no overflow                      not reached in 40 min  18 min 47 s
 =======================================  =====================  ====================
 
 The probe was stopped after 51 iterations. The whole stage, with its two repair rounds and the incremental routes
-after them, took 81 minutes (run 15: over 3 hours, unfinished at the end of that session). Its routing report::
+after them, took 81 minutes (run 15: over 3 hours, not finished). Its routing report::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              495356        123364           24.90%             0 /  0 /  0
