@@ -5,6 +5,8 @@ flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_BUILD     ?= build
 FLOW_THREADS   ?= 8
+# The top's stages run on a thread count of their own, because the detailed router's result depends on it
+TOP_THREADS    ?= 12
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 RTL_DIR        ?= $(CURDIR)/rtl
 RTL_FILES       = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -33,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_BUILD)/$(1))/orfs \
   LEVEL_DIR=$(abspath $(FLOW_BUILD)/$(1)) \
   RTL_DIR=$(RTL_DIR) \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$(if $(filter muhabura_xpt,$(1)),$(TOP_THREADS),$(FLOW_THREADS)) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # One of the project's stages, run by openroad -exit through ORFS, which sets the kit's variables

@@ -17,6 +17,15 @@ export HOLD_SLACK_MARGIN  = 10
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Per layer: over the SRAMs M1 to M4 are blocked, so M6 is the only horizontal layer there and M5 and M7 the only
+# vertical ones, and at 0.25 an M6 global-route cell over the east SRAM between two straps kept 2 tracks. Run 18's
+# first global route stalled there (148 overflow after three iterations at x 50 to 70 um, y 130 to 180 um, still
+# iterating after two hours). The adjustment keeps room for the via stacks down to cell pins, which M6 and M7 need
+# least: at 0 on M6 and M7 and 0.10 on M5 the same tree routed with no overflow in 13 iterations (148 s on six
+# threads). M2 and M3 get the partition's 0.45 and 0.35, because run 17's detailed route spent its first passes on
+# M2 and M3 (eolKeepOut, shorts and spacing: 11,200 of 17,031 violations after pass 0); the probe put 92,231 and
+# 237,044 of global-route demand there against 114,498 and 281,155 at 0.25.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M5 0.10 M6 0 M7 0
 # Detailed routing starts only from a global route within these slacks, in ps
 export ROUTE_SETUP_SLACK_LIMIT = -25
 export ROUTE_HOLD_SLACK_LIMIT  = -5
