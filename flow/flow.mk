@@ -181,14 +181,24 @@ $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	  $(TOP)/orfs/results/asap7/muhabura_xpt/base/1_2_yosys.v > $@
 	cp $(TOP)/orfs/logs/asap7/muhabura_xpt/base/1_2_yosys.log $(TOP)/1_synth.log
 
-# The top's stages up to detailed routing read the partition's abstract and its early timing views. A change in the
-# early views alone does not rerun them; the ECO and signoff read the final views.
+# The top's stages up to detailed routing read the partition's abstract and its final timing views, or with
+# TOP_PARTITION_VIEWS=early the views from the partition's global routes, which let the top start before the
+# partition is routed. The early views of run 16 put the partition's outputs 28.6 ps (SS) and 15.1 ps (FF) later
+# on average than its final views, and the top's tree, balanced to them, would leave the ECO those picoseconds of
+# hold to repair. A change in the views alone does not rerun these stages; the ECO and signoff read the final views.
+TOP_PARTITION_VIEWS ?= final
+ifeq ($(TOP_PARTITION_VIEWS),early)
 TOP_EARLY := PARTITION_LIB_STEM=xpt_partition_early
+TOP_VIEW_LIBS := $(PART_EARLY_LIBS)
+else
+TOP_EARLY := PARTITION_LIB_STEM=xpt_partition
+TOP_VIEW_LIBS := $(PART_LIBS)
+endif
 
 $(eval $(call stage_inputs,$(TOP),floorplan,$(TOP)/1_synth.v $(PART_LEF) \
   $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl \
   flow/muhabura_xpt/config.mk $(TOP_SDC)))
-$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs | $(PART_EARLY_LIBS)
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs | $(TOP_VIEW_LIBS)
 	$(call run_stage,muhabura_xpt,floorplan,2_floorplan,$(TOP_EARLY))
 
 $(eval $(call stage_inputs,$(TOP),tech_rules,$(TOP)/2_floorplan.odb $(FLOW_SCRIPTS)/tech_rules.tcl \
