@@ -42,6 +42,27 @@ the probe listed are short trunks from a clock gate to the buffers beside it (th
 pieces. The rule is not met. What keeps the via stack from going straight up at the pin (neighbouring pins, rails or
 other nets' wires) was not traced in this run.
 
+A later probe on the same routed database (session of commit 54c278f) grouped the 260 clock nets above the leaf
+drivers by the span of their pins. Only 15 have no piece off M5/M6 over 0.2 um:
+
+==================  ====  =================  ============================  ===========
+Span of the pins    Nets  Nets with a piece  Of those, with no M5/M6 wire  Pieces over
+                          over 0.2 um                                      0.2 um
+==================  ====  =================  ============================  ===========
+under 1 um          77    77                 76                            132
+1 to 3 um           25    23                 13                            61
+3 to 10 um          61    53                 0                             119
+10 um and more      97    92                 0                             350
+==================  ====  =================  ============================  ===========
+
+So two causes stand behind the count. Of the 102 nets whose pins span under 3 um, 88 run from a clock gate to the
+one BUFx12f that the tree builder puts beside it as the root of the gated branch. They lie within one or two
+global-route cells and get no guide on M5/M6, so the detailed
+router connects them on M2 to M4 (193 pieces). On the longer nets the trunk is on M5/M6 and the pieces sit at the
+pins (469), where the router takes the via stack up over a jog. The first needs those buffers placed at their sinks'
+centre, or the gate driving its leaf buffers directly; the second needs the pins' access points traced, which this
+probe did not do.
+
 Detailed route and signoff
 --------------------------
 

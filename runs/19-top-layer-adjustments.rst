@@ -1,0 +1,85 @@
+Top with global-route adjustments per layer, on the partition's final views
+==========================================================================
+
+The top was built again from its clock-tree stage with the flow of commit 54c278f (layer adjustments of commit
+4165a58, views of 54c278f), on twelve threads, from run 18's placement (commit 238658c's RTL, the de-embedders' input registers). Two
+things changed against run 18: the global-route adjustments per layer, and the partition's timing views that the
+stages up to detailed routing read (the final views of run 16 in place of its early views).
+
+Global-route capacity over the SRAMs
+------------------------------------
+
+Run 18's first global route did not settle (see its record): the overflow sat over the south end of the east SRAM,
+where M1 to M4 are blocked, M6 is the only horizontal layer, and at the uniform adjustment of 0.25 a global-route
+cell between two M6 straps kept 2 tracks (the probe's congestion report: ``capacity:2 usage:3`` at y 180.7 um). The
+adjustment keeps room for the via stacks down to the cells' pins, which M6 and M7 need least. Five probes routed run
+18's clock-tree database with the same script as the stage's first global route (up to 50 congestion iterations,
+overflow allowed so that each reports), on four or six threads:
+
+=====  ==========================================  ==========  ======  ========  =========  =========
+Probe  Adjustments (0.25 on every other layer)     Iterations  Time    Overflow  M2 / M3    Wire
+                                                                                  demand     length
+=====  ==========================================  ==========  ======  ========  =========  =========
+A      M5 0.15, M6 0.10, M7 0.10                   15          230 s   0         114,498    554,721
+                                                                                  / 281,155  um
+B      M5 0.10, M6 0, M7 0                         10          122 s   0         108,584    535,683
+                                                                                  / 267,190  um
+C      M2 0.40, M3 0.30, M5 0.15, M6 0.05, M7 0.05 17          276 s   0         105,214    565,937
+                                                                                  / 272,611  um
+D      M2 0.45, M3 0.35, M5 0.10, M6 0, M7 0       13          148 s   0         92,231     548,953
+                                                                                  / 237,044  um
+E      M2 0.40, M3 0.30, M5 0.10, M6 0.05, M7 0.05 16          231 s   0         103,498    561,685
+                                                                                  / 270,428  um
+=====  ==========================================  ==========  ======  ========  =========  =========
+
+Every probe cleared the overflow that run 18's uniform 0.25 did not clear in two hours, so the capacity over the
+SRAMs was the cause. D is the flow's setting now: it settles almost as fast as B and takes a fifth of the demand off
+M2 and M3, where run 17's detailed route spent its first passes (after pass 0: 3,258 eolKeepOut, 2,490 recheck and
+1,203 short violations on M2; 1,760 recheck and 1,367 spacing on M3; 11,200 of 17,031 on the two layers). The same
+M2 and M3 values had cost run 12 -67.7 ps of setup at global route, on paths into the de-embedders' clock gates that
+commit 238658c has since cut with a register stage; this run shows what they cost now.
+
+Partition views
+---------------
+
+Run 16's early views, written from its global routes, put the partition's outputs 28.6 ps (SS) and 15.1 ps (FF)
+later on average than its final views, and its clock tree 10.0 ps (SS) longer. The top's stages up to detailed
+routing had read the early views, so that the top could start before the partition was routed; a tree balanced to
+them leaves the ECO that much hold at the partition boundary. The final views of record exist, so the top now reads
+them from the floorplan on (``TOP_PARTITION_VIEWS=early`` keeps the early start).
+
+After the tree
+--------------
+
+=============================  ====================  =====================
+Figure (flow, after the tree)  Run 18                This run
+=============================  ====================  =====================
+setup at SS / hold at FF       +58.5 / +7.0 ps       +20.8 / +6.0 ps
+core_clk at SS, registers      499 to 580 ps         482.6 to 564.1 ps
+hold buffers                   2,825 (1,174 ends)    2,739 (1,137 ends)
+SLVT share                     17.5%                 17.6%
+=============================  ====================  =====================
+
+Global route
+------------
+
+The first global route settled in 11 congestion iterations, and the whole stage (the route, the repairs and their
+incremental routes) took 22.1 minutes:
+
+=============================  ======================  ======================
+Figure (flow, global route)    Run 17                  This run
+=============================  ======================  ======================
+first global route             18:47 min, 27 iter.     about 4 min, 11 iter.
+whole stage                    81 min                  22.1 min
+overflow                       0                       0
+setup at SS / hold at FF       -16.5 / +0.7 ps         +11.1 / +6.2 ps
+repair buffers (design)        not recorded            1,057 on 611 nets
+hold buffers in the stage      not recorded            313
+wire length                    not recorded            549,442 um
+=============================  ======================  ======================
+
+Demand after the stage: M2 26.2%, M3 42.5%, M4 19.1%, M5 33.7%, M6 16.5%, M7 15.8% of the adjusted resource. The
+worst setup path now runs inside an audio read queue (``g_queue[3].u_queue/g_entry[3].address[11]`` to its
+``count[1]``, +11.1 ps), and the next one outside the queues from a de-embedder input register
+(``deembed_sub[24]``) to a slot gate (+61.0 ps). The layout picture at global route is
+``runs/muhabura_xpt_groute.png``.
