@@ -85,5 +85,12 @@ power on the workload            27.9 mW               28.0 mW
 The worst setup path is now the output budget at ``stat_overflow[3]`` (+18.8 ps); the worst internal path is
 +22.6 ps. The flow's own extraction gave +25.6 ps and +9.3 ps after the ECO stage.
 
+A later ``signoff run signoff/xpt_partition.toml --release`` on the same build (commit 8a76cbc, with the top's
+detailed route on twelve of the machine's fifteen cores) gave the same figures and passed the release bars::
+
+    SIGNOFF PASS xpt_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run with this run's recorded figures (19 of 19 items).
+
 .. image:: xpt_partition_route.png
    :width: 640
