@@ -83,3 +83,30 @@ worst setup path now runs inside an audio read queue (``g_queue[3].u_queue/g_ent
 ``count[1]``, +11.1 ps), and the next one outside the queues from a de-embedder input register
 (``deembed_sub[24]``) to a slot gate (+61.0 ps). The layout picture at global route is
 ``runs/muhabura_xpt_groute.png``.
+
+Detailed route
+--------------
+
+The detailed route took 189.9 minutes on twelve threads to no violation and no antenna violation, with a peak of
+25.2 GB. Run 17 (uniform 0.25, old RTL, same thread count) had taken about 200 minutes to reach 2 violations after
+seven passes and was stopped there.
+
+=====  ===========================  ===========================
+Pass   Run 17: violations, time     This run: violations, time
+=====  ===========================  ===========================
+0      17,031, 41.4 min             13,314, 37.8 min
+1      2,853, 59.1 min              2,005, 58.9 min
+2      2,076, 43 min                1,679, 37.4 min
+3      131, 24 min                  170, 27.3 min
+4      50, 6 min                    69, 9.3 min
+5      22, 11 min                   13
+6      4, 6 min                     2 (passes 6 to 23, about 15 min in all)
+24                                  0
+=====  ===========================  ===========================
+
+After pass 0, M2 still held 2,541 eolKeepOut and 2,107 recheck violations, and M3 1,292 recheck and 834 spacing
+ones, so the reservation on M2 and M3 cut the first passes' violations by a fifth but not their time: passes 0 to
+2 took 134 minutes against 143. With M6 and M7 at 0, the upper layers had more of the early violations (M5 to M7 with
+their vias: 2,584 after pass 0 against run 17's 1,673), and they were gone by pass 3. The router's time goes to the first three passes over the
+standard-cell area (about 25 CPU hours of the 30.6), which this run did not locate further, since the route stage
+writes no report for each pass.
