@@ -110,3 +110,25 @@ ones, so the reservation on M2 and M3 cut the first passes' violations by a fift
 their vias: 2,584 after pass 0 against run 17's 1,673), and they were gone by pass 3. The router's time goes to the first three passes over the
 standard-cell area (about 25 CPU hours of the 30.6), which this run did not locate further, since the route stage
 writes no report for each pass.
+
+ECO
+---
+
+The ECO stage read the route stage's extraction of the detailed routes. Before its round the flow timed:
+
+=============================  ======================  ======================
+Figure (flow)                  Global route            Extracted routes
+=============================  ======================  ======================
+setup at SS                    +11.1 ps                -13.9 ps (1 endpoint)
+hold at FF                     +6.2 ps                 -12.5 ps (171 ends, TNS -253.6 ps)
+slew over 0.32 ns              0 pins                  31 pins
+core_clk at SS, registers      483.7 to 563.0 ps       476.7 to 553.9 ps
+=============================  ======================  ======================
+
+The setup path is the same audio read queue path as at global route (``g_entry[3].address[11]`` to ``count[1]``).
+The worst hold paths run from the stream inputs to the top's input registers (``sdi_in_sub[30]`` to
+``in_sub[30]``, -12.5 ps), and the slew misses sit on one de-embedder's nets (``g_input[15]``, up to 320.6 ps
+against 320 ps). The round upsized 16 drivers in three steps until no slew miss was left, added 4 repair buffers and
+194 hold buffers, and resized 2 cells for the setup path. Its detailed route of the 236 nets that the round touched
+ran a full pass over the die (39.7 minutes, 7.6 CPU hours, 577 violations) before its repair passes, so the ECO's
+router costs about as much as a pass of the full route, however small the change.

@@ -25,28 +25,28 @@ checks passed, with setup +18.8 ps at SS (the output budget at `stat_overflow[3]
 the ECO stage found nothing to repair. Its hand-off views are built and read back (`make handoff-part`, manifest in
 `runs/16-partition-handoff.rst`).
 
-The top is rebuilt on run 16's abstract. In run 17 the clock trees keep double spacing on their root nets only,
-which took the first global route from 1 h 56 min and 117 congestion iterations (run 15) to 19 minutes and 27, and
-the whole global-route stage to 81 minutes; hold repair is back at OpenROAD's 20% cap, with 2,508 buffers after the
-tree. Its global route ended at -16.5 ps, on a path from a stream input register across 220 um of wire into a
-de-embedder's clock-gate enable, which the RTL change above cuts with a register stage. Run 18 is the top on that
-RTL: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after two hours when this was
-landed, with the overflow again over the east SRAM's south end. Run 17's detailed route, started to measure the
-router's passes on the old RTL, was down to 4 violations after seven passes and 190 minutes on twelve threads. The
-top's last routed build that went through `signoff` is still run 10. The open items are listed below and in
-`signoff/pending`.
+The top of record is now run 19 (commit 238658c's RTL, flow of commit 54c278f), built on run 16's abstract and,
+from this run on, on its final timing views. Global-route adjustments per layer (M2 0.45, M3 0.35, M5 0.10, M6 and
+M7 0) cleared the overflow over the east SRAM, where M6 is the only horizontal layer, that had kept run 18's first
+global route iterating for two hours: the first global route settled in 11 iterations and the whole stage took 22
+minutes, at +11.1 ps of setup and +6.2 ps of hold. The detailed route reached 0 violations in 190 minutes on twelve
+threads (peak 25.2 GB). On its extraction the ECO stage found setup -13.9 ps (1 endpoint), hold -12.5 ps (171
+endpoints) and 31 slew violations, repaired them with 194 hold buffers, 16 upsized drivers and 4 repair buffers, and
+its detailed route of the 236 changed nets took a full pass (40 minutes, 577 violations) before its repair passes.
+Fill, GDS and the top's `signoff` run come after it; the top's last build that went through `signoff` is still run
+10. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition | 941 ps at SS, 5% OCV | met: +18.8 ps at SS (`signoff`), +25.6 ps in the flow's own extraction | run 16 |
 | Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.9 ps worst at FF (`signoff`), +9.3 ps in the flow | run 16 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last routed build: setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints) in `signoff`; flat in sta -34.0 ps and -21.8 ps; run 18 in the flow: +58.5 / +7.0 ps after the tree, and its first global route was still iterating after 84 minutes when this was landed, with the overflow again over the east SRAM's south end_SHORT | run 10, run 18 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last build through `signoff` (run 10): setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints); flat in sta -34.0 ps and -21.8 ps. Run 19 in the flow: +11.1 / +6.2 ps at global route, -13.9 / -12.5 ps on the extracted detailed routes before the ECO round | run 10, run 19 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.5% top after the tree | run 16, run 18 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 18 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 16.9% top, routed before the ECO | run 16, run 19 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 19 |
 | Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.6% routed; die 9,995 um2 against 9,996 | run 16 |
-| Channels between partitions | at most 10 um | 1.944 um | run 18 |
+| Channels between partitions | at most 10 um | 1.944 um | run 19 |
 | Technology rules | 0 violations each | partition: padding 0, kept-free M7 tracks 0, clock layers 662 wires off M5/M6 over the 0.2 um of a pin drop (31 over 1 um), 652 of them within 0.5 um of a pin, not met; top: padding 0, kept-free M7 tracks 0, clock layers 551 at the 1 um bound, not met | run 16, run 10 |
 | Static IR drop | 0.5% partition, 2.5% top | partition: met, 0.250% (28.0 mW on the workload); top: not met in run 10 (5.25% on VDD, VSS not in one piece), 1.95% and 1.74% on run 10's database with the new grid (`ir` check alone) | run 16, run 10, run 12 |
 | DRC and LVS | no error beyond a stock block's | partition: both pass; top: run 10's GDS failed both (cells misplaced by the stream), its DEF streamed again passed DRC, and LVS but for the open VSS | run 16, run 10, run 12 |
@@ -55,7 +55,7 @@ top's last routed build that went through `signoff` is still run 10. The open it
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
 top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
-and run 18 the top on commit 238658c. Bench, coverage and mutant figures come from `signoff run --only
+run 18 the top on commit 238658c, and run 19 the top on that RTL with the flow of commit 54c278f. Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
 bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
@@ -70,15 +70,13 @@ read-back, pin map, clock insertion across the hierarchy), each shown to fail on
 
 What is open:
 
-- The top level: detailed routing, ECO, fill, GDS and a full `signoff` run of run 18. Run 17's detailed route, on
-  the old RTL, took 143 minutes for its first three passes (2,076 violations left) and was at 4 after seven passes
-  and 190 minutes, against run 10's 290 in all, and run 18's first global route did not settle within two hours; the
-  routing capacity over the east SRAM's south end, where M6 is the only horizontal layer, is the cause to work on
-  first (see run 18's record). Run 10's ECO needed 21 GB, and no ECO has run at the top since. The partitions' final
-  views put their registers about 14 ps earlier than the early views that the top is built for (run 15), which the
-  ECO must absorb. The top's last signoff run (run 10, fill only) failed on slew (68 pins), setup (-13.2 ps), hold
-  (-9.0 ps), routing (13 violations at the partitions' east edge), grid, IR, DRC, LVS and levels; its crossings,
-  structure and SDC configuration is written and passed in `--only` runs.
+- The top level: the ECO round, fill, GDS and a full `signoff` run of run 19. Its detailed route took 190 minutes
+  and the ECO's detailed route of 236 changed nets another full pass (40 minutes), so the three hours that detailed
+  route, ECO and signoff should take together are not met; the router's first three passes (134 minutes) are spent
+  on M2 and M3 over the standard-cell area, which is not located further. The top's last signoff run (run 10, fill
+  only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations at the partitions' east
+  edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is written and passed in
+  `--only` runs.
 - Flat timing of run 10 (own script, sta): setup -34.0 ps at SS across a partition boundary and hold -21.8 ps at FF
   inside the top. The 5 unconstrained endpoints in shift mode (the D pins of `u_config_crossing/in_reset` and of
   each partition's `rst_q`) took only `core_rst_n`, through the reset bypass, and the shift constraints left that
@@ -88,9 +86,12 @@ What is open:
 - The technology rule on clock layers: 662 wires off M5/M6 in run 16's partition (31 over 1 um, against 692 and 71
   at the old M6 pitch) and 551 at run 10's top. 652 of the partition's 662 lie within 0.5 um of a pin of their own
   net: they are the router's way into and out of the cells' pins (a vertical M3 piece leaving an input pin, an M4 or
-  M2 jog beside it), often on short trunks from a clock gate to the buffers next to it. What keeps the via stack
-  from going straight up at those pins is not yet traced.
-- Release 1.0 (`signoff run --release` at both levels and a `make signoff` from a fresh clone) waits for the top.
+  M2 jog beside it). Grouped by net, 88 of the pieces' nets run from a clock gate to the one buffer that the tree
+  builder puts beside it, lie within one or two global-route cells and get no M5/M6 wire at all (193 pieces on the
+  nets under 3 um); on the longer nets the trunk is on M5/M6 and 469 pieces sit at the pins (see run 16's record).
+  What keeps the via stack from going straight up at those pins is not yet traced.
+- Release 1.0: `signoff run --release` passes at the partition (29 checks, on run 16); the top's release run and a
+  `make signoff` from a fresh clone wait for the top.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the seven
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
@@ -133,7 +134,8 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make part-abstract         # the partition's LEF, from its grid database, which the top can start from
     make part-early-views      # the partition's Liberty at SS and FF from its global route, for the top's early stages
     make part-route part-views # the partition to GDS, with its Liberty at SS, TT and FF
-    make top-route             # the top to GDS, after the partition
+    make top-route             # the top to GDS on the partition's final views (TOP_THREADS=12 by default;
+                               # TOP_PARTITION_VIEWS=early starts it from the partition's global routes)
     make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
