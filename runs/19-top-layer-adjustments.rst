@@ -130,5 +130,24 @@ The worst hold paths run from the stream inputs to the top's input registers (``
 ``in_sub[30]``, -12.5 ps), and the slew misses sit on one de-embedder's nets (``g_input[15]``, up to 320.6 ps
 against 320 ps). The round upsized 16 drivers in three steps until no slew miss was left, added 4 repair buffers and
 194 hold buffers, and resized 2 cells for the setup path. Its detailed route of the 236 nets that the round touched
-ran a full pass over the die (39.7 minutes, 7.6 CPU hours, 577 violations) before its repair passes, so the ECO's
-router costs about as much as a pass of the full route, however small the change.
+ran a full pass over the die (39.7 minutes, 7.6 CPU hours, 577 violations), then 8, 4 and 0 violations, 80 minutes
+in all on twelve threads (peak 25.0 GB); the ECO's router costs about as much as the full route's first passes,
+however small the change. After the round, on the same extraction:
+
+=============================  ======================
+Figure (flow, after the ECO)   This run
+=============================  ======================
+setup at SS                    +14.6 ps
+hold at FF                     +2.4 ps
+slew and capacitance misses    0
+router / antenna violations    0 / 0
+SLVT share                     16.8%
+=============================  ======================
+
+Fill and the GDS followed (the merge-log check passed: every placed macro came from a LEF). The whole build from
+the tree took 5 h 0 min: tree 6.6 min, global route 22.1, detailed route 189.9, extraction and ECO 86.7, finish
+and stream about 5. The full ``signoff run --record`` of this database was started when this record was written;
+its result is not part of it.
+
+.. image:: muhabura_xpt_route.png
+   :width: 480

@@ -31,19 +31,19 @@ M7 0) cleared the overflow over the east SRAM, where M6 is the only horizontal l
 global route iterating for two hours: the first global route settled in 11 iterations and the whole stage took 22
 minutes, at +11.1 ps of setup and +6.2 ps of hold. The detailed route reached 0 violations in 190 minutes on twelve
 threads (peak 25.2 GB). On its extraction the ECO stage found setup -13.9 ps (1 endpoint), hold -12.5 ps (171
-endpoints) and 31 slew violations, repaired them with 194 hold buffers, 16 upsized drivers and 4 repair buffers, and
-its detailed route of the 236 changed nets took a full pass (40 minutes, 577 violations) before its repair passes.
-Fill, GDS and the top's `signoff` run come after it; the top's last build that went through `signoff` is still run
-10. The open items are listed below and in `signoff/pending`.
+endpoints) and 31 slew violations, and left +14.6 ps and +2.4 ps with no slew miss after one round (194 hold
+buffers, 16 upsized drivers), routed to 0 violations in 80 minutes. Fill and GDS followed. The top's full `signoff`
+run on this database was started at landing and is not yet judged; the top's last build through `signoff` is still
+run 10. The open items are listed below and in `signoff/pending`.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition | 941 ps at SS, 5% OCV | met: +18.8 ps at SS (`signoff`), +25.6 ps in the flow's own extraction | run 16 |
 | Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.9 ps worst at FF (`signoff`), +9.3 ps in the flow | run 16 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last build through `signoff` (run 10): setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints); flat in sta -34.0 ps and -21.8 ps. Run 19 in the flow: +11.1 / +6.2 ps at global route, -13.9 / -12.5 ps on the extracted detailed routes before the ECO round | run 10, run 19 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | not met in the last build through `signoff` (run 10): setup -13.2 ps at SS (5 endpoints), hold -9.0 ps at FF (22 endpoints); flat in sta -34.0 ps and -21.8 ps. Run 19 in the flow: +11.1 / +6.2 ps at global route, -13.9 / -12.5 ps on the extracted detailed routes before the ECO round, +14.6 / +2.4 ps after it, not yet judged by `signoff` | run 10, run 19 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed; 16.9% top, routed before the ECO | run 16, run 19 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 16.8% top, routed | run 16, run 19 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 19 |
 | Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.6% routed; die 9,995 um2 against 9,996 | run 16 |
 | Channels between partitions | at most 10 um | 1.944 um | run 19 |
@@ -70,10 +70,12 @@ read-back, pin map, clock insertion across the hierarchy), each shown to fail on
 
 What is open:
 
-- The top level: the ECO round, fill, GDS and a full `signoff` run of run 19. Its detailed route took 190 minutes
-  and the ECO's detailed route of 236 changed nets another full pass (40 minutes), so the three hours that detailed
-  route, ECO and signoff should take together are not met; the router's first three passes (134 minutes) are spent
-  on M2 and M3 over the standard-cell area, which is not located further. The top's last signoff run (run 10, fill
+- The top level: the full `signoff` run of run 19, whose routed, ECOed and streamed database stands. Its detailed
+  route took 190 minutes and the ECO's detailed route of 236 changed nets another 80 (a full first pass over the
+  die), so the three hours that detailed route, ECO and signoff should take together are not met; the router's
+  first three passes (134 minutes) are spent on M2 and M3 over the standard-cell area, which is not located
+  further. Flat timing, the technology-rule report, the target report and `make handoff-top` have not yet run on
+  run 19. The top's last signoff run (run 10, fill
   only) failed on slew (68 pins), setup (-13.2 ps), hold (-9.0 ps), routing (13 violations at the partitions' east
   edge), grid, IR, DRC, LVS and levels; its crossings, structure and SDC configuration is written and passed in
   `--only` runs.
