@@ -146,8 +146,54 @@ SLVT share                     16.8%
 
 Fill and the GDS followed (the merge-log check passed: every placed macro came from a LEF). The whole build from
 the tree took 5 h 0 min: tree 6.6 min, global route 22.1, detailed route 189.9, extraction and ECO 86.7, finish
-and stream about 5. The full ``signoff run --record`` of this database was started when this record was written;
-its result is not part of it.
+and stream about 5. 
+Signoff
+-------
+
+The full ``signoff run --record`` on eleven cores (about 55 minutes, 54 of them in drc) ended::
+
+    SIGNOFF FAIL muhabura_xpt (not signed off): 12 passed; failed: gatesim, equiv, rtl, macros, grid, routing,
+    power, lvs, parasitics, slack, electrical, sdc; open: structure, crossings, ir, drc, levels
+
+Grid, routing, LVS, SDC, slack, electrical and macros failed only because their pending rows, from run 10, had
+nothing left to fail on (``nothing fails under the pending row ... remove the row``): each of those checks passed
+on this database (setup +14.6 ps, hold +5.1 ps, LVS 7 of 8 with the eighth item the stale row). The rows are
+removed. Two faults remain:
+
+- The netlist that signoff writes from the database does not read back::
+
+      ERROR: Cannot add cell `\partition_clock_delay4957' because a signal with the same name was already created
+
+  The tree stage's ``insert_buffer -buffer_name partition_clock_delay -net_name partition_clock_delay`` numbers
+  buffers and nets from one counter, so one delay buffer got the name of an earlier buffer's output net. Verilog
+  keeps nets and instances in one name space. This stopped rtl, equiv, gatesim, power, ir, structure and
+  crossings, and left the net without parasitics (the parasitics check). One net in the database has the fault.
+- Seven ``V7.M7.EN.1`` errors (``Min. enclosure of V7 by M7 on at least two opposite sides : 11nm``) at y 295.06 um
+  (x 21.6 to 26.7 um) and y 2.30 um (x 164.9 to 172.6 um). pdngen ends 87 M7 VSS straps flush with the M7-M8 via
+  array under the last M8 strap, at 140 ends. The via has no M7 enclosure of its own and its 21 cuts fill its
+  1.6 um to 4 nm of each end, so the end cut has 4 nm of M7 beyond it against 11 nm. The geometry is the same at
+  every such end, though the deck flagged 7.
+
+Every other DRC rule that failed is one that stock blocks fail too. The project's own checks on this database:
+
+- Technology rules: padding 0, kept-free M7 tracks 0, clock layers 2,035 pieces over 0.2 um off M6/M7, on 627 of
+  the 671 trunk nets. By layer, 690 on M3, 552 on M4, 413 on M5 and 380 on M2; 1,615 are centred within 0.5 um of
+  a pin of their own net and 86 more than 2 um from one. By driver, 1,489 on nets of BUFx12f root and branch
+  buffers, 366 on clock gates' outputs and 170 on BUFx8.
+- Flat timing (the flow's netlists and extraction, sta): setup +14.6 ps at SS (+17.2 ps across a boundary), and no
+  unconstrained endpoint in either mode, the five of run 10 included. Hold at FF misses by 6.1 ps in both modes
+  (24 endpoints in func, 22 in shift), all but two of them config inputs of ``u_part1`` launched from
+  ``u_config_crossing``'s shadow registers. The same path has +5.3 ps at the top with the partition's views: its
+  hold check there is 81.4 ps, where the flat path needs 93 ps, since write_timing_model writes the partition's
+  arcs without the 5% derate on its own 150 ps of clock latency and 60 ps of data path. The other two endpoints
+  (hclk, ``ahb_hwdata[6]`` into the register file) miss by 0.4 and 0.2 ps. The check also failed on the one net
+  without parasitics.
+
+Run 20 repeats the ECO stage on this routed database with three additions: the nets that carry an instance's name
+are renamed, the M7 straps that end flush with their via arrays are extended by 24 nm, and the hold uncertainty
+at the partitions' clock pins is raised from 8 to 20 ps for the repair, which covers the views' missing derate
+with 1 ps to spare on the worst path. The tree stage's naming and the grid's strap ends remain as they are, so that
+the routed database stands; both are now repaired after routing on every build.
 
 .. image:: muhabura_xpt_route.png
    :width: 480
