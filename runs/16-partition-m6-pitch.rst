@@ -63,6 +63,26 @@ pins (469), where the router takes the via stack up over a jog. The first needs 
 centre, or the gate driving its leaf buffers directly; the second needs the pins' access points traced, which this
 probe did not do.
 
+Two further probes on this run's global-route database (session of commit 6a7639f) tested what the router does at
+the pins. In the first, every net but the 260 clock trunks was disconnected from its pins and had its guides
+removed, and the trunks were routed in detail alone, on four threads (24 minutes, 0 violations). With nothing else
+routed, the clock-layer count was 639 pieces on 237 nets, against 662 on 245 in the full route. Congestion and the
+order in which the router takes the nets are therefore not the cause.
+
+The guides show where the pieces come from. The global router gives each pin's global-route cell (0.57 um square)
+a guide on every layer from M1 to M5, and the trunk's guides on M6 and M5 start from that cell. Inside it the
+detailed router is free to run on M2 to M4, and it leaves the pin sideways and climbs where the cell's tracks suit
+it: in the sample of ``clknet_leaf_16_core_clk`` the clock gate's pin lies at x 80.04 to 80.58 um, its cell at
+80.37 to 80.94 um, and the route leaves it over 0.96 um of M4. The power straps are not the cause either: 22% of
+the pieces sit at a pin under an M5 strap and 26% under an M6 strap, against 20% and 23% of all trunk pins.
+
+The second probe cut the trunks' guides below M5 down to each pin's box and 0.06 um around it, so that only a
+straight stack would fit. The detailed router refused such guides (``DRT-0229 genGuides_split split_indices is
+empty on M5``) and reported the short gate-to-buffer nets, which had no guide on M5 or M6 left, as unconnected
+(``DRT-0218``). It takes guides in whole global-route cells. A straight drop therefore needs either a route of the
+drops outside the detailed router (each trunk pin given a via stack from M1 to M5 at an access point before the
+router runs, and held), or global-route cells no larger than a pin's surroundings for these nets. Neither is built.
+
 Detailed route and signoff
 --------------------------
 
