@@ -30,6 +30,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 17    2026-12-21  68a6a10  muhabura_xpt   detail. rt.  -16.5     -36      +0.7         0          4       82%; root-only clock rule, global route 81 min; figures at global route; route unfinished (pass 6)
 18    2026-12-21  238658c  muhabura_xpt   clock tree   +58.5     0        +7.0         not ended  no      82%; de-embedder input registers; first global route still iterating after 2 h
 19    2026-12-22  54c278f  muhabura_xpt   GDS          +14.6     0        +2.4         0          0       82%; per-layer adjustments, final partition views; GR 22 min, DR 190 min, ECO 87 min; flow figures; signoff FAIL (netlist name collision, 7 DRC), its +14.6 / +5.1 ps
+20    2026-12-22  6a7639f  muhabura_xpt   signoff      +14.6     0        +5.1         0          pass    82%; run 19's route, ECO again: net renamed, M7 strap ends, 20 ps hold uncertainty at partition pins; SIGNOFF PASS; clock layers 2,035
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,

@@ -225,7 +225,7 @@ if {[llength $partitions] > 0} {
     while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 5 && $added < 20} {
       insert_buffer -buffer_cell $::env(PARTITION_CLOCK_DELAY_CELL) -load_pins [list $pin_name] \
         -location [list [expr {($pin_x - 3 * $dbu) / double($dbu)}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name partition_clock_delay -net_name partition_clock_delay
+        -buffer_name partition_clock_delay -net_name partition_clock_delayed
       [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
       incr added
       estimate_parasitics -placement

@@ -288,9 +288,9 @@ filler_placement $::env(FILL_MASTERS)
 check_placement -verbose
 global_connect
 
-# Rename each net that has an instance's name, because Verilog keeps nets and instances in one name space. The
-# clock tree stage's insert_buffer gives a partition's clock delay buffer and its output net the same name, and the
-# netlist written from run 19's top could not be read back.
+# Rename each net that has an instance's name, because Verilog keeps nets and instances in one name space. In run
+# 19's top a partition clock delay buffer got the name of another one's output net, and the netlist written from the
+# database could not be read back.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] eq "NULL"} {
@@ -303,113 +303,6 @@ foreach net [$block getNets] {
   $net rename ${name}_net$suffix
   puts "ECO: net $name renamed ${name}_net$suffix, because an instance has its name"
 }
-
-# Extend each M7 supply strap that ends flush with an M7-M8 via array by 24 nm. pdngen stops those straps at the edge
-# of the last M8 strap, which leaves the end cut 4 nm of M7 where the deck asks for 11 nm (V7.M7.EN.1, seen at
-# sign-off on run 19's top). Stop if another M7 shape lies within the extension and the M7 spacing.
-set m7 [[ord::get_db_tech] findLayer M7]
-set strap_extension 24
-set m7_clearance [expr {$strap_extension + [$m7 getSpacing]}]
-set strap_ends {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    set via_arrays {}
-    set straps {}
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        if {[$via getBottomLayer] eq $m7} {
-          lappend via_arrays $box
-        }
-      } elseif {[$box getTechLayer] eq $m7} {
-        lappend straps $box
-      }
-    }
-    foreach strap $straps {
-      set y_min [$strap yMin]
-      set y_max [$strap yMax]
-      foreach via $via_arrays {
-        if {[$via xMin] < [$strap xMax] && [$via xMax] > [$strap xMin]} {
-          if {[$via yMax] == [$strap yMax]} {
-            set y_max [expr {[$strap yMax] + $strap_extension}]
-          }
-          if {[$via yMin] == [$strap yMin]} {
-            set y_min [expr {[$strap yMin] - $strap_extension}]
-          }
-        }
-      }
-      if {$y_min != [$strap yMin] || $y_max != [$strap yMax]} {
-        lappend strap_ends [list $swire $strap $y_min $y_max]
-      }
-    }
-  }
-}
-
-# Check the extensions' clearance against every other M7 shape, signal wires and pins included
-set m7_shapes {}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box getTechLayer] eq $m7} {
-        lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m7} {
-        lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-        lappend m7_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-}
-foreach end $strap_ends {
-  lassign $end swire strap y_min y_max
-  set x_min [expr {[$strap xMin] - [$m7 getSpacing]}]
-  set x_max [expr {[$strap xMax] + [$m7 getSpacing]}]
-  foreach {low high} [list [expr {$y_min - [$m7 getSpacing]}] [$strap yMin] [$strap yMax] \
-    [expr {$y_max + [$m7 getSpacing]}]] {
-    if {$high <= $low} {
-      continue
-    }
-    foreach shape $m7_shapes {
-      lassign $shape shape_x_min shape_y_min shape_x_max shape_y_max
-      if {$shape_x_min < $x_max && $shape_x_max > $x_min && $shape_y_min < $high && $shape_y_max > $low
-        && $shape ne [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]} {
-        error "ECO: an M7 shape at ($shape) lies within the extension of the strap at x [$strap xMin]"
-      }
-    }
-  }
-}
-
-# Replace each strap by its extended copy
-foreach end $strap_ends {
-  lassign $end swire strap y_min y_max
-  odb::dbSBox_create $swire $m7 [$strap xMin] $y_min [$strap xMax] $y_max [$strap getWireShapeType]
-  odb::dbSBox_destroy $strap
-}
-puts "ECO: [llength $strap_ends] M7 supply straps extended by $strap_extension nm past their end cuts"
 
 write_db $::env(LEVEL_DIR)/final.odb
 

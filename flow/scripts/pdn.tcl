@@ -50,7 +50,9 @@ if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   add_pdn_connect -grid core -layers {M5 M6}
   # Space the M6 to M7 cuts at 0.34 um because pdngen's default array breaks the V6 spacing rule.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid core -layers {M7 M8}
+  # Take 20 cuts across the 1.6 um M8 strap, which pdngen centres, because 21 leave 4 nm of M7 beyond the end cut
+  # where a strap ends at the last M8 strap, against 11 nm (V7.M7.EN.1, run 19).
+  add_pdn_connect -grid core -layers {M7 M8} -max_rows 20
   # Space the M8 to M9 cuts at 0.114 um because the default array breaks the V8 spacing rule.
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
