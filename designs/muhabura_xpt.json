@@ -78,7 +78,8 @@
       "+test=creset",
       "+test=workload",
       "+test=overflow",
-      "+test=stamp"
+      "+test=stamp",
+      "+test=old_sets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,7 +66,8 @@
       "+test=creset",
       "+test=workload",
       "+test=overflow",
-      "+test=stamp"
+      "+test=stamp",
+      "+test=old_sets"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -42,6 +42,9 @@ class xpt_source;
   bit long_anc;
   bit chain;
   int double_audio;
+  int line_groups[$];
+  longint audio_from;
+  int audio_every;
   longint audio_until;
   int dbn[4][4];
   longint sample_count[16];
@@ -75,6 +78,8 @@ class xpt_source;
     long_anc = 0;
     chain = 0;
     double_audio = 0;
+    audio_from = -1;
+    audio_every = 1;
     audio_until = -1;
     state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ (input_index * 32'hC2B2_AE35);
     if (state == 0)
@@ -340,7 +345,8 @@ class xpt_source;
     line_built = 1;
     own = int'(((line % 1125) + 1125) % 1125) + 1;
     hanc_end = 8 + hanc;
-    audio_now = audio_enable && (audio_until < 0 || line < audio_until);
+    audio_now = audio_enable && (audio_from < 0 || (line >= audio_from && (line - audio_from) % audio_every == 0)) &&
+                (audio_until < 0 || line < audio_until);
     splice_line = genlock != null && plan != null && genlock.switching_line(line, plan);
 
     // Leave the line after a switching line without audio, as ST 299 does
@@ -369,6 +375,11 @@ class xpt_source;
       groups.insert(1, groups[0]);
       double_audio--;
     end
+
+    // Send the test's own list of groups, in its order, where it gives one
+    if (line_groups.size() > 0)
+      groups = line_groups;
+
     for (int s = 0; s < 4; s++) begin
       y_before[s] = y_words[s];
       c_before[s] = c_words[s];

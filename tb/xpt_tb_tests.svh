@@ -1312,6 +1312,97 @@
              model.history.limit_inside, model.history.limit_outside);
   endtask
 
+  // Commit outputs 0 to 7 while their lanes of group 1 still read sets of the old source
+  // Inputs 0 to 7 carry audio on line 7 alone, the switching line of outputs 0 to 7: group 2, then group 1 twice,
+  // ending just before the SAV. Outputs 8 to 15 take inputs 0 to 7 from line 5 on, so that the sixteen lanes of
+  // group 1 read one SRAM at once and are still reading when outputs 0 to 7 commit to inputs 8 to 15. Both sets of
+  // the old source must come out as its samples, unfaded, on the outputs with and without a fade.
+  task automatic test_old_sets();
+    xpt_config c;
+    longint line;
+    longint limit;
+    longint commit_at;
+    xpt_sample_set set;
+    xpt_sample_set second[8];
+    logic [7:0] picked;
+    setup_streams(1, 1, 160, 132, 1, 1, 2);
+    line = 7;
+
+    // Send group 2 and two packets of group 1 at the end of line 7's blanking from inputs 0 to 7
+    for (int i = 0; i < INPUTS; i++) begin
+      sources[i].plan = null;
+      sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
+      if (i < 8) begin
+        sources[i].audio_from = line;
+        sources[i].audio_until = line + 1;
+        sources[i].line_groups = '{2, 1, 1};
+        sources[i].audio_offset = hanc - 94;
+      end else begin
+        sources[i].audio_from = line + 2;
+        sources[i].audio_every = 2;
+        sources[i].line_groups = '{1, 2};
+        sources[i].audio_offset = 10;
+      end
+    end
+
+    // Move outputs 8 to 15 onto inputs 0 to 7 on line 5, and outputs 0 to 7 to inputs 8 to 15 on line 7
+    c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      c.slot[o] = (o < 8) ? 1 : 0;
+      c.source[o] = (o + 8) % 16;
+      c.fade_step[o] = (o < 8 && o % 2 == 1) ? 32768 : 0;
+    end
+    c.switch_line[1] = genlock.switch_line_for(1, int'(line), c.lines[1]);
+    if (genlock.windows_per_frame(1, c.lines[1], c.switch_line[1]) != 1)
+      fail("slot 1 plan opens more than one window a frame");
+    start(c, 3 * line_period + line_period / 2);
+
+    // Find both sets of group 1 of the old source still due to be written at the commit
+    limit = (line + 2) * line_period;
+    while (model.outputs[0].commits == 0) begin
+      wait_cycles(8);
+      if (cycle > limit) begin
+        fail("output 0 did not commit on line 7 in the model");
+        return;
+      end
+    end
+    expect_active(c, "commit on line 7");
+    for (int o = 0; o < 8; o++) begin
+      commit_at = model.outputs[o].last_commit;
+      if (model.outputs[o].fifo[0].size() != 2) begin
+        fail($sformatf("output %0d holds %0d sets of group 1 at its commit in the model, expected 2", o,
+                       model.outputs[o].fifo[0].size()));
+        return;
+      end
+      foreach (model.outputs[o].fifo[0][k]) begin
+        set = model.outputs[o].fifo[0][k];
+        if (set.source != o || set.fading || set.write_high <= commit_at)
+          fail($sformatf("output %0d set %0d of group 1: input %0d, %0s, due by cycle %0d; expected an unfaded set of input %0d still due after the commit in cycle %0d",
+                         o, k, set.source, set.fading ? "faded" : "unfaded", set.write_high, o, commit_at));
+      end
+      second[o] = model.outputs[o].fifo[0][1];
+    end
+    $display("[%s] outputs 0 to 7 committed at core cycle %0d with two sets of the old source each still to write",
+             test_name, model.outputs[0].last_commit);
+
+    // Wait until every output has re-embedded the second of them, which the model checks word by word
+    limit = (line + 7) * line_period;
+    picked = '0;
+    while (picked != 8'hFF) begin
+      wait_cycles(8);
+      for (int o = 0; o < 8; o++)
+        if (model.outputs[o].audio_set == second[o])
+          picked[o] = 1;
+      if (cycle > limit) begin
+        fail($sformatf("outputs 0 to 7 re-embedded the second set of the old source on %b, expected all", picked));
+        return;
+      end
+    end
+    wait_cycles(4 * 31 + LATENCY);
+    check_status();
+    $display("[%s] outputs 0 to 7 re-embedded both sets of the old source at core cycle %0d", test_name, cycle);
+  endtask
+
   bit test_known;
 
   initial begin : main
@@ -1402,6 +1493,16 @@
     if (test_name == "overflow") begin
       test_known = 1;
       test_overflow();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_old_sets
+    #0.5;
+    if (test_name == "old_sets") begin
+      test_known = 1;
+      test_old_sets();
       wait_cycles(LATENCY + 2);
       finish_run();
     end
