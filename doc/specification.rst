@@ -21,6 +21,10 @@ second review of the plan (design review, findings 13 to 16) called for. The out
 partitions' size and the first top-level global route (run 05), as `Outline`_ derives. From then on, an RTL change is made only for a report, a review finding or a
 failing test, and its commit message names which.
 
+Two RTL changes were made after freeze. The de-embedders register their inputs beside them, for run 17's worst
+setup path at the top. A fade lane reads a sample set that is in work at a commit from the old source also in the
+commit cycle, for the failing bench run ``test=old_sets``. `Audio path`_ describes both.
+
 Design
 ------
 
@@ -168,6 +172,12 @@ The re-embedder rewrites the faded groups' packets in sub-stream 0 of the output
 sets behind the source, and recomputes their ECC words. Audio in sub-streams 1 to 3 and groups above
 ``FADE_GROUPS`` pass unchanged. The Audio section of :doc:`interface` gives the pairing, gain, FIFO and
 underflow rules.
+
+A lane that is still working on a sample set when its output commits reads the rest of that set from the old
+source, because all of the set's notes came before the commit. The commit reaches the lane in the same cycle as the
+new active source, so the lane takes the old source from that cycle on. Before this was corrected after freeze, the
+lane took it one cycle later, and a read granted in the commit cycle returned the new source's sample (bench run
+``test=old_sets``).
 
 Control and crossings
 ~~~~~~~~~~~~~~~~~~~~~

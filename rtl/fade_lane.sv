@@ -202,7 +202,9 @@ module fade_lane #(
     end
   end
 
-  assign current_source = current_copy ? old_source : active_source;
+  // Read a set in work from the old source in the commit cycle too, where active_source already gives the new
+  // input and current_copy rises only at the next edge
+  assign current_source = (current_copy || commit) ? old_source : active_source;
 
   // Pair the set with the old source's latest notes when it starts
   always_ff @(posedge clk) begin
