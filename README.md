@@ -67,7 +67,9 @@ route with the ECO stage of commit 6a7639f. Bench, coverage and mutant figures c
 lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
 bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
-and 99.5% and 99.3% from the partition's, with no exclusion.
+and 99.5% and 99.3% from the partition's, with no exclusion. On the fade-lane fix, the same run gave all eight bench
+runs passing at both levels, 30 of 30 and 19 of 20 mutants at the top and 28 of 30 and 20 of 20 in the partition,
+with the same coverage.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
@@ -141,7 +143,7 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
 
     make test                  # what CI runs: function checks, four-state simulation, partition through placement,
                                # floorplan and scan check, failing-input tests, early checks
-    make bench                 # the bench's seven runs on the RTL with Verilator, as the signoff bench runs them
+    make bench                 # the bench's eight runs on the RTL with Verilator, as the signoff bench runs them
     make bench-long            # the bench's line run at the 1125-line format's line length, also in make signoff
     make part-abstract         # the partition's LEF, from its grid database, which the top can start from
     make part-early-views      # the partition's Liberty at SS and FF from its global route, for the top's early stages
