@@ -19,7 +19,7 @@ PART           := $(FLOW_BUILD)/xpt_partition
 TOP            := $(FLOW_BUILD)/muhabura_xpt
 PART_SDC       := constraints/xpt_partition.func.sdc constraints/xpt_partition.common.sdc
 PART_LAYOUT    := flow/xpt_partition/config.mk flow/xpt_partition/layout.mk constraints/xpt_partition.layout.sdc constraints/xpt_partition.common.sdc \
-  $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl
+  $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl $(FLOW_SCRIPTS)/partition_hold.tcl
 PART_LEF       := $(PART)/xpt_partition.lef
 PART_LIBS      := $(PART)/xpt_partition_slow.lib $(PART)/xpt_partition_typical.lib $(PART)/xpt_partition_fast.lib
 PART_EARLY_LIBS := $(PART)/xpt_partition_early_slow.lib $(PART)/xpt_partition_early_fast.lib
@@ -27,7 +27,7 @@ PART_VIEWS     := $(PART_LEF) $(PART_LIBS)
 TOP_SDC        := constraints/muhabura_xpt.func.sdc constraints/muhabura_xpt.common.sdc
 TOP_LAYOUT     := flow/muhabura_xpt/config.mk flow/muhabura_xpt/layout.mk constraints/muhabura_xpt.layout.sdc \
   constraints/muhabura_xpt.common.sdc $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/rules.tcl $(FLOW_SCRIPTS)/figures.tcl \
-  $(PART_LEF)
+  $(FLOW_SCRIPTS)/partition_hold.tcl $(PART_LEF)
 
 # ORFS with a level's configuration, build folder and the project's own settings
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

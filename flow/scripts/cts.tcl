@@ -242,6 +242,8 @@ report_clock_latency -scenes slow -digits 1
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/scripts/partition_hold.tcl
+raise_partition_hold_uncertainty
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

@@ -28,16 +28,9 @@ remove_fillers
 read_spef -corner slow $::env(LEVEL_DIR)/8_route.spef
 read_spef -corner fast $::env(LEVEL_DIR)/8_route.spef
 
-# Raise the hold uncertainty at the partitions' clock pins from 8 to 20 ps. write_timing_model leaves the 5% derate
-# out of a partition's own clock and data paths, so a hold check at a partition input reads better than in flat
-# timing. In run 19, u_part1/fade_step[22] had +5.3 ps in the views and -6.1 ps flat, at about 150 ps of clock
-# latency inside the partition.
-set partition_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == xpt_partition" *] \
-  -filter "name == core_clk"]
-if {[llength $partition_clock_pins] > 0} {
-  set_clock_uncertainty -hold 20 $partition_clock_pins
-  puts "ECO: hold uncertainty of 20 ps at [llength $partition_clock_pins] partition clock pins"
-}
+# Hold uncertainty at the partitions' clock pins
+source $::env(PROJECT_DIR)/flow/scripts/partition_hold.tcl
+raise_partition_hold_uncertainty
 
 # Misses that the ECO repairs: setup at the slow corner and hold at the fast one, against the ECO's margins, and
 # slew and capacitance at the slow corner
@@ -220,6 +213,7 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/9_eco_congestion.rpt
   # At most 16 passes: in run 07 the route stage's router held the same 3 violations from its 15th pass to at least
   # its 24th, each pass costing 2 to 4 minutes, so passes beyond that mend nothing that signoff's DRC would not show.
+  # The violations are written after every pass, to show where a restart's first passes spend their time.
   # The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch (run 11).
   # That net then loses its wires too, and the router starts again, three times at most.
   # Hold the M1 and M2 spacing of the clock tree's non-default rules at the layers' own while the ECO routes. A new
@@ -242,7 +236,8 @@ if {$rounds_allowed > 0 && [eco_misses]} {
 
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LEVEL_DIR)/9_eco_route_$attempt.log
-    set route [list detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -droute_end_iter 16 -verbose 1]
+    set route [list detailed_route -output_drc $::env(LEVEL_DIR)/9_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 \
+      -verbose 1]
     if {![catch {tee -file $route_log $route} message]} {
       break
     }

@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/scripts/partition_hold.tcl
+raise_partition_hold_uncertainty
 
 # Technology rules held in this session
 source $::env(PROJECT_DIR)/flow/scripts/rules.tcl

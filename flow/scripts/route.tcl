@@ -15,8 +15,8 @@ source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
 set_clock_layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Route in detail
-detailed_route -output_drc $::env(LEVEL_DIR)/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Route in detail, writing the violations after every pass to show where the passes spend their time
+detailed_route -output_drc $::env(LEVEL_DIR)/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 
 # Check antennas on the detailed routes
