@@ -3,9 +3,17 @@ set started [clock seconds]
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
 read_db $::env(LEVEL_DIR)/8_route.odb
+source $::env(SET_RC_TCL)
+
+# Read the extracted routes before the constraints, because the port budgets count from the register that
+# at_mean_arrival finds nearest the mean clock arrival when they are read. Read before the parasitics, it took in
+# run 21 a register behind a clock gate that stood 28 ps after the slow corner's mean on the extracted routes, so
+# the stage saw 28 ps more setup at every output than signoff (+20.9 ps against -7.5 ps at abuf_req_addr[5]).
+# The routes are read again after the constraints, whose port loads a session times wrongly until then.
+read_spef -corner slow $::env(LEVEL_DIR)/8_route.spef
+read_spef -corner fast $::env(LEVEL_DIR)/8_route.spef
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
-source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 
 # Technology rules held in this session
