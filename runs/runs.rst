@@ -31,6 +31,9 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 18    2026-12-21  238658c  muhabura_xpt   clock tree   +58.5     0        +7.0         not ended  no      82%; de-embedder input registers; first global route still iterating after 2 h
 19    2026-12-22  54c278f  muhabura_xpt   GDS          +14.6     0        +2.4         0          0       82%; per-layer adjustments, final partition views; GR 22 min, DR 190 min, ECO 87 min; flow figures; signoff FAIL (netlist name collision, 7 DRC), its +14.6 / +5.1 ps
 20    2026-12-22  6a7639f  muhabura_xpt   signoff      +14.6     0        +5.1         0          pass    82%; run 19's route, ECO again: net renamed, M7 strap ends, 20 ps hold uncertainty at partition pins; SIGNOFF PASS; clock layers 2,035
+21    2026-12-22  0b365e4  xpt_partition  signoff      -7.5      -9.6     not read     0          not run 64%; fade-lane fix from synthesis; output budget missed, ECO read constraints before routes; stopped after timing
+22    2026-12-22  d494980  xpt_partition  signoff      +12.9     0        +6.7         0          pass    64%; run 21's route, ECO after the extraction, 12 cells resized; SIGNOFF FAIL on IR (VSS 0.58%); clock layers 716
+23    2026-12-22  0b365e4  muhabura_xpt   global rt.   +26.6     0        +2.7         0          no      82%; fade-lane fix, early partition views; detailed route killed for memory in pass 3, started again
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
@@ -38,7 +41,8 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`09-top-routed-views`, :doc:`10-top-routed`, :doc:`11-partition-dead-logic`, :doc:`12-top-grid-outputs`,
 :doc:`13-partition-row-ends`, :doc:`14-partition-scan-order`, :doc:`15-top-frozen-outline`,
 :doc:`16-partition-m6-pitch`, :doc:`17-top-root-ndr`,
-:doc:`18-top-deembedder-registers`, :doc:`19-top-layer-adjustments`. Run 02 is described in
+:doc:`18-top-deembedder-registers`, :doc:`19-top-layer-adjustments`, :doc:`20-top-eco-names-straps`,
+:doc:`21-partition-fade-fix`, :doc:`22-partition-eco-constraints`, :doc:`23-top-fade-fix`. Run 02 is described in
 the record of run 03, and the second row of run 04 (the first run on the review fixes) in the record of run 04. The
 setup figure of run 05 is a path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for run 16 (``xpt_partition``, in place of run 14's), run 10 (``top10n``, the top's

@@ -8,62 +8,60 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 20 and the routed partition of run 16. At the top, the four partitions are
+The pictures are the routed top of run 20 and the routed partition of run 22. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The partition is **signed off** (run 16). The top gave SIGNOFF PASS (run 20, 29 checks), but the design is **not
-signed off** as a whole, because the project's technology rule on clock layers is not met at either level and flat
-timing misses by 0.4 ps (see What is open). The
-outline is fixed at 222.156 x 297.72 um, which the top is built at.
+The design is **not signed off** on the main line's RTL. The RTL carries a second change after freeze, for the
+failing bench run `old_sets`: a fade lane that is still reading a set of the old source in the cycle of a commit now
+reads that word from the old source's ring, where it read the new source's (`rtl/fade_lane.sv`, commit 5298938). The partition has been built on it
+(runs 21 and 22); the top has been built on it to global routing (run 23), and its detailed route, ECO and signoff
+are still to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
+technology rule on clock layers is not met at either level (see What is open). The outline is fixed at 222.156 x
+297.72 um, which the top is built at.
 
-The RTL of record is commit 238658c's: the RTL frozen on 2026-12-20 with one change after freeze, the de-embedders'
-input registers. The main line now carries a second change after freeze, for the failing bench run `old_sets`: a
-fade lane that was still reading a set of the old source in the cycle of a commit read that word from the new
-source's ring (`rtl/fade_lane.sv`). Neither level has been built on that RTL yet, so the layouts and figures below
-are of the RTL before the fix.
+The partition of record is run 22 (commit d494980): run 21's route, built from synthesis on the fix, with an ECO
+stage that reads the extracted routes before the constraints. Run 21's own signoff had missed the output budget at
+`abuf_req_addr[5]` by 7.5 ps, which the flow read as +20.9 ps, because the ECO stage read the constraints before the
+routes and `at_mean_arrival` took its reference register on unloaded wires, 28 ps after the mean once the routes
+were read (`runs/21-partition-fade-fix.rst`). Run 22's ECO resized 12 cells, and `signoff run --record` passed 27
+checks, the output budget among them (setup +12.9 ps at SS, hold +6.7 ps at FF, 28.0 mW), and failed one: static
+IR drop on VSS is 0.58% against 0.5%, at one spot where the tree put a root clock buffer at the end of a row that
+reaches the M5 straps only at its other end (`runs/22-partition-eco-constraints.rst`). The partition is therefore
+not signed off on the fix; run 16, on the RTL before it, was.
 
-The partition of record is run 16, with the M6 straps at 5.13 um: `signoff run --record` gave SIGNOFF PASS with 28
-checks passed, with setup +18.8 ps at SS (the output budget at `stat_overflow[3]`), hold +7.9 ps at FF, worst slew
-0.236 ns, 0.250% of static IR drop, and DRC and LVS passing; a second signoff run on the checkout of commit a3110fa gave the same
-figures. Its hand-off views are built and read back (`make handoff-part`,
-manifest in `runs/16-partition-handoff.rst`).
-
-The top of record is run 20: run 19's detailed route (flow of commit 54c278f, on run 16's final views) with its ECO
-stage repeated with the flow of commit 6a7639f. That ECO renamed a net that had an instance's name (run 19's netlist
-did not read back), lengthened the M7 supply straps whose end cut had 4 nm of M7 (7 DRC errors in run 19), and
-repaired hold at the partitions' inputs with 12 ps more uncertainty there, because the partition's views carry no
-derate on its own paths (run 19 missed by 6.1 ps in flat timing). `signoff run --record` then passed 24 checks and
-failed only on pending rows whose misses were gone: setup +14.6 ps at SS, hold +5.1 ps at FF, 1.95% static IR drop,
-136.3 mW on the workload, DRC and LVS passing. A second run, after the rows were removed and the partition was
-signed off again on the same checkout, gave SIGNOFF PASS with 29 checks, levels included
-(`runs/20-top-eco-names-straps.rst`). Detailed routing took 190 minutes and the ECO's router 93, so item 10's target
-of about three hours for routing, ECO and signoff is not met.
+The top of record is run 20 (RTL of commit 238658c, before the fix): run 19's detailed route with its ECO stage
+repeated with the flow of commit 6a7639f. `signoff run --record` gave SIGNOFF PASS with 29 checks, levels included,
+against run 16's partition (`runs/20-top-eco-names-straps.rst`): setup +14.6 ps at SS, hold +5.1 ps at FF, 1.95%
+static IR drop, 136.3 mW on the workload, DRC and LVS passing. Run 23's first detailed route was killed for memory
+in its fourth pass, with two partition routers beside it, and was started again; its first three passes, which tear
+up every net, took 117 minutes (`runs/23-top-fade-fix.rst`).
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +18.8 ps at SS (`signoff`), +25.6 ps in the flow's own extraction | run 16 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +7.9 ps worst at FF (`signoff`), +9.3 ps in the flow | run 16 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +12.9 ps at SS (`signoff`), +14.5 ps in the flow's own extraction | run 22 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +6.7 ps worst at FF (`signoff`), +10.6 ps in the flow | run 22 |
 | Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +14.6 ps at SS, hold +5.1 ps at FF, in both modes. Flat in sta (own script): setup +14.6 ps, hold +4.6 ps across the partition boundaries, and -0.4 ps at FF at 2 hclk endpoints from `ahb_hwdata[6]` into the register file, not met | run 20 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed; 16.8% top, routed; 17.8% over the whole block | run 16, run 20 |
+| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.8% top, routed (run 20, RTL before the fix) | run 22, run 20 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 20 |
-| Partition start utilization | 56% | 55.6% (135.972 x 68.58 um core), 64.6% routed; die 9,995 um2 against 9,996 | run 16 |
+| Partition start utilization | 56% | 55.8% (135.972 x 68.58 um core), 64.4% routed; die 9,995 um2 against 9,996 | run 22 |
 | Channels between partitions | at most 10 um | 1.944 um | run 20 |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 662 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,035 off M6/M7 at the top | run 16, run 20 |
-| Static IR drop | 0.5% partition, 2.5% top | met: 0.250% in the partition (27.95 mW on the workload), 1.95% at the top from the assumed bumps (136.3 mW) | run 16, run 20 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 16, run 20 |
-| Cells | about 26,000 per partition, 15,000 top | 29,656 and 34,138 after synthesis; 33,185 standard cells in the routed partition, 41,216 in the routed top, 173,956 over the block | runs 06, 16 and 20 |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 716 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,035 off M6/M7 at the top | run 22, run 20 |
+| Static IR drop | 0.5% partition, 2.5% top | partition not met: 0.58% on VSS at one row end, 0.46% on VDD (28.0 mW on the workload; run 16 had 0.250%); top met: 1.95% from the assumed bumps (136.3 mW) | run 22, run 20 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 22, run 20 |
+| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,426 standard cells in the routed partition (run 22), 41,216 in the routed top (run 20) | runs 22 and 20 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
 top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
-run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, and run 20 run 19's
-route with the ECO stage of commit 6a7639f. Bench, coverage and mutant figures come from `signoff run --only
+run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
+route with the ECO stage of commit 6a7639f, runs 21 and 22 the partition on the fade-lane fix (commits 0b365e4 and
+d494980), and run 23 the top on it (commit 0b365e4, to global routing). Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
 bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
@@ -80,28 +78,36 @@ read-back, pin map, clock insertion across the hierarchy), each shown to fail on
 
 What is open:
 
-- The technology rule on clock layers, at both levels: 662 wires off M5/M6 over 0.2 um in run 16's partition and
-  2,035 off M6/M7 in run 20's top (627 of its 671 trunk nets; 1,615 of the pieces centred within 0.5 um of a pin
-  of their net). In the partition, 88 of the nets run from a clock gate to the one buffer that the tree builder puts
-  beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the pins. Routed alone on an empty
-  partition, the clock trunks still leave 639 pieces, so congestion and routing order are not the cause: the global
-  router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and the detailed router climbs from the
-  pin wherever that cell's tracks suit it. Guides cut down to the pins are refused by the detailed router
-  (DRT-0229). What is left is to build the drops outside the detailed router, or to route these nets on smaller
-  global-route cells (see run 16's record); neither is built, so the design is not signed off.
+- The technology rule on clock layers, at both levels: 716 wires off M5/M6 over 0.2 um in run 22's partition (662
+  in run 16) and 2,035 off M6/M7 in run 20's top (627 of its 671 trunk nets; 1,615 of the pieces centred within
+  0.5 um of a pin of their net). In the partition, 88 of the nets run from a clock gate to the one buffer that the
+  tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the pins. Routed
+  alone on an empty partition, the clock trunks still leave 639 pieces, so congestion and routing order are not the
+  cause: the global router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and the detailed router
+  climbs from the pin wherever that cell's tracks suit it. Guides cut down to the pins are refused by the detailed
+  router (DRT-0229), and via stacks built at the pins before it runs are taken for finished routing: it left the
+  nets that had them unrouted (run 21's record). Global-route cells are not sized per net in this OpenROAD, so no
+  way of making the router drop straight to the pins is left in the flow, and the design is not signed off.
+- The top on the fade-lane fix (run 23): detailed route, ECO, fill, GDS, signoff, flat timing, the technology-rule
+  report, the target report, clock insertion, scan shift and `make handoff-top`, none run yet. The global-route
+  stage still reads the constraints before its first parasitic estimate, as the ECO stage did in run 21; it is to
+  read them after the placement estimate for the next build, and is left as it is now because the change would
+  send run 23 back to global routing.
 - Flat timing of run 20 (own script, sta): hold -0.4 ps at FF in func mode at two `hclk` endpoints, from
   `ahb_hwdata[6]` into the register file, where signoff's own extraction gives the top +5.1 ps. Everything else
   passes in both modes at both corners, the partition boundaries included (+4.6 ps of hold, +16.9 ps of setup).
-- Routing time: the top's detailed route took 190 minutes and the ECO's router 93 (a full pass over the die for
-  311 nets), against about three hours for routing, ECO and signoff together. The router's first three passes are
-  spent on M2 and M3 over the standard-cell area, which is not located further.
-- The fade-lane fix after freeze (`rtl/fade_lane.sv`, for the bench run `old_sets`) is in the main line but in no
-  layout yet: both levels must be built again from synthesis, which also brings the tree stage's net names and the
-  grid's 20-cut M7-M8 arrays that run 20's ECO stage had to repair.
-- Release 1.0 is not made. `signoff run --release` passes at the partition (29 checks, on run 16); at the top it
-  would fail on the open clock-layer rule. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours
-  on eight threads), then the top (about 6 hours, 4.7 of them in detailed routing and the ECO) and both signoff runs,
-  which is longer than the eight hours that a session on this machine allows, so it has not been run.
+  Run 20's ECO stage read its constraints before the extracted routes, like run 21's partition; whether that moved
+  the AHB inputs' reference register is not measured.
+- Routing time: the top's detailed route took 190 minutes in run 19 and the ECO's router 93, against about three
+  hours for routing, ECO and signoff together. The detailed router tears up and routes every net in its first three
+  passes, whatever the count (run 23: 25.6, 48.7 and 42.2 minutes); after them the violations sit in the 10 um
+  channel between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west
+  pins. An ECO round starts the router again from a full pass (run 22's partition: 12 cells resized, 26 minutes of
+  routing).
+- Release 1.0 is not made. `signoff run --release` passed at the partition on run 16; at the top it would fail on
+  the open clock-layer rule. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight
+  threads), then the top (about 6 hours, 4.7 of them in detailed routing and the ECO) and both signoff runs, which
+  is longer than the eight hours that a session on this machine allows, so it has not been run.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the eight
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
