@@ -45,6 +45,6 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`21-partition-fade-fix`, :doc:`22-partition-eco-constraints`, :doc:`23-top-fade-fix`. Run 02 is described in
 the record of run 03, and the second row of run 04 (the first run on the review fixes) in the record of run 04. The
 setup figure of run 05 is a path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run 16 (``xpt_partition``, in place of run 14's), run 10 (``top10n``, the top's
+``signoff run --record`` wrote for run 22 (``xpt_partition``, in place of run 16's), run 10 (``top10n``, the top's
 configuration copied with that build's database) and run 13 (``part13``, the partition's configuration copied with
 that build's files). Run 12 shows the flow's own figures for its repeated global route.
