@@ -30,19 +30,25 @@ routing (mean 600.9 ps).
 Detailed route
 --------------
 
-The detailed router writes its violations after every pass (commit 0b365e4):
+The detailed router writes its violations after every pass (commit 0b365e4). The table is the second route, which
+ran from 18:09 beside run 22's partition router and signoff at first, then alone:
 
 =====  ==========  =================  ==================================================
-Pass   Violations  Time               Where (20 um bins with the most)
+Pass   Violations  Time               Where (20 um bins with the most, first route)
 =====  ==========  =================  ==================================================
-0      13,588      25.6 min
-1      2,072       48.7 min           x 60 to 80 um: 299 at y 80, 203 at y 120, 177 at y 60
-2      1,547       42.2 min           x 60 to 80 um: 228 at y 80, 197 at y 120, 193 at y 60
+0      13,588      35.8 min
+1      2,072       45.3 min           x 60 to 80 um: 299 at y 80, 203 at y 120, 177 at y 60
+2      1,547       24.0 min           x 60 to 80 um: 228 at y 80, 197 at y 120, 193 at y 60
+3      175         17.7 min
+4      34          6.4 min
+5 to   13 to 0     about 25 min
 =====  ==========  =================  ==================================================
 
-The first three passes tear up and route every net in each window, whatever its count, so they take most of the
-stage. After them the violations sit in the channel between the east SRAM and the partitions (x 60 to 80 um), where
-the top's logic meets the partitions' west pins, and on M2 and M3.
+The stage took 156.6 minutes to 0 violations and 0 antenna violations, with a peak of 25.9 GB (run 19: 189.9
+minutes). The first three passes tear up and route every net in each window, whatever its count, so they take most
+of the stage. After them the violations sit in the channel between the east SRAM and the partitions (x 60 to 80 um),
+where the top's logic meets the partitions' west pins, and on M2 and M3. The ECO stage, fill, GDS and signoff were
+not run in this session.
 
 The first detailed route was killed by the kernel's out-of-memory handler in its fourth pass (818 violations at
 half of the pass, 2 h 27 min in), with 25.5 GB resident. Two partition routers ran beside it at about 12 GB each: a

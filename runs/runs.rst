@@ -33,7 +33,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 20    2026-12-22  6a7639f  muhabura_xpt   signoff      +14.6     0        +5.1         0          pass    82%; run 19's route, ECO again: net renamed, M7 strap ends, 20 ps hold uncertainty at partition pins; SIGNOFF PASS; clock layers 2,035
 21    2026-12-22  0b365e4  xpt_partition  signoff      -7.5      -9.6     not read     0          not run 64%; fade-lane fix from synthesis; output budget missed, ECO read constraints before routes; stopped after timing
 22    2026-12-22  d494980  xpt_partition  signoff      +12.9     0        +6.7         0          pass    64%; run 21's route, ECO after the extraction, 12 cells resized; SIGNOFF FAIL on IR (VSS 0.58%); clock layers 716
-23    2026-12-22  0b365e4  muhabura_xpt   global rt.   +26.6     0        +2.7         0          no      82%; fade-lane fix, early partition views; detailed route killed for memory in pass 3, started again
+23    2026-12-22  0b365e4  muhabura_xpt   detail. rt.  +26.6     0        +2.7         0          0       82%; fade-lane fix, early partition views; figures at global route; DR 157 min (second try, first killed for memory)
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,

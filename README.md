@@ -18,8 +18,8 @@ on the east edge.
 The design is **not signed off** on the main line's RTL. The RTL carries a second change after freeze, for the
 failing bench run `old_sets`: a fade lane that is still reading a set of the old source in the cycle of a commit now
 reads that word from the old source's ring, where it read the new source's (`rtl/fade_lane.sv`, commit 5298938). The partition has been built on it
-(runs 21 and 22); the top has been built on it to global routing (run 23), and its detailed route, ECO and signoff
-are still to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
+(runs 21 and 22); the top has been built on it through detailed routing (run 23), and its ECO and signoff are still
+to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
 technology rule on clock layers is not met at either level (see What is open). The outline is fixed at 222.156 x
 297.72 um, which the top is built at.
 
@@ -37,8 +37,8 @@ The top of record is run 20 (RTL of commit 238658c, before the fix): run 19's de
 repeated with the flow of commit 6a7639f. `signoff run --record` gave SIGNOFF PASS with 29 checks, levels included,
 against run 16's partition (`runs/20-top-eco-names-straps.rst`): setup +14.6 ps at SS, hold +5.1 ps at FF, 1.95%
 static IR drop, 136.3 mW on the workload, DRC and LVS passing. Run 23's first detailed route was killed for memory
-in its fourth pass, with two partition routers beside it, and was started again; its first three passes, which tear
-up every net, took 117 minutes (`runs/23-top-fade-fix.rst`).
+in its fourth pass, with two partition routers beside it; started again, it reached 0 violations in 156.6 minutes,
+105 of them in the first three passes, which tear up every net (`runs/23-top-fade-fix.rst`).
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -61,7 +61,7 @@ views (flow of commit 077539c to global routing, 5f03305 for detailed routing, f
 top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
 run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
 route with the ECO stage of commit 6a7639f, runs 21 and 22 the partition on the fade-lane fix (commits 0b365e4 and
-d494980), and run 23 the top on it (commit 0b365e4, to global routing). Bench, coverage and mutant figures come from `signoff run --only
+d494980), and run 23 the top on it (commit 0b365e4, through detailed routing). Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
 bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
@@ -88,8 +88,9 @@ What is open:
   router (DRT-0229), and via stacks built at the pins before it runs are taken for finished routing: it left the
   nets that had them unrouted (run 21's record). Global-route cells are not sized per net in this OpenROAD, so no
   way of making the router drop straight to the pins is left in the flow, and the design is not signed off.
-- The top on the fade-lane fix (run 23): detailed route, ECO, fill, GDS, signoff, flat timing, the technology-rule
-  report, the target report, clock insertion, scan shift and `make handoff-top`, none run yet. The global-route
+- The top on the fade-lane fix (run 23) is routed to 0 violations (156.6 minutes); its ECO, fill, GDS, signoff,
+  flat timing, the technology-rule report, the target report, clock insertion, scan shift and `make handoff-top`
+  are not run yet. The global-route
   stage still reads the constraints before its first parasitic estimate, as the ECO stage did in run 21; it is to
   read them after the placement estimate for the next build, and is left as it is now because the change would
   send run 23 back to global routing.
