@@ -104,7 +104,8 @@ $(eval $(call stage_inputs,$(PART),tech_rules,$(PART)/2_floorplan.odb $(FLOW_SCR
 $(PART)/3_tech_rules.odb: $(PART)/tech_rules.inputs
 	$(call run_stage,xpt_partition,tech_rules,3_tech_rules)
 
-$(eval $(call stage_inputs,$(PART),pdn,$(PART)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/rules.tcl))
+$(eval $(call stage_inputs,$(PART),pdn,$(PART)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/rules.tcl \
+  $(FLOW_SCRIPTS)/halo_straps.tcl))
 $(PART)/4_pdn.odb: $(PART)/pdn.inputs
 	$(call run_stage,xpt_partition,pdn,4_pdn)
 
@@ -206,7 +207,8 @@ $(eval $(call stage_inputs,$(TOP),tech_rules,$(TOP)/2_floorplan.odb $(FLOW_SCRIP
 $(TOP)/3_tech_rules.odb: $(TOP)/tech_rules.inputs
 	$(call run_stage,muhabura_xpt,tech_rules,3_tech_rules,$(TOP_EARLY))
 
-$(eval $(call stage_inputs,$(TOP),pdn,$(TOP)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/rules.tcl))
+$(eval $(call stage_inputs,$(TOP),pdn,$(TOP)/3_tech_rules.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/rules.tcl \
+  $(FLOW_SCRIPTS)/halo_straps.tcl))
 $(TOP)/4_pdn.odb: $(TOP)/pdn.inputs
 	$(call run_stage,muhabura_xpt,pdn,4_pdn,$(TOP_EARLY))
 

@@ -69,6 +69,8 @@ add_pdn_connect -grid srams -layers {M4 M5}
 if {$::env(DESIGN_NAME) eq "xpt_partition"} {
   pdngen
   add_macro_edge_straps $::env(SRAM_MASTER)
+  source $::env(PROJECT_DIR)/flow/scripts/halo_straps.tcl
+  add_halo_row_straps $::env(SRAM_MASTER)
 } else {
   set kept_free [lift_m7_obstructions]
   pdngen
