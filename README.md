@@ -8,7 +8,7 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 20 and the routed partition of run 22. At the top, the four partitions are
+The pictures are the routed top of run 20 and the routed partition of run 25. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
@@ -18,20 +18,19 @@ on the east edge.
 The design is **not signed off** on the main line's RTL. The RTL carries a second change after freeze, for the
 failing bench run `old_sets`: a fade lane that is still reading a set of the old source in the cycle of a commit now
 reads that word from the old source's ring, where it read the new source's (`rtl/fade_lane.sv`, commit 5298938). The partition has been built on it
-(runs 21 and 22); the top has been built on it through detailed routing (run 23), and its ECO and signoff are still
-to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
+and signed off (run 25); the top has been built on it through detailed routing (run 23) and its ECO (runs 24 and
+26), and its signoff on the partition of record is still to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
 technology rule on clock layers is not met at either level (see What is open). The outline is fixed at 222.156 x
 297.72 um, which the top is built at.
 
-The partition of record is run 22 (commit d494980): run 21's route, built from synthesis on the fix, with an ECO
-stage that reads the extracted routes before the constraints. Run 21's own signoff had missed the output budget at
-`abuf_req_addr[5]` by 7.5 ps, which the flow read as +20.9 ps, because the ECO stage read the constraints before the
-routes and `at_mean_arrival` took its reference register on unloaded wires, 28 ps after the mean once the routes
-were read (`runs/21-partition-fade-fix.rst`). Run 22's ECO resized 12 cells, and `signoff run --record` passed 27
-checks, the output budget among them (setup +12.9 ps at SS, hold +6.7 ps at FF, 28.0 mW), and failed one: static
-IR drop on VSS is 0.58% against 0.5%, at one spot where the tree put a root clock buffer at the end of a row that
-reaches the M5 straps only at its other end (`runs/22-partition-eco-constraints.rst`). The partition is therefore
-not signed off on the fix; run 16, on the RTL before it, was.
+The partition of record is run 25 (commit f60dd27): `signoff run --record` gave SIGNOFF PASS with 28 checks
+(setup +7.6 ps at SS, hold +9.3 ps at FF, static IR drop 0.252%, 28.0 mW, DRC and LVS passing;
+`runs/25-partition-halo-straps.rst`). Run 22, the build before it, had failed static IR on VSS (0.58% against
+0.5%) at a root clock buffer at the end of a row under a FIFO macro's halo, 3.2 um from the nearest VSS strap; the
+grid now extends the macro-edge M5 straps over the halo rows, and that buffer's pin reads 0.20%. Run 21's signoff
+had missed the output budget at `abuf_req_addr[5]` by 7.5 ps, because the ECO stage read the constraints before the
+routes and `at_mean_arrival` took its reference register on unloaded wires (`runs/21-partition-fade-fix.rst`); the
+ECO stage reads the extracted routes first since run 22.
 
 The top of record is run 20 (RTL of commit 238658c, before the fix): run 19's detailed route with its ECO stage
 repeated with the flow of commit 6a7639f. `signoff run --record` gave SIGNOFF PASS with 29 checks, levels included,
@@ -42,26 +41,27 @@ in its fourth pass, with two partition routers beside it; started again, it reac
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +12.9 ps at SS (`signoff`), +14.5 ps in the flow's own extraction | run 22 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +6.7 ps worst at FF (`signoff`), +10.6 ps in the flow | run 22 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +7.6 ps at SS (`signoff`), +10.7 ps in the flow's own extraction | run 25 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.3 ps worst at FF (`signoff`), +12.8 ps in the flow | run 25 |
 | Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +14.6 ps at SS, hold +5.1 ps at FF, in both modes. Flat in sta (own script): setup +14.6 ps, hold +4.6 ps across the partition boundaries, and -0.4 ps at FF at 2 hclk endpoints from `ahb_hwdata[6]` into the register file, not met | run 20 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.8% top, routed (run 20, RTL before the fix) | run 22, run 20 |
+| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.8% top, routed (run 20, RTL before the fix) | run 25, run 20 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 20 |
-| Partition start utilization | 56% | 55.8% (135.972 x 68.58 um core), 64.4% routed; die 9,995 um2 against 9,996 | run 22 |
+| Partition start utilization | 56% | 55.8% (135.972 x 68.58 um core), 64.4% routed; die 9,995 um2 against 9,996 | run 25 |
 | Channels between partitions | at most 10 um | 1.944 um | run 20 |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 716 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,035 off M6/M7 at the top | run 22, run 20 |
-| Static IR drop | 0.5% partition, 2.5% top | partition not met: 0.58% on VSS at one row end, 0.46% on VDD (28.0 mW on the workload; run 16 had 0.250%); top met: 1.95% from the assumed bumps (136.3 mW) | run 22, run 20 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 22, run 20 |
-| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,426 standard cells in the routed partition (run 22), 41,216 in the routed top (run 20) | runs 22 and 20 |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 710 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,035 off M6/M7 at the top | run 25, run 20 |
+| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.252% (28.0 mW on the workload; run 22 had 0.58% on VSS at a row end); top met: 1.95% from the assumed bumps (136.3 mW) | run 25, run 20 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 25, run 20 |
+| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,399 standard cells in the routed partition (run 25), 41,216 in the routed top (run 20) | runs 25 and 20 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
 top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
 run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
-route with the ECO stage of commit 6a7639f, runs 21 and 22 the partition on the fade-lane fix (commits 0b365e4 and
-d494980), and run 23 the top on it (commit 0b365e4, through detailed routing). Bench, coverage and mutant figures come from `signoff run --only
+route with the ECO stage of commit 6a7639f, runs 21, 22 and 25 the partition on the fade-lane fix (commits 0b365e4,
+d494980 and f60dd27), run 23 the top on it (commit 0b365e4, through detailed routing), and runs 24 and 26 run 23's
+route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
 bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
@@ -78,7 +78,7 @@ read-back, pin map, clock insertion across the hierarchy), each shown to fail on
 
 What is open:
 
-- The technology rule on clock layers, at both levels: 716 wires off M5/M6 over 0.2 um in run 22's partition (662
+- The technology rule on clock layers, at both levels: 710 wires off M5/M6 over 0.2 um in run 25's partition (662
   in run 16) and 2,035 off M6/M7 in run 20's top (627 of its 671 trunk nets; 1,615 of the pieces centred within
   0.5 um of a pin of their net). In the partition, 88 of the nets run from a clock gate to the one buffer that the
   tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the pins. Routed
