@@ -8,52 +8,53 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 20 and the routed partition of run 25. At the top, the four partitions are
+The pictures are the routed top of run 26 and the routed partition of run 25. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The design is **not signed off** on the main line's RTL. The RTL carries a second change after freeze, for the
-failing bench run `old_sets`: a fade lane that is still reading a set of the old source in the cycle of a commit now
-reads that word from the old source's ring, where it read the new source's (`rtl/fade_lane.sv`, commit 5298938). The partition has been built on it
-and signed off (run 25); the top has been built on it through detailed routing (run 23) and its ECO (runs 24 and
-26), and its signoff on the partition of record is still to come. The top's figures below are therefore of run 20, on the RTL before the fix, and the project's
-technology rule on clock layers is not met at either level (see What is open). The outline is fixed at 222.156 x
-297.72 um, which the top is built at.
+`signoff` gives **SIGNOFF PASS at both levels** on the main line's RTL: the partition in run 25 and the top in
+run 26, both on commit f60dd27, each in a full `signoff run --record`. One target of the specification is **not
+met**: the technology rule on clock layers, at both levels (710 clock wires off M5/M6 in the partition, 2,031 off
+M6/M7 at the top; see What is open). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
+
+The RTL carries a second change after freeze, for the failing bench run `old_sets`: a fade lane that is still
+reading a set of the old source in the cycle of a commit now reads that word from the old source's ring, where it
+read the new source's (`rtl/fade_lane.sv`, commit 5298938). Both levels of record are built on it.
 
 The partition of record is run 25 (commit f60dd27): `signoff run --record` gave SIGNOFF PASS with 28 checks
 (setup +7.6 ps at SS, hold +9.3 ps at FF, static IR drop 0.252%, 28.0 mW, DRC and LVS passing;
-`runs/25-partition-halo-straps.rst`). Run 22, the build before it, had failed static IR on VSS (0.58% against
-0.5%) at a root clock buffer at the end of a row under a FIFO macro's halo, 3.2 um from the nearest VSS strap; the
-grid now extends the macro-edge M5 straps over the halo rows, and that buffer's pin reads 0.20%. Run 21's signoff
-had missed the output budget at `abuf_req_addr[5]` by 7.5 ps, because the ECO stage read the constraints before the
-routes and `at_mean_arrival` took its reference register on unloaded wires (`runs/21-partition-fade-fix.rst`); the
-ECO stage reads the extracted routes first since run 22.
+`runs/25-partition-halo-straps.rst`), and `signoff run --release` on the same database passed 29. Run 22, the build
+before it, had failed static IR on VSS (0.58% against 0.5%) at a root clock buffer at the end of a row under a FIFO
+macro's halo, 3.2 um from the nearest VSS strap; the grid now extends the macro-edge M5 straps over the halo rows,
+and that buffer's pin reads 0.20%. Run 21's signoff had missed the output budget at `abuf_req_addr[5]` by 7.5 ps,
+because the ECO stage read the constraints before the routes and `at_mean_arrival` took its reference register on
+unloaded wires (`runs/21-partition-fade-fix.rst`); the ECO stage reads the extracted routes first since run 22.
 
-The top of record is run 20 (RTL of commit 238658c, before the fix): run 19's detailed route with its ECO stage
-repeated with the flow of commit 6a7639f. `signoff run --record` gave SIGNOFF PASS with 29 checks, levels included,
-against run 16's partition (`runs/20-top-eco-names-straps.rst`): setup +14.6 ps at SS, hold +5.1 ps at FF, 1.95%
-static IR drop, 136.3 mW on the workload, DRC and LVS passing. Run 23's first detailed route was killed for memory
-in its fourth pass, with two partition routers beside it; started again, it reached 0 violations in 156.6 minutes,
-105 of them in the first three passes, which tear up every net (`runs/23-top-fade-fix.rst`).
+The top of record is run 26 (commit f60dd27): run 23's detailed route (0 violations in 156.6 minutes) through the
+ECO stage against run 25's partition views (126 hold buffers, 71.9 minutes of rerouting). `signoff run --record`
+gave SIGNOFF PASS with 29 checks, levels included (`runs/26-top-signoff.rst`): setup +35.8 ps at SS, hold +4.9 ps
+at FF in both modes, static IR drop 2.03% from the assumed bumps, 137.0 mW on the workload, DRC and LVS passing.
+The project's flat timing across the hierarchy passes in both modes at SS and FF, scan shift passes on all nine
+chains, and the target report passes.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition | 941 ps at SS, 5% OCV | met: +7.6 ps at SS (`signoff`), +10.7 ps in the flow's own extraction | run 25 |
 | Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.3 ps worst at FF (`signoff`), +12.8 ps in the flow | run 25 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +14.6 ps at SS, hold +5.1 ps at FF, in both modes. Flat in sta (own script): setup +14.6 ps, hold +4.6 ps across the partition boundaries, and -0.4 ps at FF at 2 hclk endpoints from `ahb_hwdata[6]` into the register file, not met | run 20 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +35.8 ps at SS, hold +4.9 ps at FF, in both modes. Flat in sta (own script, both netlists): setup +13.4 ps at SS (inside the partitions; +69.8 ps across their boundaries), hold +1.8 ps at FF (+6.9 ps across the boundaries), shift mode met | run 26 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.8% top, routed (run 20, RTL before the fix) | run 25, run 20 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 20 |
+| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.6% top, routed; 18.1% over the whole block | run 25, run 26 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 26 |
 | Partition start utilization | 56% | 55.8% (135.972 x 68.58 um core), 64.4% routed; die 9,995 um2 against 9,996 | run 25 |
-| Channels between partitions | at most 10 um | 1.944 um | run 20 |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 710 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,035 off M6/M7 at the top | run 25, run 20 |
-| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.252% (28.0 mW on the workload; run 22 had 0.58% on VSS at a row end); top met: 1.95% from the assumed bumps (136.3 mW) | run 25, run 20 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 25, run 20 |
-| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,399 standard cells in the routed partition (run 25), 41,216 in the routed top (run 20) | runs 25 and 20 |
+| Channels between partitions | at most 10 um | 1.944 um | run 26 |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 710 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,031 off M6/M7 at the top | run 25, run 26 |
+| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.252% (28.0 mW on the workload; run 22 had 0.58% on VSS at a row end); top met: 2.03% on VDD, 1.69% on VSS from the assumed bumps (137.0 mW) | run 25, run 26 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 25, run 26 |
+| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,399 standard cells in the routed partition (run 25), 41,775 in the routed top (run 26); 175,371 in the whole block against about 119,000 | runs 25 and 26 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
@@ -61,54 +62,48 @@ top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10,
 run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
 route with the ECO stage of commit 6a7639f, runs 21, 22 and 25 the partition on the fade-lane fix (commits 0b365e4,
 d494980 and f60dd27), run 23 the top on it (commit 0b365e4, through detailed routing), and runs 24 and 26 run 23's
-route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on three cores at each level for commit 238658c's RTL, not from CI: all seven
-bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
-caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
-and 99.5% and 99.3% from the partition's, with no exclusion. On the fade-lane fix, the same run gave all eight bench
-runs passing at both levels, 30 of 30 and 19 of 20 mutants at the top and 28 of 30 and 20 of 20 in the partition,
-with the same coverage.
+route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures come from the
+full signoff runs of record (run 25 for the partition, run 26 for the top), not from CI: all eight bench runs pass at
+both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are caught, in the partition
+28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench and 99.5% and 99.3% from
+the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; the partition, from synthesis to signoff and
-its hand-off views; the project's own checks (floorplan and scan check, technology-rule report, scan shift
-simulation, four-state simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off
-read-back, pin map, clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
+coverage in CI; the constraints of both modes with their port budgets; both levels from synthesis to `signoff`'s
+SIGNOFF PASS (runs 25 and 26), with flat timing across the hierarchy clean in both modes at SS and FF; the
+project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
+simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off read-back, pin map,
+clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
 
 What is open:
 
 - The technology rule on clock layers, at both levels: 710 wires off M5/M6 over 0.2 um in run 25's partition (662
-  in run 16) and 2,035 off M6/M7 in run 20's top (627 of its 671 trunk nets; 1,615 of the pieces centred within
-  0.5 um of a pin of their net). In the partition, 88 of the nets run from a clock gate to the one buffer that the
-  tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the pins. Routed
-  alone on an empty partition, the clock trunks still leave 639 pieces, so congestion and routing order are not the
-  cause: the global router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and the detailed router
-  climbs from the pin wherever that cell's tracks suit it. Guides cut down to the pins are refused by the detailed
-  router (DRT-0229), and via stacks built at the pins before it runs are taken for finished routing: it left the
-  nets that had them unrouted (run 21's record). Global-route cells are not sized per net in this OpenROAD, so no
-  way of making the router drop straight to the pins is left in the flow, and the design is not signed off.
-- The top on the fade-lane fix (run 23) is routed to 0 violations (156.6 minutes); its ECO, fill, GDS, signoff,
-  flat timing, the technology-rule report, the target report, clock insertion, scan shift and `make handoff-top`
-  are not run yet. The global-route
-  stage still reads the constraints before its first parasitic estimate, as the ECO stage did in run 21; it is to
-  read them after the placement estimate for the next build, and is left as it is now because the change would
-  send run 23 back to global routing.
-- Flat timing of run 20 (own script, sta): hold -0.4 ps at FF in func mode at two `hclk` endpoints, from
-  `ahb_hwdata[6]` into the register file, where signoff's own extraction gives the top +5.1 ps. Everything else
-  passes in both modes at both corners, the partition boundaries included (+4.6 ps of hold, +16.9 ps of setup).
-  Run 20's ECO stage read its constraints before the extracted routes, like run 21's partition; whether that moved
-  the AHB inputs' reference register is not measured.
-- Routing time: the top's detailed route took 190 minutes in run 19 and the ECO's router 93, against about three
-  hours for routing, ECO and signoff together. The detailed router tears up and routes every net in its first three
-  passes, whatever the count (run 23: 25.6, 48.7 and 42.2 minutes); after them the violations sit in the 10 um
-  channel between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west
-  pins. An ECO round starts the router again from a full pass (run 22's partition: 12 cells resized, 26 minutes of
-  routing).
-- Release 1.0 is not made. `signoff run --release` passed at the partition on run 16; at the top it would fail on
-  the open clock-layer rule. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight
-  threads), then the top (about 6 hours, 4.7 of them in detailed routing and the ECO) and both signoff runs, which
-  is longer than the eight hours that a session on this machine allows, so it has not been run.
+  in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
+  centred within 0.5 um of a pin of their net). In the partition, 88 of the nets run from a clock gate to the one
+  buffer that the tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the
+  pins. Routed alone on an empty partition, the clock trunks still leave 639 pieces, so congestion and routing
+  order are not the cause: the global router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and
+  the detailed router climbs from the pin wherever that cell's tracks suit it. Guides cut down to the pins are
+  refused by the detailed router (DRT-0229), and via stacks built at the pins before it runs are taken for finished
+  routing: it left the nets that had them unrouted (run 21's record). Global-route cells are not sized per net in
+  this OpenROAD, so no way of making the router drop straight to the pins is left in the flow. This target of the
+  specification is not met, at either level; `signoff` does not judge it.
+- The global-route stage still reads the constraints before its first parasitic estimate, as the ECO stage did in
+  run 21, so that `at_mean_arrival` can take another reference register there than in signoff. It is to read them
+  after the placement estimate in the next build; it is left as it is now because the change would send the top of
+  record back to global routing. In runs 24 and 26 the ECO stage found hold misses of up to 14 ps at the top's input
+  registers that global routing had read as met (+2.7 ps); whether this order is the cause is not measured.
+- Routing time: run 23's detailed route took 156.6 minutes and run 26's ECO stage 80.2 (71.9 of them rerouting 146
+  nets), and the top's signoff about 40 minutes on ten cores: about 4.6 hours against about three hours for
+  routing, ECO and signoff together. The detailed router tears up and routes every net in its first three passes,
+  whatever the count (run 23: 35.8, 45.3 and 24.0 minutes); after them the violations sit in the 10 um channel
+  between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
+  An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
+- Release 1.0 is not made. `signoff run --release` passed at the partition on run 25 (29 checks) and was not run at
+  the top. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight threads), then the top
+  (about 6 hours, 4 of them in detailed routing and the ECO) and both signoff runs, which is longer than the eight
+  hours that a session on this machine allows, so it has not been run, and no release notes are written.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the eight
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
