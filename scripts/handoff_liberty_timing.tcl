@@ -187,14 +187,15 @@ proc median {values} {
 
 # Compare each corner's view with signoff's slack at that corner. Every arc differs from the figure that signoff
 # implies by the clock arrival at the port registers, which the view counts from its clock pin and signoff from the
-# mean arrival; that offset is one figure for every port of a kind, so each port must be within the tolerance of
-# the kind's median.
+# mean arrival; that offset is one figure for every port of a kind and clock, so each port must be within the
+# tolerance of the median of its kind and clock. A level with two clocks (the top's core_clk and hclk) has one offset
+# for each, since each clock has its own insertion.
 set failed 0
 foreach {corner signoff_corner} $corners {
   set view ${stem}_$corner.lib
   set arcs [read_view $view]
   set facts [read_signoff $signoff/timing/func/$signoff_corner/sta.tsv]
-  set offsets [dict create output {} setup {} hold {}]
+  set offsets [dict create]
   set missing {}
 
   # Clock-to-output at each output's load against the arrival that its output slack implies
@@ -212,7 +213,7 @@ foreach {corner signoff_corner} $corners {
       lappend missing $port
       continue
     }
-    dict lappend offsets output [list [expr {$delay - $implied}] $port]
+    dict lappend offsets [list output $clock] [list [expr {$delay - $implied}] $port]
   }
 
   # Setup and hold at each input against the required times that its slack implies
@@ -234,7 +235,7 @@ foreach {corner signoff_corner} $corners {
         lassign [dict get $facts input_min $port] budget clock
         set implied [expr {1000.0 * ($budget - [dict get $facts hold_uncertainty $clock] - $value)}]
       }
-      dict lappend offsets $kind [list [expr {$constraint - $implied}] $port]
+      dict lappend offsets [list $kind $clock] [list [expr {$constraint - $implied}] $port]
     }
   }
   set timed [dict keys [dict get $facts input_setup]]
@@ -249,14 +250,16 @@ foreach {corner signoff_corner} $corners {
     incr failed
   }
 
-  # Judge each kind against its median
+  # Judge each kind and clock against its median
   foreach kind {output setup hold} {
-    set entries [dict get $offsets $kind]
-    if {![llength $entries]} {
+    if {![llength [dict keys $offsets [list $kind *]]]} {
       puts "FAIL $corner: no $kind arc could be compared"
       incr failed
-      continue
     }
+  }
+  foreach group [lsort [dict keys $offsets]] {
+    lassign $group kind clock
+    set entries [dict get $offsets $group]
     set center [median [lmap entry $entries {lindex $entry 0}]]
     set outside {}
     set spread 0.0
@@ -268,8 +271,8 @@ foreach {corner signoff_corner} $corners {
         lappend outside [list $deviation $port]
       }
     }
-    set summary [format "%s %s: %d ports, offset %.1f ps, largest deviation %.1f ps" $corner $kind [llength $entries] \
-      $center $spread]
+    set summary [format "%s %s %s: %d ports, offset %.1f ps, largest deviation %.1f ps" $corner $kind $clock \
+      [llength $entries] $center $spread]
     if {[llength $outside]} {
       puts "FAIL $summary, [llength $outside] over $tolerance ps"
       foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $outside {list [expr {abs([lindex $entry 0])}] {*}$entry}]] 0 4] {
@@ -279,7 +282,7 @@ foreach {corner signoff_corner} $corners {
     } else {
       puts "PASS $summary"
     }
-    dict set centers $corner $kind $center
+    dict set centers $corner $group $center
   }
 
   # Hold the clock-to-output offset inside the view's own clock insertion, widened by the 5% derates
@@ -292,7 +295,12 @@ foreach {corner signoff_corner} $corners {
   foreach clock_pin $clock_pins {
     set low [expr {0.95 * [arc $arcs $clock_pin min_clock_tree_path]}]
     set high [expr {1.05 * [arc $arcs $clock_pin max_clock_tree_path]}]
-    set center [dict get $centers $corner output]
+    if {![dict exists $centers $corner [list output $clock_pin]]} {
+      puts "FAIL $corner: no output on $clock_pin to compare with its insertion"
+      incr failed
+      continue
+    }
+    set center [dict get $centers $corner [list output $clock_pin]]
     set range [format "%.1f to %.1f ps" $low $high]
     if {$center < $low || $center > $high} {
       puts [format "FAIL %s: the clock-to-output offset %.1f ps is outside the insertion of %s, %s" $corner $center $clock_pin $range]

@@ -79,7 +79,7 @@ expect fast_slow 1 "^FAIL fast: the clock-to-output offset [0-9.]+ ps is outside
 copy arc_moved
 sed -i 's/values("624.00000, 634.00000, 664.00000")/values("649.00000, 659.00000, 689.00000")/;
   s/values("622.00000, 632.00000, 662.00000")/values("647.00000, 657.00000, 687.00000")/' "$work/arc_moved/tiny_typical.lib"
-expect arc_moved 1 "^FAIL typical output: 3 ports, .*1 over 10 ps" readback arc_moved
+expect arc_moved 1 "^FAIL typical output clk: 3 ports, .*1 over 10 ps" readback arc_moved
 
 # Name a port that the netlist lacks in the shift constraints
 copy sdc_port
