@@ -100,6 +100,7 @@ What is open:
   whatever the count (run 23: 35.8, 45.3 and 24.0 minutes); after them the violations sit in the 10 um channel
   between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
   An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
+- The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
 - Release 1.0 is not made. `signoff run --release` passed at the partition on run 25 (29 checks) and was not run at
   the top. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight threads), then the top
   (about 6 hours, 4 of them in detailed routing and the ECO) and both signoff runs, which is longer than the eight
@@ -163,13 +164,19 @@ checks take most of it (the top's mutants 574 s, the partition's 360 s).
 ## Hand-off
 
 `make handoff-part` builds the partition's hand-off set in `build/handoff/xpt_partition/` from its routed results in
-`build/xpt_partition/` (run 16, whose manifest is `runs/16-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF
+`build/xpt_partition/` (run 25, whose manifest is `runs/25-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF
 at SS, TT and FF, the netlist with and without physical cells, the SDC of the func and shift modes (the project's
 SDC read on the routed database and written out whole by OpenSTA's `write_sdc`), and the scan chains. It then reads
 the views back in OpenROAD, Yosys and sta, checks the netlists' and the Liberty's ports against the LEF, and holds
-each Liberty arc at the ports to signoff's slack at its corner within 10 ps, before it writes a manifest of every
-file with its run, commit and SHA-256. `make handoff-top` builds the top's set with its own abstract and Liberty;
-it has not yet been run on run 20's database. `tests/handoff.sh` shows each read-back check failing on a broken view.
+each Liberty arc at the ports to signoff's slack at its corner within 10 ps of the median offset of its kind and
+clock, before it writes a manifest of every file with its run, commit and SHA-256. The partition's set passes every
+read-back check. `make handoff-top` builds the top's set from run 26 with its own abstract and Liberty; its views
+read back in OpenROAD and Yosys, their ports match the LEF and both modes' SDC read cleanly, but the Liberty check
+fails, so no manifest is written: on core_clk the setup and hold arcs of 2 to 8 of 384 inputs stand 10 to 17 ps off
+their median, on hclk the arcs of 1 to 3 ports per kind stand up to 64 ps off (`ahb_hwdata[0]`, `ahb_hsel`,
+`scan_out[8]`, `ahb_hresp`), hclk's clock-to-output offset lies under its clock insertion (185.2 ps against 198.0 to
+271.0 ps at SS), and the fast view gives core_clk a minimum insertion above its maximum. These have not been traced
+yet. `tests/handoff.sh` shows each read-back check failing on a broken view.
 
 ## Contents
 
