@@ -43,7 +43,8 @@ placed cells                   41,216                41,775
 =============================  ====================  ====================
 
 The ``levels`` check read ``build/signoff/part-release/report.json``, the partition's ``signoff run --release`` on
-run 25 (SIGNOFF PASS, 29 checks), which judged the same database as the recorded run.
+run 25 (SIGNOFF PASS, 29 checks), which judged the same database as the recorded run. ``signoff run --release`` on
+this run's top, on eight cores, gave SIGNOFF PASS with 30 checks.
 
 Own checks
 ----------

@@ -101,8 +101,8 @@ What is open:
   between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
   An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
-- Release 1.0 is not made. `signoff run --release` passed at the partition on run 25 (29 checks) and was not run at
-  the top. A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight threads), then the top
+- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS at both levels (run 25's partition, 29
+  checks; run 26's top, 30 checks). A `make signoff` from a fresh clone rebuilds the partition (about 2 hours on eight threads), then the top
   (about 6 hours, 4 of them in detailed routing and the ECO) and both signoff runs, which is longer than the eight
   hours that a session on this machine allows, so it has not been run, and no release notes are written.
 
