@@ -7,10 +7,10 @@ freeze. It uses M1 to M7 for signals, and M8 and M9 carry its power mesh. The fu
 map are in :doc:`interface`, and the design behind these notes is in :doc:`specification`.
 
 The partition of record is run 25 (commit f60dd27), and its signoff gave SIGNOFF PASS. The top of record is run 26
-(commit f60dd27): run 23's detailed route, taken through the ECO stage, fill and GDS against run 25's partition views.
-Its signoff gave SIGNOFF PASS with 29 checks, the levels check against run 25's partition included. Both levels are
-signed off; one target of the specification is not met at either level, the clock-layer rule of the technology rules
-(see Known misses). Every figure below names its run, and a figure that was not measured is stated as such.
+(commit f60dd27), which takes run 23's detailed route through the ECO stage, fill and GDS against run 25's partition
+views. Its signoff gave SIGNOFF PASS with 29 checks, the levels check against run 25's partition included. The design
+is not signed off: the project's technology-rule report fails at both levels on the clock-layer rule, a target of the
+specification, and no ``make signoff`` run from a clean checkout has been made (see Known misses). Every figure below names its run, and a figure that was not measured is stated as such.
 
 Pins
 ----
@@ -321,10 +321,10 @@ top, run 26 (signoff)            assumed bumps  2.03% (14.2 mV)           1.69% 
 
 Both figures are from signoff's static IR check on the routed database of the run named. The partition's worst drop is
 at the FIFO macro of output 0. The top's worst drops are in ``u_part3`` on VDD and in ``u_part1`` on VSS, both at x
-149.0 um. The partition limit is 0.5% and the top's 2.5%. They are estimates, because signoff takes the SRAMs' power
-only from their Liberty views and the specification's figures (3 mW for each 2048x39 macro, 1.5 mW for each 256x32
-macro). Each partition counts in the top's analysis with the 28.0 mW of run 25, and the whole block draws 137.0 mW on
-the workload at TT (run 26).
+149.0 um. The partition limit is 0.5% and the top's 2.5%. The drops are estimates, because signoff takes the SRAMs'
+power only from their Liberty views and the specification's figures (3 mW for each 2048x39 macro, 1.5 mW for each
+256x32 macro). Each partition counts in the top's analysis with the 28.0 mW of run 25, and the whole block draws 137.0
+mW on the workload at TT (run 26).
 
 Targets that signoff does not measure
 -------------------------------------

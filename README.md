@@ -15,10 +15,11 @@ on the east edge.
 
 ## Status
 
-`signoff` gives **SIGNOFF PASS at both levels** on the main line's RTL: the partition in run 25 and the top in
-run 26, both on commit f60dd27, each in a full `signoff run --record`. One target of the specification is **not
-met**: the technology rule on clock layers, at both levels (710 clock wires off M5/M6 in the partition, 2,031 off
-M6/M7 at the top; see What is open). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
+The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the main line's RTL: the
+partition in run 25 and the top in run 26, both on commit f60dd27, each in a full `signoff run --record`. But the
+project's technology-rule report fails at both levels on the specification's rule on clock layers (710 clock wires
+off M5/M6 in the partition, 2,031 off M6/M7 at the top; see What is open), and no `make signoff` from a clean
+checkout has been run, which the specification asks for sign-off. The outline is fixed at 222.156 x 297.72 um, which the top is built at.
 
 The RTL carries a second change after freeze, for the failing bench run `old_sets`: a fade lane that is still
 reading a set of the old source in the cycle of a commit now reads that word from the old source's ring, where it
@@ -49,7 +50,7 @@ chains, and the target report passes.
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
 | SLVT share | at most 28% of instances | 18.6% partition, routed; 16.6% top, routed; 18.1% over the whole block | run 25, run 26 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 26 |
-| Partition start utilization | 56% | 55.8% (135.972 x 68.58 um core), 64.4% routed; die 9,995 um2 against 9,996 | run 25 |
+| Partition start utilization | 56% | 55.8% (135.972 x 69.12 um core, 9,398.4 um2), 64.4% routed; die 9,995 um2 against 9,996 | run 25 |
 | Channels between partitions | at most 10 um | 1.944 um | run 26 |
 | Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 710 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,031 off M6/M7 at the top | run 25, run 26 |
 | Static IR drop | 0.5% partition, 2.5% top | partition met: 0.252% (28.0 mW on the workload; run 22 had 0.58% on VSS at a row end); top met: 2.03% on VDD, 1.69% on VSS from the assumed bumps (137.0 mW) | run 25, run 26 |
