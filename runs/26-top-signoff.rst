@@ -1,5 +1,5 @@
-Top signed off on the partition of record
-=========================================
+Top: SIGNOFF PASS on the partition of record
+============================================
 
 Run 26 is the top of record. It is run 23's detailed route (0 violations, 156.6 minutes) taken through the ECO
 stage, fill and GDS again on commit f60dd27, against run 25's final partition views, on twelve threads. The grid
