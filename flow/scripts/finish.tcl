@@ -4,10 +4,7 @@ set started [clock seconds]
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
 read_db $::env(LEVEL_DIR)/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC_FILE)
 source $::env(SET_RC_TCL)
-set_propagated_clock [all_clocks]
 
 write_def $::env(LEVEL_DIR)/final.def
 
@@ -27,6 +24,16 @@ write_verilog -remove_cells $physical_only $::env(LEVEL_DIR)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(LEVEL_DIR)/final.spef
+
+# Read the extracted routes before the constraints, because the port budgets count from the register that
+# at_mean_arrival finds nearest the mean clock arrival when they are read, as in the ECO stage; read them again
+# after the constraints, whose port loads a session times wrongly until then. Up to run 26 this stage read the
+# constraints first, on unloaded wires, so its reported slack could count from another register than signoff's.
+read_spef -corner slow $::env(LEVEL_DIR)/final.spef
+read_spef -corner fast $::env(LEVEL_DIR)/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(LEVEL_DIR)/final.spef
 read_spef -corner fast $::env(LEVEL_DIR)/final.spef
 

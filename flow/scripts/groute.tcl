@@ -4,10 +4,17 @@ set started [clock seconds]
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 source $::env(PROJECT_DIR)/flow/scripts/figures.tcl
 read_db $::env(LEVEL_DIR)/7_cts.odb
+source $::env(SET_RC_TCL)
+
+# Estimate the placed wires before the constraints, because the port budgets count from the register that
+# at_mean_arrival finds nearest the mean clock arrival when they are read. Read on unloaded wires, as up to run 26,
+# the budgets here could count from another register than the tree stage's, which reads them on the placement
+# estimate, and signoff's. The wires are estimated again after the constraints, whose port loads they change.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
-source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/scripts/partition_hold.tcl
 raise_partition_hold_uncertainty
 
