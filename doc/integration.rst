@@ -406,7 +406,8 @@ top hand-off Liberty        open              ``make handoff-top`` on run 26: th
                                               off their median, on ``hclk`` 1 to 3 ports a kind up to 64 ps
                                               (``ahb_hwdata[0]``, ``ahb_hsel``, ``scan_out[8]``, ``ahb_hresp``), and
                                               the insertion ranges of ``hclk`` (SS) and of ``core_clk`` (FF) do not
-                                              hold the views' clock-to-output offsets. Not traced yet.
+                                              hold the views' clock-to-output offsets. Traced in part (see Hand-off
+                                              views).
 top layout, DRC, LVS        closed            In run 26's signoff the GDS and the database agree and LVS passed. DRC
                                               found no violation beyond the 16 rules that stock blocks also break
                                               (103,016 markers, not judged). The DRC deck ran on 138 of the die's 690
@@ -426,3 +427,13 @@ and both modes' SDC read cleanly, but its Liberty check fails (some ``hclk`` por
 median of their kind, ``hclk``'s clock-to-output offset lies under its insertion, and the fast view gives
 ``core_clk`` a minimum insertion above its maximum), so no manifest is written and the top's Liberty views are not
 handed over until that is traced.
+
+Part of it has been traced in sta on run 26's routed top with signoff's SS extraction. The check takes each input's
+slack from signoff's per-endpoint report, which lists a port only where its path is an endpoint's worst. The worst
+path from ``ahb_hwdata[1]`` ends at the enable of the configuration crossing's clock gate with +1,584.9 ps, where the
+best entry for that port reads +1,644.6 ps, so 59.7 of its 64.1 ps come from the check's reference. The scan inputs
+that stand 10 to 15 ps off end at the partitions' scan pins, where the partitions' own setup and hold arcs take the
+place of a top register's. The ``hclk`` outputs that stand off start on other branches of ``hclk``'s tree than most
+(``scan_out[8]`` behind the crossing's clock gate, 292.1 ps of insertion at SS, ``ahb_hresp`` behind the register
+branch's seven delay buffers, 309.6 ps), and the size of their offsets is not explained. The fast view's ``core_clk``
+insertion and ``hclk``'s clock-to-output offset are not traced.

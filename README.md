@@ -90,11 +90,12 @@ What is open:
   routing: it left the nets that had them unrouted (run 21's record). Global-route cells are not sized per net in
   this OpenROAD, so no way of making the router drop straight to the pins is left in the flow. This target of the
   specification is not met, at either level; `signoff` does not judge it.
-- The global-route stage still reads the constraints before its first parasitic estimate, as the ECO stage did in
-  run 21, so that `at_mean_arrival` can take another reference register there than in signoff. It is to read them
-  after the placement estimate in the next build; it is left as it is now because the change would send the top of
-  record back to global routing. In runs 24 and 26 the ECO stage found hold misses of up to 14 ps at the top's input
-  registers that global routing had read as met (+2.7 ps); whether this order is the cause is not measured.
+- The top's input hold rests on the ECO stage. Since commit 5bd77a6 the global-route stage reads the constraints after
+  its placement estimate, so that `at_mean_arrival` takes its reference register on estimated wires, as the tree
+  stage does. Runs 25 and 26 were built before that change. On run 23's tree the two orders take reference registers
+  12.3 ps apart at FF, and the old order was the cautious one for input hold, so it does not explain the ECO's
+  misses of up to 14 ps at the top's `in_data` registers in runs 24 and 26; a session that reads the routed database
+  as the ECO stage does found +5.0 ps there, and that difference is not traced (`runs/27-global-route-constraint-order.rst`).
 - Routing time: run 23's detailed route took 156.6 minutes and run 26's ECO stage 80.2 (71.9 of them rerouting 146
   nets), and the top's signoff about 40 minutes on ten cores: about 4.6 hours against about three hours for
   routing, ECO and signoff together. The detailed router tears up and routes every net in its first three passes,
@@ -176,8 +177,17 @@ read back in OpenROAD and Yosys, their ports match the LEF and both modes' SDC r
 fails, so no manifest is written: on core_clk the setup and hold arcs of 2 to 8 of 384 inputs stand 10 to 17 ps off
 their median, on hclk the arcs of 1 to 3 ports per kind stand up to 64 ps off (`ahb_hwdata[0]`, `ahb_hsel`,
 `scan_out[8]`, `ahb_hresp`), hclk's clock-to-output offset lies under its clock insertion (185.2 ps against 198.0 to
-271.0 ps at SS), and the fast view gives core_clk a minimum insertion above its maximum. These have not been traced
-yet. `tests/handoff.sh` shows each read-back check failing on a broken view.
+271.0 ps at SS), and the fast view gives core_clk a minimum insertion above its maximum. Part of it has been
+traced in sta on run 26's routed top with signoff's SS extraction. The check takes each input's slack from signoff's
+per-endpoint report, which lists a port only where its path is an endpoint's worst. The worst path from
+`ahb_hwdata[1]` ends at the enable of the configuration crossing's clock gate with +1,584.9 ps, where the report's
+best entry for it reads +1,644.6 ps, which accounts for 59.7 of its 64.1 ps. The scan inputs over 10 ps end at the
+partitions' scan pins, where the partitions' own setup and hold arcs take the place of a top register's. The hclk
+outputs over 10 ps start on other branches of hclk's tree than most (`scan_out[8]` behind the crossing's clock gate,
+292.1 ps of insertion at SS, and `ahb_hresp` behind the register branch's seven delay buffers, 309.6 ps), and the
+size of their offsets is not explained. The fast view's core_clk insertion and hclk's offset are not traced. The check
+stays as it is, and the top's set has no manifest. `tests/handoff.sh` shows each read-back check failing on a broken
+view.
 
 ## Contents
 
