@@ -81,7 +81,10 @@ What is open:
 
 - The technology rule on clock layers, at both levels: 710 wires off M5/M6 over 0.2 um in run 25's partition (662
   in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
-  centred within 0.5 um of a pin of their net). In the partition, 88 of the nets run from a clock gate to the one
+  centred within 0.5 um of a pin of their net). In run 25's partition, 661 of the 710 pieces are centred within 0.6 um
+  of a pin of their net (562 of them 0.2 to 0.6 um long) and 49 lie farther (131 um of them on M4), where the global
+  router gave the net guides on M3 and M4 (`clknet_1_1__leaf_core_clk`, with 14.27 um on M3, has 55 of its 119
+  guides there). In the partition, 88 of the nets run from a clock gate to the one
   buffer that the tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the
   pins. Routed alone on an empty partition, the clock trunks still leave 639 pieces, so congestion and routing
   order are not the cause: the global router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and
