@@ -435,5 +435,9 @@ best entry for that port reads +1,644.6 ps, so 59.7 of its 64.1 ps come from the
 that stand 10 to 15 ps off end at the partitions' scan pins, where the partitions' own setup and hold arcs take the
 place of a top register's. The ``hclk`` outputs that stand off start on other branches of ``hclk``'s tree than most
 (``scan_out[8]`` behind the crossing's clock gate, 292.1 ps of insertion at SS, ``ahb_hresp`` behind the register
-branch's seven delay buffers, 309.6 ps), and the size of their offsets is not explained. The fast view's ``core_clk``
-insertion and ``hclk``'s clock-to-output offset are not traced.
+branch's seven delay buffers, 309.6 ps), and the size of their offsets is not explained. In the fast view,
+``write_timing_model`` counts the partitions' own minimum insertion into ``core_clk``'s ``min_clock_tree_path``
+(258.5 ps, close to the earliest partition clock pin at 150.6 ps plus the partition view's 107.1 ps) but stops its
+``max_clock_tree_path`` at the partitions' clock pins (179.8 ps, the latest pin's 188.7 ps without the 5% late
+derate), so the view's insertion range is not the block's. Use the insertion figures above, which
+``scripts/clock_insertion.tcl`` measures across the hierarchy. ``hclk``'s clock-to-output offset is not traced.

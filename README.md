@@ -188,7 +188,11 @@ best entry for it reads +1,644.6 ps, which accounts for 59.7 of its 64.1 ps. The
 partitions' scan pins, where the partitions' own setup and hold arcs take the place of a top register's. The hclk
 outputs over 10 ps start on other branches of hclk's tree than most (`scan_out[8]` behind the crossing's clock gate,
 292.1 ps of insertion at SS, and `ahb_hresp` behind the register branch's seven delay buffers, 309.6 ps), and the
-size of their offsets is not explained. The fast view's core_clk insertion and hclk's offset are not traced. The check
+size of their offsets is not explained. In the fast view, `write_timing_model` counts the partitions' own minimum
+insertion into core_clk's `min_clock_tree_path` (258.5 ps, close to the earliest partition clock pin at 150.6 ps plus
+the partition view's 107.1 ps) but stops `max_clock_tree_path` at the partitions' clock pins (179.8 ps, the latest
+pin's 188.7 ps without the 5% late derate); the integration notes give the insertion measured across the hierarchy
+instead. hclk's clock-to-output offset is not traced. The check
 stays as it is, and the top's set has no manifest. `tests/handoff.sh` shows each read-back check failing on a broken
 view.
 
