@@ -38,6 +38,8 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 25    2026-12-22  f60dd27  xpt_partition  signoff      +7.6      0        +9.3         0          pass    65%; M5 straps over the halo rows; IR 0.252% (run 22: 0.58%); SIGNOFF PASS; clock layers 710
 26    2026-12-23  f60dd27  muhabura_xpt   signoff      +35.8     0        +4.9         0          pass    82%; run 23's route, ECO on run 25's views (126 hold buffers); SIGNOFF PASS; flat timing met; clock layers 2,031
 27    2026-12-23  5bd77a6  both           global rt.   +64.5     0        +6.5         0          no      probe: constraints read after the placement estimate; top +22.0 ps before, on run 23's tree
+28    2026-12-23  5bd77a6  xpt_partition  signoff      +18.6     0        +5.6         0          pass    65%; make signoff from a clean checkout; no ECO round needed; SIGNOFF PASS; clock layers 702
+28    2026-12-23  5bd77a6  muhabura_xpt   detail. rt.  +52.0     0        +9.7         0          46      82%; same run; figures at global route; route in its sixth pass at landing
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
@@ -48,7 +50,7 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`18-top-deembedder-registers`, :doc:`19-top-layer-adjustments`, :doc:`20-top-eco-names-straps`,
 :doc:`21-partition-fade-fix`, :doc:`22-partition-eco-constraints`, :doc:`23-top-fade-fix`,
 :doc:`24-top-eco`, :doc:`25-partition-halo-straps`, :doc:`26-top-signoff`,
-:doc:`27-global-route-constraint-order`. Run 02 is described in
+:doc:`27-global-route-constraint-order`, :doc:`28-release-make-signoff`. Run 02 is described in
 the record of run 03, and the second row of run 04 (the first run on the review fixes) in the record of run 04. The
 setup figure of run 05 is a path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for run 25 (``xpt_partition``, in place of run 22's) and run 26 (``muhabura_xpt``, in place of run 20's), run 10 (``top10n``, the top's
