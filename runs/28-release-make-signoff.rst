@@ -43,9 +43,12 @@ The top started at 05:18, on the partition's abstract and final views. Global ro
 hold +9.7 ps (run 23: +26.6 ps and +2.7 ps), and the detailed route started at 06:20.
 
 The detailed route's passes left 12,915, 1,908, 1,407, 171 and 46 violations (run 23: 13,588, 2,072, 1,547, 175 and
-34), and at 08:46, 146 minutes after it started, the sixth pass was running at 19.4 GB. The ECO stage, the top's
-``signoff run --record``, the own checks and the long bench run had not started when this record was written, so
-the run has no verdict yet and the top of record is still run 26.
+34), and it ended with 0 violations and 0 antenna violations after 176.9 minutes (run 23: 156.6). The ECO stage then
+found setup +57.3 ps, hold -5.1 ps and 4 slew violations against its margins (run 26: +23.0 ps, -14.0 ps and 10),
+inserted 4 buffers for slew and 41 hold buffers (run 26: 126), the worst last at a scan input of the audio buffer's
+SRAM write register, and touched 95 nets, 50 of them routed nets to route again. At 09:32 its router restart was in
+its first pass. The top's ``signoff run --record``, the own checks and the long bench run had not started when this
+record was written, so the run has no verdict yet and the top of record is still run 26.
 
 Partition figures from ``signoff``, as ``signoff run --record`` wrote them to this clone's ``runs/signoff.csv``::
 

@@ -20,7 +20,7 @@ partition in run 25 and the top in run 26, both on commit f60dd27, each in a ful
 project's technology-rule report fails at both levels on the specification's rule on clock layers (710 clock wires
 off M5/M6 in the partition, 2,031 off M6/M7 at the top; see What is open), and no `make signoff` from a clean
 checkout has ended, which the specification asks for sign-off. Run 28, that release run on commit 5bd77a6, gave
-SIGNOFF PASS for the partition (27 checks) and was still routing the top when this status was written
+SIGNOFF PASS for the partition (27 checks) and was still in the top's ECO stage when this status was written
 (`runs/28-release-make-signoff.rst`). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
 
 The RTL carries a second change after freeze, for the failing bench run `old_sets`: a fade lane that is still
@@ -112,9 +112,9 @@ What is open:
   checks; run 26's top, 30 checks). Run 28 is `make signoff` in a fresh clone of commit 5bd77a6 with an empty build
   folder and an empty HOME, started at 03:21 UTC on 2026-12-23. The partition reached its final database in 1 h 41
   min and passed `signoff` (27 checks, setup +18.6 ps, hold +5.6 ps at FF, IR 0.252%); the top's global route ended
-  at 06:17 (setup +52.0 ps, hold +9.7 ps), and its detailed route was in its sixth pass at 46 violations at 08:46,
-  against run 23's 156.6 minutes for the whole route. The ECO stage, the top's signoff, the own checks and the long
-  bench run had not run by then. The run will not end inside an eight-hour session, and `make signoff` run again in
+  at 06:17 (setup +52.0 ps, hold +9.7 ps), its detailed route ended with 0 violations in 176.9 minutes (run 23:
+  156.6), and its ECO stage repaired hold -5.1 ps with 41 hold buffers (run 26: -14.0 ps, 126 buffers) and was
+  rerouting at 09:32. The top's signoff, the own checks and the long bench run had not run by then. The run will not end inside an eight-hour session, and `make signoff` run again in
   the same checkout and build folder keeps every stage whose inputs are unchanged. Even once it ends, the
   technology-rule report fails on the clock layers, so `make signoff` will list that miss. No release notes are
   written.
