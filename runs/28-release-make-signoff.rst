@@ -46,9 +46,31 @@ The detailed route's passes left 12,915, 1,908, 1,407, 171 and 46 violations (ru
 34), and it ended with 0 violations and 0 antenna violations after 176.9 minutes (run 23: 156.6). The ECO stage then
 found setup +57.3 ps, hold -5.1 ps and 4 slew violations against its margins (run 26: +23.0 ps, -14.0 ps and 10),
 inserted 4 buffers for slew and 41 hold buffers (run 26: 126), the worst last at a scan input of the audio buffer's
-SRAM write register, and touched 95 nets, 50 of them routed nets to route again. At 09:32 its router restart was in
-its first pass. The top's ``signoff run --record``, the own checks and the long bench run had not started when this
-record was written, so the run has no verdict yet and the top of record is still run 26.
+SRAM write register, and touched 95 nets, 50 of them routed nets to route again. The router restart ended at 0 violations, and the
+stage read setup +57.5 ps and hold +5.2 ps.
+
+Verdicts
+--------
+
+``make signoff`` ended after 8 h 15 min of wall time with a peak resident set of 25.7 GB (the top's router), and
+listed two misses::
+
+    muhabura_xpt: signoff did not pass
+    make stopped on an error
+
+``signoff run --record`` at the top passed 27 checks and failed one::
+
+    FAIL  clocks       14 of 16 items passed, 518 s
+          fail slew/func/TT: 87.142 ps (at most 60), u_audio_buffer/g_queue[3].u_queue/g_entry[3].address[8]$_DFF_P_/CLK; 3 of 7834 pins over
+          fail slew/shift/TT: 87.142 ps (at most 60), u_audio_buffer/g_queue[3].u_queue/g_entry[3].address[8]$_DFF_P_/CLK; 3 of 7834 pins over
+    SIGNOFF FAIL muhabura_xpt (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +57.5 ps, hold +4.9 ps, 136.5 mW, levels passing on this run's partition report. Three clock pins
+of one audio queue entry's registers see an 87.1 ps clock edge at TT against the 60 ps limit; the cause is not
+traced yet. The make stopped on an error because the technology-rule report fails at both levels: 702 clock wires
+off M5/M6 in the partition and 1,924 off M6/M7 at the top, padding and kept-free M7 tracks 0. Every other own check
+passed: scan shift on both levels (2 and 9 chains), the four-state simulation, flat timing in both modes at SS and
+FF, both target reports, and the clock insertion measurement. The long bench run ``line`` passed in 19.0 s.
 
 Partition figures from ``signoff``, as ``signoff run --record`` wrote them to this clone's ``runs/signoff.csv``::
 

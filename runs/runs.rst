@@ -39,7 +39,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 26    2026-12-23  f60dd27  muhabura_xpt   signoff      +35.8     0        +4.9         0          pass    82%; run 23's route, ECO on run 25's views (126 hold buffers); SIGNOFF PASS; flat timing met; clock layers 2,031
 27    2026-12-23  5bd77a6  both           global rt.   +64.5     0        +6.5         0          no      probe: constraints read after the placement estimate; top +22.0 ps before, on run 23's tree
 28    2026-12-23  5bd77a6  xpt_partition  signoff      +18.6     0        +5.6         0          pass    65%; make signoff from a clean checkout; no ECO round needed; SIGNOFF PASS; clock layers 702
-28    2026-12-23  5bd77a6  muhabura_xpt   detail. rt.  +52.0     0        +9.7         0          0       82%; same run; figures at global route; DR 177 min; ECO 41 hold buffers, rerouting
+28    2026-12-23  5bd77a6  muhabura_xpt   signoff      +57.5     0        +4.9         0          pass    82%; same run; DR 177 min; ECO 41 hold buffers; SIGNOFF FAIL: clock slew 87.1 ps at TT (3 pins); clock layers 1,924
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,

@@ -19,9 +19,10 @@ The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on
 partition in run 25 and the top in run 26, both on commit f60dd27, each in a full `signoff run --record`. But the
 project's technology-rule report fails at both levels on the specification's rule on clock layers (710 clock wires
 off M5/M6 in the partition, 2,031 off M6/M7 at the top; see What is open), and no `make signoff` from a clean
-checkout has ended, which the specification asks for sign-off. Run 28, that release run on commit 5bd77a6, gave
-SIGNOFF PASS for the partition (27 checks) and was still in the top's ECO stage when this status was written
-(`runs/28-release-make-signoff.rst`). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
+checkout has ended, which the specification asks for sign-off. Run 28, that release run on commit 5bd77a6, ended
+in 8 h 15 min: SIGNOFF PASS for the partition (27 checks), SIGNOFF FAIL for the top on clock slew alone (87.1 ps
+against 60 ps at TT on 3 of 7,834 clock pins of one audio queue entry, not traced yet), the technology-rule report
+failing at both levels, and every other own check passing (`runs/28-release-make-signoff.rst`). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
 
 The RTL carries a second change after freeze, for the failing bench run `old_sets`: a fade lane that is still
 reading a set of the old source in the cycle of a commit now reads that word from the old source's ring, where it
@@ -108,16 +109,17 @@ What is open:
   between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
   An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
-- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS at both levels (run 25's partition, 29
-  checks; run 26's top, 30 checks). Run 28 is `make signoff` in a fresh clone of commit 5bd77a6 with an empty build
-  folder and an empty HOME, started at 03:21 UTC on 2026-12-23. The partition reached its final database in 1 h 41
-  min and passed `signoff` (27 checks, setup +18.6 ps, hold +5.6 ps at FF, IR 0.252%); the top's global route ended
-  at 06:17 (setup +52.0 ps, hold +9.7 ps), its detailed route ended with 0 violations in 176.9 minutes (run 23:
-  156.6), and its ECO stage repaired hold -5.1 ps with 41 hold buffers (run 26: -14.0 ps, 126 buffers) and was
-  rerouting at 09:32. The top's signoff, the own checks and the long bench run had not run by then. The run will not end inside an eight-hour session, and `make signoff` run again in
-  the same checkout and build folder keeps every stage whose inputs are unchanged. Even once it ends, the
-  technology-rule report fails on the clock layers, so `make signoff` will list that miss. No release notes are
-  written.
+- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS at both levels on runs 25 and 26. Run 28 is
+  `make signoff` in a fresh clone of commit 5bd77a6 with an empty build folder and an empty HOME, started at 03:21 UTC
+  on 2026-12-23 on the Makefile's thread counts. It ended after 8 h 15 min with a peak of 25.7 GB. The partition
+  rebuilt in 1 h 41 min, needed no ECO round and passed `signoff` (27 checks, setup +18.6 ps, hold +5.6 ps at FF, IR
+  0.252%). The top's detailed route ended at 0 violations in 176.9 minutes, its ECO stage added 41 hold buffers (run
+  26: 126), and `signoff` passed 27 checks and failed `clocks`: the clock pins of
+  `u_audio_buffer/g_queue[3].u_queue/g_entry[3]` see an 87.1 ps edge at TT against 60 ps (setup +57.5 ps, hold +4.9
+  ps, 136.5 mW). The technology-rule report failed at both levels (702 and 1,924 clock wires off the clock layers),
+  and scan shift, four-state simulation, flat timing in both modes at SS and FF, the target reports and the long
+  bench run passed. The run takes longer than the six hours in which a session on this machine should land, and no
+  release notes are written. The top of record stays run 26 until the clock slew is mended.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the eight
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
