@@ -56,10 +56,16 @@ ci-early: part-place top-synth
 # that fails signoff does not stop the others, so every figure of a run is recorded; the misses are listed at the end.
 SIGNOFF_MISSES := $(SIGNOFF_RUNS)/misses.txt
 
+# The jobs run side by side where their inputs allow: the top's synthesis beside the partition's stages, the
+# partition's signoff run and own checks beside the top's stages, and the top's signoff run beside its own checks.
+# Each layout stage keeps its own thread count, so its result does not depend on what runs beside it.
+SIGNOFF_JOBS ?= 4
+
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@rm -f $(SIGNOFF_MISSES)
-	$(MAKE) -k signoff-part signoff-top own-checks bench-long-signoff || echo "make stopped on an error" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 signoff-part signoff-top own-checks bench-long-signoff \
+	  || echo "make stopped on an error" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and check passed"
 
@@ -90,6 +96,12 @@ OWN_OUT := $(SIGNOFF_RUNS)/own
 
 own-checks: tech-rules-part tech-rules-top scan-shift-part scan-shift-top four-state flat-timing targets-part \
   targets-top clock-insertion
+
+# Under make signoff, each own check waits for the routed levels that it reads
+ifdef SIGNOFF_ORDER
+scan-shift-part targets-part: part-route
+scan-shift-top targets-top $(FLAT_RUNS) $(CLOCK_RUNS): part-route top-route
+endif
 
 .PHONY: tech-rules-part tech-rules-top
 tech-rules-part tech-rules-top: SHELL := /bin/bash

@@ -67,7 +67,12 @@
       "+test=workload",
       "+test=overflow",
       "+test=stamp",
-      "+test=old_sets"
+      "+test=old_sets",
+      "+test=ecc_order",
+      "+test=fade_step",
+      "+test=window_merge",
+      "+test=old_age",
+      "+test=age_handover"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -257,10 +257,10 @@ old and the new source.
 - Each of the four standard slots counts lines from its own ``genlock_frame`` and ``genlock_line`` strobes. Its line
   number steps half a line before each nominal EAV, and the block writes it into LN0 and LN1 at the next EAV of each
   output on that slot. A source within half a line of the reference therefore carries the right line number.
-- An output changes source once, inside its slot's commit window on the switching line, just after the commit word
-  of its current source (in the active part of that line), or at the window's end if that source shows none. The
-  words lost or repeated at the splice are active words of the switching line, never a TRS, LN, CRC or blanking
-  word, for a new source within 32 words of the old one. The window and the commit rules are given in
+- An output changes source once, inside its slot's commit window on the switching line, just after its commit word,
+  which it counts in the words that it takes (in the active part of that line), or at the window's end if it finds
+  none. The words lost or repeated at the splice are active words of the switching line, never a TRS, LN, CRC or
+  blanking word, for a new source within 32 words of the old one. The window and the commit rules are given in
   :doc:`interface` (Standard slots; Commit and splice).
 - The block rewrites LN, CRC and ANC checksums on every output, so the serializer sees consistent words after a
   splice.

@@ -157,9 +157,11 @@ line strobe at or before t:
   ``t - t0`` stops at 65,535.
 - the window opens for the word that enters ``OPEN`` cycles after the line strobe of the line before the switching
   line (the line for which ``next(N)`` is ``SWITCH_LINE``), and stays open for ``LENGTH`` consecutive cycles,
-  whatever strobes come in between. A window of length 0 never opens. If OPEN is longer than a line, a second such
-  strobe before the window opens starts the count again, and windows that overlap merge into one. OPEN is taken as
+  whatever strobes come in between. A window of length 0 never opens and leaves a window that is open as it is. If
+  OPEN is longer than a line, a second such strobe before the window opens starts the count again. Windows that
+  overlap merge into one, which closes at the later of their two ends. OPEN is taken as
   it is at that strobe, so a commit that loads another OPEN does not move a window that is already counting.
+  LENGTH is taken when the window opens.
 
 LINES, SWITCH_LINE, HALF, OPEN and LENGTH are the slot's registers (see `Registers`_). The window should be centred
 on the commit point (see `Commit and splice`_) of a source that is in time with the reference. You get this with
@@ -173,11 +175,14 @@ Commit and splice
 
 For an armed output, with W the window of its slot:
 
-1. Inside W, the output commits just after the commit word of its active source. This is the eighth valid word of
-   sub-stream 3 after an SAV XYZ of sub-stream 3, where none of the eight is an XYZ, so the commit falls in the
-   active part of the switching line. The commit word itself is still taken from the old source.
-2. If no such word enters while W is open (a dark, unlocked or far-off source), the output commits just after the
-   word that enters in the first cycle after W closes, valid or not.
+1. Inside W, the output commits just after its commit word, the eighth valid word of sub-stream 3 after an SAV XYZ
+   of sub-stream 3 in the words that the output takes, where none of the eight is an XYZ. The commit then falls in
+   the active part of the switching line, and the commit word itself is still taken from the old source. After a
+   commit, an output that arms again in the same window finds a commit word only after a whole SAV TRS of
+   sub-stream 3 in its own words, and otherwise commits at the window's end.
+2. If no such word enters while the output is armed and W is open (a dark, unlocked or far-off source, or an output
+   that arms late), the output commits just after the word that enters in the first cycle after W closes, valid or
+   not, also if it arms in that cycle.
 3. After a commit, the output takes words from the new source and keeps valid low until a valid word of
    sub-stream 0 from the new source enters. From that word on, every valid word of the new source passes.
 4. Commit and arming are judged on the word entering in a cycle: the output arms in the cycle after its pending
@@ -208,13 +213,15 @@ Line number and CRC rewriting
 The block rewrites every output's line numbers, line CRCs and ANC checksums so that they describe the words sent.
 
 - LN0 and LN1 are the first and second words of a sub-stream after its EAV XYZ in the output. Both channels are
-  rewritten with the line number of the output's slot taken when that XYZ word entered the block.
+  rewritten with the line number of the output's slot taken when that XYZ word entered the block. A word that
+  completes a TRS is never rewritten as an LN or CR word. An EAV XYZ starts new positions and an SAV XYZ ends them.
 - CR0 and CR1 are the third and fourth words after the EAV XYZ. Each channel's CRC is CRC-18 with polynomial
   x^18 + x^5 + x^4 + 1. The register C[17:0] starts at zero and takes the ten bits of each word from bit 0 to bit
   9. For each bit d, ``f = d ^ C[0]`` and then ``C = {f, C[17:1]} ^ (f ? 18'h03000 : 0)``, so the feedback enters
   bits 17, 13 and 12 and C[0] is the first bit sent in CR0. The CRC covers every word of that channel and
-  sub-stream as sent, from the word after an SAV XYZ through LN1 of the next EAV. If no SAV came since reset or
-  since the last CR1, the CRC covers nothing and is zero. Words after LN1 up to the next SAV XYZ are not covered.
+  sub-stream as sent, from the word after the latest SAV XYZ through LN1 of the next EAV. If no SAV XYZ came
+  since reset or since the last LN1, the CRC covers nothing and is zero. Words after LN1 up to the next SAV XYZ are
+  not covered.
 - Word positions count from the output's own TRS, so LN and CRC words that a lagging new source repeats after the
   splice come after CR1 and pass unchanged.
 - An ANC packet starts with the ancillary data flag 000 3FF 3FF in one channel of one sub-stream, followed by DID,
@@ -222,7 +229,8 @@ The block rewrites every output's line numbers, line CRCs and ANC checksums so t
   DID through the last user word, modulo 512, with bit 9 the inverse of bit 8. The flag is looked for only outside a
   packet, in the words as sent after the LN rewrite. The CRC rewrite comes after the checksum rewrite, so a packet
   that spans an EAV group, as the rest of a packet cut at a splice can, sums its CR0 and CR1 words as received.
-  This applies to every packet in every sub-stream, both channels.
+  The checksum sums the words as they leave the LN rewrite, and where a packet's count ends on an LN or CR word,
+  that word is sent in its place. This applies to every packet in every sub-stream, both channels.
 
 Audio
 -----
@@ -265,17 +273,23 @@ X3    P at 7, C at 6, U at 5, V at 4, S[23:20] at 3 to 0
 
 ECC bit b of ECC word k (k = 0 to 5, b = 0 to 7) comes from a 6-bit shift register r, which starts at zero and
 takes bit b of the 24 words ADF0 to X3 of channel 4 (words 0 to 23) in order. For each bit m:
-``f = m ^ r[5]`` and then ``r = {r[4:0], 0} ^ (f ? 6'b101111 : 0)``. ECCk bit b is ``r[k]`` at the end. This is the
-code with generator x^6 + x^5 + x^3 + x^2 + x + 1. Bits 8 and 9 of the ECC words follow the user-word rule.
+``f = m ^ r[5]`` and then ``r = {r[4:0], 0} ^ (f ? 6'b101111 : 0)``. ECCk bit b is ``r[5-k]`` at the end, so ECC0
+carries the x^5 coefficient of the remainder. This is the code with generator x^6 + x^5 + x^3 + x^2 + x + 1. Bits 8
+and 9 of the ECC words follow the user-word rule.
 
 De-embedder
 ~~~~~~~~~~~
 
 One de-embedder watches the C channel of sub-stream 0 of each input. When a packet's checksum word arrives it
-checks the checksum and all six ECC words. A packet that fails either check is dropped and sets the input's bit in
-DEEMBED_ERROR. A packet that passes writes its four samples to the audio buffer. Its DBN is also compared with the
-group's previous DBN plus 1 (255 is followed by 1, and a DBN of 0 is not checked); a mismatch sets the error bit and
-the samples are still written.
+compares all ten bits of the checksum word with the checksum rule (see `Line number and CRC rewriting`_) and checks
+all six ECC words. A packet that fails either check is dropped and sets the input's bit in DEEMBED_ERROR. A packet
+that passes writes its four samples to the audio buffer. Its DBN is also compared with the group's previous DBN
+plus 1 (255 is followed by 1); a mismatch sets the error bit and the samples are still written. The previous DBN is
+that of the group's last packet that passed both checks since core reset, or 0 if none has, and a packet is
+compared only when its DBN and the previous one are both non-zero.
+
+The write notes of a packet that passes come within 48 core cycles after its checksum word enters the block, and a
+failed check sets the input's DEEMBED_ERROR bit within 48 core cycles too.
 
 Audio buffer
 ~~~~~~~~~~~~
@@ -294,7 +308,8 @@ Bits       Field
            checksum word enters
 =========  =============================================================
 
-Only differences of stamps are used, modulo 1024, in units of 64 cycles.
+Only differences of stamps are used, in units of 64 cycles. A stamp wraps every 1,024 units (65,536 cycles), which
+does not limit the age to which the pairing rule of `Crossfade`_ applies.
 
 Each SRAM takes one access a cycle. Writes go first, round robin among its eight inputs. A cycle without a write
 serves one read, round robin among the partitions whose oldest request addresses that SRAM. After each write the
@@ -323,12 +338,13 @@ FIFO. A lane handles the notes of one packet, channel 4g to 4g+3 in that order, 
 
 A commit starts a fade on the output if its fade step is not zero. Every lane then fades from the old source (the
 previous active source) to the new one. The n-th sample set written after the commit (n = 0, 1, ...) uses the gain
-``g = min(n x FADE_STEP, 65536)``. The lane's fade ends after it writes a set with g = 65536. It also ends if the lane
-writes no sample set for 131,072 cycles, and may then end as early as 65,536 cycles after its last set or the
-commit. Outside a fade g is 65536. With FADE_STEP 0 no fade starts and the new source passes at once. A set whose
-notes straddle a commit is incomplete and is overwritten by the next set. A set whose notes all came before the
-commit is the old source's and is written unfaded after the commit. It does not count in n, but its write restarts
-the 131,072-cycle count.
+``g = min(n x FADE_STEP, 65536)``, with the FADE_STEP that the output's shadow held at that commit. This step holds
+until the lane's fade ends, even if a later COMMIT loads another. The lane's fade ends after it writes a set with
+g = 65536. It also ends if the lane writes no sample set for 131,072 cycles, and may then end as early as 65,536
+cycles after its last set or the commit. Outside a fade g is 65536. With FADE_STEP 0 no fade starts and the new
+source passes at once. A set whose notes straddle a commit is incomplete and is overwritten by the next set. A set
+whose notes all came before the commit is the old source's and is written unfaded after the commit. It does not
+count in n, but its write restarts the 131,072-cycle count.
 
 The output sample is ``old + ((new - old) * g) >>> 16``, computed on 24-bit two's-complement samples with the
 difference taken to 25 bits and the shift arithmetic (rounding toward minus infinity). V, U, C and Z are the new
@@ -336,10 +352,12 @@ sample's, and P is recomputed as the even parity of S, V, U and C, so that S, V,
 parity.
 
 The paired old sample is the old source's latest sample of the same channel that the lane has seen a note for
-(before the commit, while it was the active source, or after it). Its stamp must lie within 511 units before or at
-the new sample's stamp (``(new_stamp - old_stamp) mod 1024 <= 511``); otherwise the old sample is taken as zero in
-every field. If the old source's packet of that channel ends within 512 cycles of the new source's packet, before or
-after it, at the input ports, the order is free: either that sample or the old source's previous one can be paired.
+(before the commit, since it last became the output's active source, or after it).
+Its stamp must lie within 511 units before or at the new sample's stamp, otherwise the old sample is taken as zero
+in every field. The units are counted over the whole time between the two samples, not modulo 1024, so an old
+sample that entered more than 511 units (32,704 cycles) before the new one is zero however long ago it was written.
+If the old source's packet of that channel ends within 512 cycles of the new source's packet, before or after it,
+at the input ports, the order is free: either that sample or the old source's previous one can be paired.
 
 Output FIFO and re-embedder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,9 +435,11 @@ the pending configuration without waiting.
 - A COMMIT or CLEAR write while the core is in reset (CORE_IN_RESET) gets that wait state and then the two-cycle ERROR
   response, and starts nothing.
   A handshake that is in flight when the core enters reset is cancelled, and its configuration is not loaded.
-- The shadows load between 2 and 8 core cycles plus 3 hclk cycles after the COMMIT data phase ends. BUSY stays 1
-  until the core's acknowledge has fallen again, which can also follow an ``hresetn`` alone. Which switching
-  line takes a commit that loads within 64 cycles of a window's opening is free.
+- The shadows load at least 2 core cycles and at most 8 core cycles plus 3 hclk cycles after the COMMIT data phase
+  ends. BUSY stays 1 until the core's acknowledge has fallen again, which can also follow an ``hresetn`` alone.
+  BUSY reads 0 again within 8 core cycles plus 8 hclk cycles after the data phase of the COMMIT or CLEAR ends,
+  unless a reset comes between. Which switching line takes a commit that loads within 64 cycles of a window's
+  opening is free.
 - A sticky bit that is set in the cycle in which CLEAR acts stays set.
 
 Status bits reach the registers through two-flop synchronizers, so they lag the core by up to three hclk cycles.
@@ -428,7 +448,9 @@ Resets
 ------
 
 ``hresetn`` alone resets the register file and the handshake's hclk side, and nothing else. The
-core keeps its shadow registers, and traffic, switching and fades run on. A handshake in flight is cancelled.
+core keeps its shadow registers, and traffic, switching and fades run on. A COMMIT or CLEAR whose data phase ended at least one hclk cycle
+before ``hresetn`` falls still loads in the core, and one that the reset catches sooner may load or not.
+CORE_RESET keeps its value.
 
 ``core_rst_n`` alone resets the core: shadows return to the reset values in the table above (output o from input o),
 the audio buffer rings, FIFOs, fades and rewriting state are emptied, the sticky DEEMBED_ERROR and UNDERFLOW bits

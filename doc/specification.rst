@@ -133,11 +133,12 @@ window spans half a line either side of the commit point, so a source may lead o
 line.
 
 An output arms when its pending source differs from its active source and no fade is running on it. An armed output
-commits inside its window just after the eighth active word of the old source's sub-stream 3, in the active part of
-the switching line, where RP 168 places the switching point. The output thus takes the blanking interval of the
+commits inside its window just after its commit word, the eighth valid word of sub-stream 3 after an SAV XYZ of
+sub-stream 3 in the words that the output takes, in the active part of the switching line, where RP 168 places the
+switching point. The output thus takes the blanking interval of the
 switching line, which ST 299 allows to carry audio, whole from the old source, and that of the next line, which
-carries none, from the new source. If the old source shows no such word while the window is open (a dark or
-unlocked input), the output commits when the window closes, so a dead source never holds an output. After the
+carries none, from the new source. If no such word comes while the window is open (a dark or unlocked input), the
+output commits when the window closes, so a dead source never holds an output. After the
 commit, the output's valid stays low until the new source presents a sub-stream 0 word. A source within 32 words of
 the old source, either way, switches cleanly, since the words lost or repeated at the splice are then active words.
 

@@ -4,7 +4,7 @@
 flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_BUILD     ?= build
-FLOW_THREADS   ?= 8
+FLOW_THREADS   ?= 12
 # The top's stages run on a thread count of their own, because the detailed router's result depends on it
 TOP_THREADS    ?= 12
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

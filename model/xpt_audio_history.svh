@@ -47,7 +47,7 @@ class xpt_audio_history;
       if (k != latest_sure && !(times[key][k] >= new_time - PAIR_FREE && times[key][k] <= new_time + PAIR_FREE))
         continue;
 
-      // Apply the stamp rule for either phase of the stamp counter
+      // Apply the stamp rule for either phase of the stamp counter, over the whole time between the samples
       delta = new_time - times[key][k];
 
       // Count pairings in the last unit inside the 511-unit limit, and in the 32 units beyond it
@@ -57,8 +57,8 @@ class xpt_audio_history;
         limit_outside++;
       units_low = (delta >= 0) ? delta / 64 : -((-delta + 63) / 64);
       units_high = (delta % 64 == 0) ? units_low : units_low + 1;
-      used_low = ((units_low % 1024 + 1024) % 1024) <= 511;
-      used_high = ((units_high % 1024 + 1024) % 1024) <= 511;
+      used_low = units_low >= 0 && units_low <= 511;
+      used_high = units_high >= 0 && units_high <= 511;
       if (used_low || used_high)
         choices.push_back(values[key][k]);
       if (!used_low || !used_high)

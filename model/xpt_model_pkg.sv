@@ -164,7 +164,7 @@ package xpt_model_pkg;
       for (int i = 0; i < 24; i++)
         r = ecc_step(r, words[i][b]);
       for (int k = 0; k < 6; k++)
-        ecc[k][b] = r[k];
+        ecc[k][b] = r[5 - k];
     end
   endfunction
 

@@ -17,6 +17,7 @@ module audio_output
   input  logic [15:0]                 fade_step,
   output logic                        fade_running,
   input  logic                        timeout_tick,
+  input  logic                        age_tick,
   input  logic [1:0]                  note_valid,
   input  logic [7:0]                  note_input,
   input  logic [7:0]                  note_channel,
@@ -33,6 +34,7 @@ module audio_output
   logic [3:0]                  previous_source;
   logic [3:0]                  held_source;
   logic [3:0]                  old_source;
+  logic [15:0]                 commit_step;
   logic [FADE_GROUPS-1:0]      lane_fading;
 
   logic                        active_bus;
@@ -96,6 +98,15 @@ module audio_output
 
   assign old_source = commit ? previous_source : held_source;
 
+  // Hold the step of the commit that starts a fade until every lane has ended it
+  // The lanes see the commit a cycle after the switch control, so the step is frozen from the cycle in which the
+  // switch control judged it, and a COMMIT that loads another step during the fade changes nothing.
+  always_ff @(posedge clk) begin
+    if (!commit && !(|lane_fading)) begin
+      commit_step <= fade_step;
+    end
+  end
+
   // Show a fade while any lane fades
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,8 +137,9 @@ module audio_output
       .commit              (commit),
       .active_source       (active_source),
       .old_source          (old_source),
-      .fade_step           (fade_step),
+      .fade_step           (commit_step),
       .timeout_tick        (timeout_tick),
+      .age_tick            (age_tick),
       .active_note_valid   (active_note_valid),
       .active_note_channel (active_note_channel),
       .active_note_index   (active_note_index),

@@ -32,6 +32,7 @@ module audio_path
 
   logic [15:0]         cycle_count;
   logic                timeout_tick;
+  logic                age_tick;
   logic [LANES-1:0]    lane_request;
   logic [12*LANES-1:0] lane_address;
   logic [LANES-1:0]    lane_grant;
@@ -47,6 +48,15 @@ module audio_path
   end
 
   assign timeout_tick = (cycle_count == 16'hFFFF);
+
+  // Tick every 8,192 cycles for the age of the lanes' notes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_tick <= 1'b0;
+    end else begin
+      age_tick <= (cycle_count[12:0] == 13'h1FFF);
+    end
+  end
 
   // One audio output per stream output
   for (genvar k = 0; k < 4; k++) begin : g_output
@@ -65,6 +75,7 @@ module audio_path
       .fade_step     (fade_step[16 * k +: 16]),
       .fade_running  (fade_running[k]),
       .timeout_tick  (timeout_tick),
+      .age_tick      (age_tick),
       .note_valid    (note_valid),
       .note_input    (note_input),
       .note_channel  (note_channel),

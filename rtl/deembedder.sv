@@ -161,18 +161,18 @@ module deembedder (
     end
   end
 
-  // Compare each ECC word with bit k of the eight lanes
+  // Compare ECC word k (count 6 - k) with bit 5 - k of the eight lanes
   assign ecc_position = count[2:0];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       case (ecc_position)
-        3'd6: ecc_bits[lane] = ecc_state[6 * lane];
-        3'd5: ecc_bits[lane] = ecc_state[6 * lane + 1];
-        3'd4: ecc_bits[lane] = ecc_state[6 * lane + 2];
-        3'd3: ecc_bits[lane] = ecc_state[6 * lane + 3];
-        3'd2: ecc_bits[lane] = ecc_state[6 * lane + 4];
-        default: ecc_bits[lane] = ecc_state[6 * lane + 5];
+        3'd6: ecc_bits[lane] = ecc_state[6 * lane + 5];
+        3'd5: ecc_bits[lane] = ecc_state[6 * lane + 4];
+        3'd4: ecc_bits[lane] = ecc_state[6 * lane + 3];
+        3'd3: ecc_bits[lane] = ecc_state[6 * lane + 2];
+        3'd2: ecc_bits[lane] = ecc_state[6 * lane + 1];
+        default: ecc_bits[lane] = ecc_state[6 * lane];
       endcase
     end
   end

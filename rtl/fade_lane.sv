@@ -11,6 +11,7 @@ module fade_lane #(
   input  logic [3:0]  old_source,
   input  logic [15:0] fade_step,
   input  logic        timeout_tick,
+  input  logic        age_tick,
   input  logic        active_note_valid,
   input  logic [3:0]  active_note_channel,
   input  logic [3:0]  active_note_index,
@@ -61,6 +62,12 @@ module fade_lane #(
   logic [3:0]  old_hit_mask;
   notes_t      active_notes;
   notes_t      old_notes;
+  notes_t      active_live;
+  notes_t      old_live;
+  logic [2:0]  active_age;
+  logic [2:0]  old_age;
+  logic [2:0]  active_aged;
+  logic [2:0]  old_aged;
   notes_t      pair_notes;
   notes_t      cleared_notes;
   notes_t      active_next;
@@ -134,16 +141,21 @@ module fade_lane #(
   assign active_hit_mask = active_hit ? (4'b0001 << active_note_channel[1:0]) : 4'b0000;
   assign old_hit_mask = old_hit ? (4'b0001 << old_note_channel[1:0]) : 4'b0000;
 
-  // Track the active and the old source; a commit hands the active record to the old source
+  // Forget a record whose latest note is seven age ticks old
+  // The stamps wrap every 1,024 units, so they alone would pair a sample 65,536 or more cycles old. Seven ticks of
+  // 8,192 cycles are 768 to 896 units, past the 511-unit limit and short of the wrap, where the stamps decide.
   assign cleared_notes = {active_notes.index, 4'b0000, 1'b0};
+  assign active_live = (&active_age) ? cleared_notes : active_notes;
+  assign old_live = (&old_age) ? {old_notes.index, 4'b0000, 1'b0} : old_notes;
 
+  // Track the active and the old source; a commit hands the active record to the old source
   always_comb begin
     if (commit) begin
       active_next = add_note(cleared_notes, active_hit, active_hit_mask, active_note_index);
-      old_next = add_note(active_notes, old_hit, old_hit_mask, old_note_index);
+      old_next = add_note(active_live, old_hit, old_hit_mask, old_note_index);
     end else begin
-      active_next = add_note(active_notes, active_hit, active_hit_mask, active_note_index);
-      old_next = add_note(old_notes, old_hit, old_hit_mask, old_note_index);
+      active_next = add_note(active_live, active_hit, active_hit_mask, active_note_index);
+      old_next = add_note(old_live, old_hit, old_hit_mask, old_note_index);
     end
   end
 
@@ -157,9 +169,29 @@ module fade_lane #(
     end
   end
 
+  // Count age ticks since each record's latest note, up to seven; the old record takes the active one's age
+  assign active_aged = (age_tick && !(&active_age)) ? (active_age + 3'd1) : active_age;
+  assign old_aged = (age_tick && !(&old_age)) ? (old_age + 3'd1) : old_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_age <= 3'd0;
+      old_age <= 3'd0;
+    end else begin
+      active_age <= active_hit ? 3'd0 : active_aged;
+      if (old_hit) begin
+        old_age <= 3'd0;
+      end else if (commit) begin
+        old_age <= active_aged;
+      end else begin
+        old_age <= old_aged;
+      end
+    end
+  end
+
   // Complete a sample set when the fourth channel of one index arrives
-  assign set_ready = active_hit && !commit && (active_notes.mask != 4'b0000) && (active_notes.mask != 4'b1111)
-                     && (active_note_index == active_notes.index) && ((active_notes.mask | active_hit_mask) == 4'b1111);
+  assign set_ready = active_hit && !commit && (active_live.mask != 4'b0000) && (active_live.mask != 4'b1111)
+                     && (active_note_index == active_live.index) && ((active_live.mask | active_hit_mask) == 4'b1111);
 
   // Queue one complete set behind the set in work
   assign take_set = (state == IDLE) && waiting_valid;
@@ -210,11 +242,12 @@ module fade_lane #(
   always_ff @(posedge clk) begin
     if (take_set) begin
       current_index <= waiting_index;
-      pair_notes <= old_notes;
+      pair_notes <= old_live;
     end
   end
 
   // Step the gain once per faded set, and end the fade at unity or on time-out
+  // fade_step holds the step of the commit that started the fade until every lane of the output has ended it.
   assign set_written = (state == WRITE) && write_grant && (channel == 2'd3);
   assign gain_sum = gain + {1'b0, fade_step};
   assign gain_fraction = gain[15:0];
@@ -323,7 +356,7 @@ module fade_lane #(
   assign read_address = (state == REQUEST_OLD) ? {old_source, GROUP_CODE, channel, pair_index}
                                                : {current_source, GROUP_CODE, channel, current_index};
 
-  // Pair the old sample only if its stamp lies at most 511 units before the new one
+  // Pair the old sample only if its stamp lies at most 511 units before the new one; older records are forgotten
   assign new_response = read_response && !new_received && ((state == REQUEST_OLD) || (state == WAIT_RESPONSE));
   assign old_response = read_response && new_received && (state == WAIT_RESPONSE);
   assign stamp_distance = stamp - response_data[38:29];

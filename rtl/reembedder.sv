@@ -211,7 +211,7 @@ module reembedder
 
   always_ff @(posedge clk) begin
     stage4_sub <= word_sub;
-    stage4_ecc_index <= 3'(position - 5'd24);
+    stage4_ecc_index <= 3'(5'd29 - position);
     if (rewrite_word && (position >= 5'd8) && (position <= 5'd23)) begin
       stage4_data <= {word_data[19:10], ~^channel_byte, ^channel_byte, channel_byte};
     end else begin
@@ -256,7 +256,7 @@ module reembedder
     end
   end
 
-  // Pick bit k of every lane for ECC word k
+  // Pick bit 5 - k of every lane for ECC word k
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       ecc_byte[lane] = ecc_state[6 * lane + 32'(stage4_ecc_index)];

@@ -56,6 +56,13 @@ module switch_generator (
     logic        open_late;
     logic        open_fire;
     logic        window_now;
+    logic        length_nonzero;
+    logic [15:0] length_less_one;
+    logic        open_start;
+    logic        open_longer;
+    logic        open_equal;
+    logic        open_extend;
+    logic [15:0] open_count;
 
     assign slot_lines = lines[11*s+:11];
     assign slot_switch = switch_line[11*s+:11];
@@ -96,12 +103,22 @@ module switch_generator (
     // The counters take a qualifying strobe one cycle late, so OPEN values 0 and 1 are opened directly.
     assign open_zero = (slot_open == 16'd0);
     assign open_one = (slot_open == 16'd1);
-    assign length_one = (slot_length != 16'd0);
-    assign length_two = (slot_length > 16'd1);
+    assign length_one = length_nonzero;
+    assign length_two = (length_less_one != 16'd0);
     assign open_direct = qualify & open_zero & length_one;
     assign open_late = qualified & ((open_zero & length_two) | (open_one & length_one));
     assign open_fire = open_pending & (open_delay == 16'd0);
     assign window_now = open_direct | open_late | (open_fire & length_one) | (open_remaining != 16'd0);
+
+    // Keep the later end where a window opens inside an open one
+    // open_remaining counts the open cycles from this one on. A window that opens now needs LENGTH - 1 more, or
+    // LENGTH - 2 at the cycle after an OPEN 0 strobe, and replaces the count only where that ends later. A window
+    // of length 0 thus leaves the count alone.
+    assign open_start = open_fire | (qualified & open_one);
+    assign open_longer = (length_less_one > open_remaining);
+    assign open_equal = (length_less_one == open_remaining);
+    assign open_extend = open_start ? (open_longer | open_equal) : (qualified & open_zero & open_longer);
+    assign open_count = open_start ? length_less_one : length_less_one - 16'd1;
 
     // Update slot state
     always_ff @(posedge clk) begin
@@ -124,16 +141,22 @@ module switch_generator (
         end else if (open_pending) begin
           open_pending <= (open_delay != 16'd0);
         end
-        if (open_fire || (qualified && open_one)) begin
-          open_remaining <= length_one ? slot_length - 16'd1 : 16'd0;
-        end else if (qualified && open_zero) begin
-          open_remaining <= length_two ? slot_length - 16'd2 : 16'd0;
+        if (open_extend) begin
+          open_remaining <= open_count;
         end else if (open_remaining != 16'd0) begin
           open_remaining <= open_remaining - 16'd1;
         end
         sw_window[s] <= window_now;
         sw_line[11*s+:11] <= number_now;
       end
+    end
+
+    // Register LENGTH less one for the window count
+    // The copy keeps the subtract out of the compare with open_remaining. It takes a new LENGTH one cycle after the
+    // shadow load, which differs only for a load next to a window's opening, where the outcome is free.
+    always_ff @(posedge clk) begin
+      length_nonzero <= (slot_length != 16'd0);
+      length_less_one <= (slot_length != 16'd0) ? slot_length - 16'd1 : 16'd0;
     end
 
     // Count down to the opening word

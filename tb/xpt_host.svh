@@ -147,6 +147,7 @@ class xpt_host;
         copy.count = model.slots[s].count;
         copy.trigger = model.slots[s].trigger;
         copy.trigger_count = model.slots[s].trigger_count;
+        copy.trigger_open = model.slots[s].trigger_open;
         copy.open_left = model.slots[s].open_left;
         copy.is_open = model.slots[s].is_open;
         copy.load(configs[k].lines[s], configs[k].switch_line[s], configs[k].half[s], configs[k].open[s],

@@ -6,6 +6,7 @@ class xpt_source;
   localparam int SAMPLE_RANDOM = 0;
   localparam int SAMPLE_CONSTANT = 1;
   localparam int SAMPLE_COUNTED = 2;
+  localparam int SAMPLE_SILENT = 3;
   localparam int INJECT_NONE = 0;
   localparam int INJECT_CHECKSUM = 1;
   localparam int INJECT_ECC = 2;
@@ -178,6 +179,8 @@ class xpt_source;
       x.u = n[1];
       x.c = channel[0];
       x.z = (n % 192) == 0;
+    end else if (sample_mode == SAMPLE_SILENT) begin
+      x = '0;
     end else begin
       x.s = 24'(random());
       x.v = random() % 8 == 0;
@@ -199,7 +202,11 @@ class xpt_source;
     logic [8:0] sum;
     sample_t x;
     int kind;
+    bit silent;
     kind = (s == 0) ? inject[g - 1] : INJECT_NONE;
+
+    // Send silent samples with clock words and spare X0 bits of zero, so that the packet is the standard's own
+    silent = (s == 0) && (sample_mode == SAMPLE_SILENT);
     if (kind == INJECT_DBN)
       dbn[s][g - 1] = next_dbn(dbn[s][g - 1]);
     packet[0] = TRS_ZERO;
@@ -208,8 +215,8 @@ class xpt_source;
     packet[3] = did_of_group(g);
     packet[4] = user_word(8'(dbn[s][g - 1]));
     packet[5] = AUDIO_DC;
-    packet[6] = parity_word();
-    packet[7] = parity_word();
+    packet[6] = silent ? user_word(8'h00) : parity_word();
+    packet[7] = silent ? user_word(8'h00) : parity_word();
     for (int c = 0; c < 4; c++) begin
       if (s == 0) begin
         x = next_sample(4 * (g - 1) + c);
@@ -221,7 +228,7 @@ class xpt_source;
         x.p = random() % 2 == 0;
         x.z = 0;
       end
-      packet[8 + 4 * c] = user_word({x.s[3:0], x.z, 3'(random() % 2 == 0 ? 0 : random())});
+      packet[8 + 4 * c] = user_word({x.s[3:0], x.z, (silent || random() % 2 == 0) ? 3'b000 : 3'(random())});
       packet[9 + 4 * c] = channel_word(x, 1);
       packet[10 + 4 * c] = channel_word(x, 2);
       packet[11 + 4 * c] = channel_word(x, 3);

@@ -1403,6 +1403,12 @@
     $display("[%s] outputs 0 to 7 re-embedded both sets of the old source at core cycle %0d", test_name, cycle);
   endtask
 
+  `include "xpt_tb_ecc_order.svh"
+  `include "xpt_tb_fade_step.svh"
+  `include "xpt_tb_window_merge.svh"
+  `include "xpt_tb_old_age.svh"
+  `include "xpt_tb_age_handover.svh"
+
   bit test_known;
 
   initial begin : main
@@ -1503,6 +1509,56 @@
     if (test_name == "old_sets") begin
       test_known = 1;
       test_old_sets();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_ecc_order
+    #0.5;
+    if (test_name == "ecc_order") begin
+      test_known = 1;
+      test_ecc_order();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_fade_step
+    #0.5;
+    if (test_name == "fade_step") begin
+      test_known = 1;
+      test_fade_step();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_window_merge
+    #0.5;
+    if (test_name == "window_merge") begin
+      test_known = 1;
+      test_window_merge();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_old_age
+    #0.5;
+    if (test_name == "old_age") begin
+      test_known = 1;
+      test_old_age();
+      wait_cycles(LATENCY + 2);
+      finish_run();
+    end
+  end
+
+  initial begin : run_age_handover
+    #0.5;
+    if (test_name == "age_handover") begin
+      test_known = 1;
+      test_age_handover();
       wait_cycles(LATENCY + 2);
       finish_run();
     end

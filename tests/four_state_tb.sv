@@ -242,8 +242,8 @@ module four_state_tb;
         ecc[b] = {ecc[b][4:0], 1'b0} ^ ((packet[input_index][word][b] ^ ecc[b][5]) ? 6'b101111 : 6'b000000);
     end
     for (int k = 0; k < 6; k++)
-      packet[input_index][24 + k] = user_word({ecc[7][k], ecc[6][k], ecc[5][k], ecc[4][k], ecc[3][k], ecc[2][k],
-                                               ecc[1][k], ecc[0][k]});
+      packet[input_index][24 + k] = user_word({ecc[7][5 - k], ecc[6][5 - k], ecc[5][5 - k], ecc[4][5 - k],
+                                               ecc[3][5 - k], ecc[2][5 - k], ecc[1][5 - k], ecc[0][5 - k]});
     checksum = 9'd0;
     for (int word = 3; word < 30; word++)
       checksum += packet[input_index][word][8:0];

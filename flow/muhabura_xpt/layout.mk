@@ -6,6 +6,11 @@ export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/muhabura_xpt.layout.sdc
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+# Split clock leaf nets whose registers spread over more than 35 um, as in the partition. In run 28 the leaf net
+# below one audio queue entry's clock gate had pins over 50.8 um of half perimeter and 133.9 um of global route, and
+# three of its registers saw 87.1 ps of clock slew at TT against 60 ps.
+export CTS_LEAF_SPAN      = 35
+export CTS_LEAF_SPLIT_BUF = BUFx8_ASAP7_75t_L
 # Give only the trees' root nets double spacing. The trunks above the leaves run on M6 and M7 alone, and over the
 # SRAMs M6 is the only horizontal layer: with every trunk net at double spacing (518 of 1,672 clock nets), the first
 # global route of run 15 needed 117 congestion iterations and 1 h 56 min.
