@@ -83,8 +83,7 @@
       "+test=ecc_order",
       "+test=fade_step",
       "+test=window_merge",
-      "+test=old_age",
-      "+test=age_handover"
+      "+test=old_age"
     ],
     "timescale": "1ns/1ps"
   },

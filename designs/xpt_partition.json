@@ -71,8 +71,7 @@
       "+test=ecc_order",
       "+test=fade_step",
       "+test=window_merge",
-      "+test=old_age",
-      "+test=age_handover"
+      "+test=old_age"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

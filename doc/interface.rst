@@ -159,9 +159,9 @@ line strobe at or before t:
   line (the line for which ``next(N)`` is ``SWITCH_LINE``), and stays open for ``LENGTH`` consecutive cycles,
   whatever strobes come in between. A window of length 0 never opens and leaves a window that is open as it is. If
   OPEN is longer than a line, a second such strobe before the window opens starts the count again. Windows that
-  overlap merge into one, which closes at the later of their two ends. OPEN is taken as
-  it is at that strobe, so a commit that loads another OPEN does not move a window that is already counting.
-  LENGTH is taken when the window opens.
+  overlap merge into one, which closes at the later of their two ends. OPEN is taken as it is at that strobe, so a
+  commit that loads another OPEN does not move a window that is already counting. LENGTH is taken when the window
+  opens.
 
 LINES, SWITCH_LINE, HALF, OPEN and LENGTH are the slot's registers (see `Registers`_). The window should be centred
 on the commit point (see `Commit and splice`_) of a source that is in time with the reference. You get this with
@@ -488,6 +488,10 @@ two COMMITs, or a COMMIT and a CLEAR           the second waits for the first ha
                                                its own with the pending configuration of that time
 COMMIT and a switching window                  a load before the window counts for it, within 64 cycles of its
                                                opening the outcome is free
+two windows of one slot                        they merge into one, which closes at the later end, and a
+                                               window of length 0 leaves an open one as it is
+COMMIT during a fade                           the running fade keeps its step, and the new source waits for the
+                                               fade to end
 arming and the end of a fade                   the output arms in the cycle after the fade ends
 fade ends of the lanes of one output           each lane ends by its own sets or its own timeout, and the
                                                output's fade runs, and FADE reads 1, until the last lane ends

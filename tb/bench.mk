@@ -6,7 +6,7 @@ BENCH_MODELS ?= tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/mo
 BENCH_FILES = model/xpt_model_pkg.sv tb/xpt_tb_pkg.sv tb/xpt_ahb_master.sv tb/xpt_tb.sv
 BENCH_PERIOD ?= 0.941
 BENCH_JOBS ?= 8
-BENCH_RUNS ?= basic offset fade creset workload overflow stamp old_sets ecc_order fade_step window_merge old_age age_handover
+BENCH_RUNS ?= basic offset fade creset workload overflow stamp old_sets ecc_order fade_step window_merge old_age
 
 # Runs too long for the signoff bench's 40 seconds, which make signoff runs
 BENCH_LONG_RUNS ?= line

@@ -1,20 +1,20 @@
   // Directed test old_age
 
-  // Faded sets that outputs 1 and 2 re-embedded while the watch ran
+  // Faded sets that the watched outputs re-embedded while the watch ran
   bit old_age_watching;
-  xpt_sample_set old_age_picks[2][$];
-  bit old_age_open[2][$];
+  xpt_sample_set old_age_picks[OUTPUTS][$];
+  bit old_age_open[OUTPUTS][$];
 
-  task automatic old_age_watch();
+  task automatic old_age_watch(logic [15:0] mask);
     old_age_watching = 1;
     fork
       while (old_age_watching) begin
         @(negedge core_clk);
-        for (int k = 0; k < 2; k++) begin
-          if (model.outputs[k + 1].picked_now && model.outputs[k + 1].audio_set != null &&
-              model.outputs[k + 1].audio_set.fading) begin
-            old_age_picks[k].push_back(model.outputs[k + 1].audio_set);
-            old_age_open[k].push_back(model.outputs[k + 1].audio_maybe_silent);
+        for (int o = 0; o < OUTPUTS; o++) begin
+          if (mask[o] && model.outputs[o].picked_now && model.outputs[o].audio_set != null &&
+              model.outputs[o].audio_set.fading) begin
+            old_age_picks[o].push_back(model.outputs[o].audio_set);
+            old_age_open[o].push_back(model.outputs[o].audio_maybe_silent);
           end
         end
       end
@@ -39,9 +39,9 @@
     zero = '0;
     for (int g = 0; g < FADE_GROUPS; g++)
       count[g] = 0;
-    foreach (old_age_picks[o - 1][k]) begin
-      set = old_age_picks[o - 1][k];
-      if (old_age_open[o - 1][k])
+    foreach (old_age_picks[o][k]) begin
+      set = old_age_picks[o][k];
+      if (old_age_open[o][k])
         fail($sformatf("output %0d group %0d: the faded set of gain %0d may have been re-embedded as silence", o,
                        set.group, set.gain));
       if (set.gain != count[set.group - 1] * 8192)
@@ -78,19 +78,121 @@
         fail($sformatf("output %0d group %0d: %0d faded sets were re-embedded, expected 9", o, g + 1, count[g]));
   endtask
 
-  // Fades from inputs whose audio stopped 70,000 and 40,000 cycles before, which must start from silence
-  // Stamps wrap every 65,536 cycles. Input 1's last sample is then about 70,000 cycles, 1,093 units, older than the
+  // Require output o's faded sets to pair the old input's last samples while they are recent and zero once they are old
+  // Sets more than 1,024 units after the old input's last sample, and at most 480 beyond that, are the ones that the
+  // stamps alone would pair. Those written within 49,152 cycles of the commit are counted apart, because a lane
+  // that counted the old sample's age from the commit rather than from its note would still pair them.
+  task automatic old_age_check_handover(int o, int old_input, longint commit_at, int step);
+    int count[FADE_GROUPS];
+    int recent[FADE_GROUPS];
+    int aliased[FADE_GROUPS];
+    int aliased_early[FADE_GROUPS];
+    xpt_sample_set set;
+    sample_t stale;
+    sample_t zero;
+    sample_t from_stale;
+    sample_t from_zero;
+    longint gain;
+    longint age;
+    int key;
+    int g;
+    zero = '0;
+    for (g = 0; g < FADE_GROUPS; g++) begin
+      count[g] = 0;
+      recent[g] = 0;
+      aliased[g] = 0;
+      aliased_early[g] = 0;
+    end
+    foreach (old_age_picks[o][k]) begin
+      set = old_age_picks[o][k];
+      g = set.group - 1;
+      if (old_age_open[o][k])
+        fail($sformatf("output %0d group %0d: the faded set of gain %0d may have been re-embedded as silence", o,
+                       set.group, set.gain));
+      gain = longint'(count[g]) * step;
+      if (gain > GAIN_ONE)
+        gain = GAIN_ONE;
+      if (set.gain != gain)
+        fail($sformatf("output %0d group %0d: faded set %0d was re-embedded at gain %0d, expected %0d", o, set.group,
+                       count[g], set.gain, gain));
+      for (int ch = 0; ch < 4; ch++) begin
+        key = old_input * 16 + 4 * g + ch;
+        stale = model.history.values[key][model.history.values[key].size() - 1];
+        age = old_age_units(set.time_cs, model.history.times[key][model.history.times[key].size() - 1]);
+        from_stale = fade_sample(stale, set.fresh[ch], set.gain);
+        from_zero = fade_sample(zero, set.fresh[ch], set.gain);
+
+        // Check a recent old sample, which must be paired
+        if (age <= 500) begin
+          if (set.choices[ch].size() != 1 || set.choices[ch][0] != from_stale)
+            fail($sformatf("output %0d group %0d: faded set %0d, %0d units after input %0d's last sample, does not pair it in channel %0d in the model",
+                           o, set.group, count[g], age, old_input, ch));
+          if (from_stale == from_zero)
+            fail($sformatf("output %0d channel %0d: input %0d's last sample is silent", o, 4 * g + ch, old_input));
+          if (ch == 0)
+            recent[g]++;
+          continue;
+        end
+
+        // Leave the unit next to the limit, where either phase of the stamps may decide
+        if (age < 524)
+          continue;
+
+        // Check an old sample past the limit, which must be zero
+        if (set.choices[ch].size() != 1 || set.choices[ch][0] != from_zero)
+          fail($sformatf("output %0d group %0d: faded set %0d, %0d units after input %0d's last sample, does not fade channel %0d from silence alone in the model",
+                         o, set.group, count[g], age, old_input, ch));
+        if (age < 1024 || age % 1024 > 480)
+          continue;
+        if (from_stale == from_zero)
+          fail($sformatf("output %0d group %0d: faded set %0d cannot tell input %0d's last sample in channel %0d from silence",
+                         o, set.group, count[g], old_input, ch));
+        if (ch == 0) begin
+          aliased[g]++;
+          if (set.time_cs < commit_at + 49152)
+            aliased_early[g]++;
+          if (aliased[g] == 1)
+            $display("[%s] output %0d group %0d: faded set %0d at gain %0d is %0d units after input %0d's last sample, %0d in the stamps",
+                     test_name, o, set.group, count[g], set.gain, age, old_input, age % 1024);
+        end
+      end
+      count[g]++;
+    end
+
+    // Require the whole ramp and both kinds of pairing in each group
+    for (g = 0; g < FADE_GROUPS; g++) begin
+      if (count[g] != (GAIN_ONE + step - 1) / step + 1)
+        fail($sformatf("output %0d group %0d: %0d faded sets were re-embedded, expected %0d", o, g + 1, count[g],
+                       (GAIN_ONE + step - 1) / step + 1));
+      if (recent[g] == 0)
+        fail($sformatf("output %0d group %0d: no faded set paired input %0d's last sample", o, g + 1, old_input));
+      if (aliased_early[g] < 2)
+        fail($sformatf("output %0d group %0d: %0d faded sets within 49,152 cycles of the commit lie 1,024 to 1,504 units after input %0d's last sample, expected at least 2",
+                       o, g + 1, aliased_early[g], old_input));
+      $display("[%s] output %0d group %0d: %0d faded sets, %0d paired input %0d's last sample, %0d aliased in the stamps (%0d within 49,152 cycles of the commit)",
+               test_name, o, g + 1, count[g], recent[g], old_input, aliased[g], aliased_early[g]);
+    end
+  endtask
+
+  // Three fades from inputs whose audio stopped, started by one commit
+  // Stamps wrap every 65,536 cycles. Input 1's last sample is about 70,000 cycles, 1,093 units, older than the
   // first new sample of output 1's fade, which the stamps alone see as 69 units. Input 2's is about 40,000 cycles
-  // older than output 2's, 625 units, past the limit in the stamps as well.
+  // older than output 2's, 625 units, past the limit in the stamps as well. Both fades must start from silence.
+  // Input 5 stops 22,000 to 27,120 cycles before output 5 switches, so the first sets of output 5's ramp of 33
+  // sets at step 2048, about one every 2,500 cycles, pair its last samples within the 511-unit limit. The ramp
+  // runs on past 65,536 cycles after those samples, where the stamps wrap and would pair them again, and there the
+  // old samples must be zero.
   task automatic test_old_age();
     xpt_config c;
     longint frame;
     longint switch_at;
     longint stop_one;
     longint stop_two;
+    longint stop_five;
     longint limit;
+    int step;
     setup_streams(3, 4, 120, 72, 4, 0, 2);
-    for (int i = 1; i <= 4; i++)
+    for (int i = 1; i <= 6; i++)
       sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
     sources[1].audio_until = 12;
     c = plan.copy();
@@ -104,50 +206,63 @@
     frame = (stop_one + 70000 - longint'(switch_absolute) * line_period - splice_cycles + frame_cycles() - 1) /
             frame_cycles();
     switch_at = frame * frame_cycles() + longint'(switch_absolute) * line_period + splice_cycles;
-    $display("[%s] input 1 sent its last audio packet at core cycle %0d, outputs 1 and 2 switch near cycle %0d",
+    $display("[%s] input 1 sent its last audio packet at core cycle %0d, outputs 1, 2 and 5 switch near cycle %0d",
              test_name, stop_one, switch_at);
 
-    // Stop input 2's audio about 40,000 cycles before the switch
+    // Stop input 2's audio about 40,000 cycles and input 5's about 24,000 cycles before the switch
     sources[2].audio_until = sources[2].line_index + (switch_at - 40000 - cycle) / line_period;
+    sources[5].audio_until = sources[5].line_index + (switch_at - 24000 - cycle) / line_period;
     wait_until(switch_at - 38000);
     stop_two = model.last_packet[2];
     $display("[%s] input 2 sent its last audio packet at core cycle %0d", test_name, stop_two);
     check_status();
+    wait_until(switch_at - 21000);
+    stop_five = model.last_packet[5];
+    if (switch_at - stop_five < 22000 || switch_at - stop_five > 27120)
+      fail($sformatf("input 5 sent its last audio packet at core cycle %0d, %0d cycles before the switch, expected 22,000 to 27,120",
+                     stop_five, switch_at - stop_five));
+    $display("[%s] input 5 sent its last audio packet at core cycle %0d", test_name, stop_five);
+    check_status();
 
-    // Switch outputs 1 and 2 to inputs 3 and 4 with one COMMIT, at step 8192
+    // Switch outputs 1 and 2 to inputs 3 and 4 at step 8192, and output 5 to input 6 at step 2048, with one COMMIT
     wait_until(switch_at - 2 * line_period - splice_cycles);
-    old_age_watch();
+    old_age_watch(16'h0026);
+    step = 2048;
     c.source[1] = 3;
     c.source[2] = 4;
+    c.source[5] = 6;
     c.fade_step[1] = 8192;
     c.fade_step[2] = 8192;
+    c.fade_step[5] = step;
     write_outputs(c);
     commit();
     limit = switch_at + line_period;
-    while (model.outputs[1].commits == 0 || model.outputs[2].commits == 0) begin
+    while (model.outputs[1].commits == 0 || model.outputs[2].commits == 0 || model.outputs[5].commits == 0) begin
       wait_cycles(8);
       if (cycle > limit) begin
-        fail("outputs 1 and 2 did not switch to inputs 3 and 4 in the model");
+        fail("outputs 1, 2 and 5 did not switch to inputs 3, 4 and 6 in the model");
         return;
       end
     end
-    expect_active(c, "switch outputs 1 and 2 with a fade");
-    if (model.last_packet[1] != stop_one || model.last_packet[2] != stop_two)
-      fail("inputs 1 and 2 sent audio after they stopped");
-    $display("[%s] outputs 1 and 2 committed at core cycles %0d and %0d, %0d and %0d cycles after their old sources' last packets",
-             test_name, model.outputs[1].last_commit, model.outputs[2].last_commit,
-             model.outputs[1].last_commit - stop_one, model.outputs[2].last_commit - stop_two);
+    expect_active(c, "switch outputs 1, 2 and 5 with a fade");
+    if (model.last_packet[1] != stop_one || model.last_packet[2] != stop_two || model.last_packet[5] != stop_five)
+      fail("inputs 1, 2 and 5 sent audio after they stopped");
+    $display("[%s] outputs 1, 2 and 5 committed at core cycles %0d, %0d and %0d, %0d, %0d and %0d cycles after their old sources' last packets",
+             test_name, model.outputs[1].last_commit, model.outputs[2].last_commit, model.outputs[5].last_commit,
+             model.outputs[1].last_commit - stop_one, model.outputs[2].last_commit - stop_two,
+             model.outputs[5].last_commit - stop_five);
 
-    // Run both fades to their ends
-    limit = cycle + 16 * frame_cycles();
-    while (!outputs_settled(16'h0006)) begin
+    // Run the three fades to their ends
+    limit = cycle + 24 * frame_cycles();
+    while (!outputs_settled(16'h0026)) begin
       wait_cycles(line_period);
       check_status();
       if (cycle > limit) begin
-        fail("the fades of outputs 1 and 2 did not end within sixteen frames in the model");
+        fail("the fades of outputs 1, 2 and 5 did not end within 24 frames in the model");
         return;
       end
     end
+    $display("[%s] outputs 1, 2 and 5 ended their fades by core cycle %0d", test_name, cycle);
 
     // Let the last faded sets, two behind the source, reach the outputs
     limit = cycle + 2 * frame_cycles();
@@ -161,4 +276,9 @@
     old_age_check_picks(1, 1, 1);
     old_age_check_picks(2, 2, 0);
     $display("[%s] outputs 1 and 2 faded from silence in nine sets of each group", test_name);
+
+    // Hold output 5's ramp to input 5's last samples while recent and to silence once past the limit
+    old_age_check_handover(5, 5, model.outputs[5].last_commit, step);
+    $display("[%s] output 5 faded from input 5's last samples, and from silence once they were past the limit",
+             test_name);
   endtask

@@ -1407,7 +1407,6 @@
   `include "xpt_tb_fade_step.svh"
   `include "xpt_tb_window_merge.svh"
   `include "xpt_tb_old_age.svh"
-  `include "xpt_tb_age_handover.svh"
 
   bit test_known;
 
@@ -1549,16 +1548,6 @@
     if (test_name == "old_age") begin
       test_known = 1;
       test_old_age();
-      wait_cycles(LATENCY + 2);
-      finish_run();
-    end
-  end
-
-  initial begin : run_age_handover
-    #0.5;
-    if (test_name == "age_handover") begin
-      test_known = 1;
-      test_age_handover();
       wait_cycles(LATENCY + 2);
       finish_run();
     end
