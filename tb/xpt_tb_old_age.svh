@@ -174,28 +174,39 @@
     end
   endtask
 
-  // Three fades from inputs whose audio stopped, started by one commit
+  // Fades from inputs whose audio stopped, on every output
   // Stamps wrap every 65,536 cycles. Input 1's last sample is about 70,000 cycles, 1,093 units, older than the
   // first new sample of output 1's fade, which the stamps alone see as 69 units. Input 2's is about 40,000 cycles
   // older than output 2's, 625 units, past the limit in the stamps as well. Both fades must start from silence.
-  // Input 5 stops 22,000 to 27,120 cycles before output 5 switches, so the first sets of output 5's ramp of 33
-  // sets at step 2048, about one every 2,500 cycles, pair its last samples within the 511-unit limit. The ramp
-  // runs on past 65,536 cycles after those samples, where the stamps wrap and would pair them again, and there the
-  // old samples must be zero.
+  // Every other output is on input 5, which stops 22,000 to 27,120 cycles before those outputs switch to input 6,
+  // so the first sets of each ramp of 33 sets at step 2048, about one every 2,500 cycles, pair its last samples
+  // within the 511-unit limit. The ramp runs on past 65,536 cycles after those samples, where the stamps wrap and
+  // would pair them again, and there the old samples must be zero. Once their first fades end, outputs 1 and 2
+  // take the same ramp from inputs 3 and 4, whose audio stops in turn, so that every output's lanes age an old
+  // record past the wrap.
   task automatic test_old_age();
     xpt_config c;
     longint frame;
     longint switch_at;
+    longint second_at;
     longint stop_one;
     longint stop_two;
+    longint stop_three;
+    longint stop_four;
     longint stop_five;
     longint limit;
+    logic [15:0] handover;
+    int commits[OUTPUTS];
     int step;
     setup_streams(3, 4, 120, 72, 4, 0, 2);
     for (int i = 1; i <= 6; i++)
       sources[i].sample_mode = xpt_source::SAMPLE_COUNTED;
     sources[1].audio_until = 12;
+    handover = 16'hFFF9;
     c = plan.copy();
+    for (int o = 0; o < OUTPUTS; o++)
+      if (handover[o])
+        c.source[o] = 5;
     start(c);
 
     // Find input 1's last packet, then place the switch about 70,000 cycles after it
@@ -206,7 +217,7 @@
     frame = (stop_one + 70000 - longint'(switch_absolute) * line_period - splice_cycles + frame_cycles() - 1) /
             frame_cycles();
     switch_at = frame * frame_cycles() + longint'(switch_absolute) * line_period + splice_cycles;
-    $display("[%s] input 1 sent its last audio packet at core cycle %0d, outputs 1, 2 and 5 switch near cycle %0d",
+    $display("[%s] input 1 sent its last audio packet at core cycle %0d, every output switches near cycle %0d",
              test_name, stop_one, switch_at);
 
     // Stop input 2's audio about 40,000 cycles and input 5's about 24,000 cycles before the switch
@@ -224,27 +235,33 @@
     $display("[%s] input 5 sent its last audio packet at core cycle %0d", test_name, stop_five);
     check_status();
 
-    // Switch outputs 1 and 2 to inputs 3 and 4 at step 8192, and output 5 to input 6 at step 2048, with one COMMIT
+    // Switch outputs 1 and 2 to inputs 3 and 4 at step 8192, and the others to input 6 at step 2048, with one COMMIT
     wait_until(switch_at - 2 * line_period - splice_cycles);
-    old_age_watch(16'h0026);
+    old_age_watch(16'hFFFF);
     step = 2048;
     c.source[1] = 3;
     c.source[2] = 4;
-    c.source[5] = 6;
     c.fade_step[1] = 8192;
     c.fade_step[2] = 8192;
-    c.fade_step[5] = step;
+    for (int o = 0; o < OUTPUTS; o++)
+      if (handover[o]) begin
+        c.source[o] = 6;
+        c.fade_step[o] = step;
+      end
+    for (int o = 0; o < OUTPUTS; o++)
+      commits[o] = model.outputs[o].commits;
     write_outputs(c);
     commit();
     limit = switch_at + line_period;
-    while (model.outputs[1].commits == 0 || model.outputs[2].commits == 0 || model.outputs[5].commits == 0) begin
-      wait_cycles(8);
-      if (cycle > limit) begin
-        fail("outputs 1, 2 and 5 did not switch to inputs 3, 4 and 6 in the model");
-        return;
+    for (int o = 0; o < OUTPUTS; o++)
+      while (model.outputs[o].commits == commits[o]) begin
+        wait_cycles(8);
+        if (cycle > limit) begin
+          fail($sformatf("output %0d did not switch to input %0d in the model", o, c.source[o]));
+          return;
+        end
       end
-    end
-    expect_active(c, "switch outputs 1, 2 and 5 with a fade");
+    expect_active(c, "switch every output with a fade");
     if (model.last_packet[1] != stop_one || model.last_packet[2] != stop_two || model.last_packet[5] != stop_five)
       fail("inputs 1, 2 and 5 sent audio after they stopped");
     $display("[%s] outputs 1, 2 and 5 committed at core cycles %0d, %0d and %0d, %0d, %0d and %0d cycles after their old sources' last packets",
@@ -252,17 +269,79 @@
              model.outputs[1].last_commit - stop_one, model.outputs[2].last_commit - stop_two,
              model.outputs[5].last_commit - stop_five);
 
-    // Run the three fades to their ends
-    limit = cycle + 24 * frame_cycles();
-    while (!outputs_settled(16'h0026)) begin
+    // Run the fades of outputs 1 and 2 to their ends
+    limit = cycle + 8 * frame_cycles();
+    while (!outputs_settled(16'h0006)) begin
       wait_cycles(line_period);
       check_status();
       if (cycle > limit) begin
-        fail("the fades of outputs 1, 2 and 5 did not end within 24 frames in the model");
+        fail("the fades of outputs 1 and 2 did not end within 8 frames in the model");
         return;
       end
     end
-    $display("[%s] outputs 1, 2 and 5 ended their fades by core cycle %0d", test_name, cycle);
+    $display("[%s] outputs 1 and 2 ended their fades by core cycle %0d", test_name, cycle);
+
+    // Stop inputs 3 and 4 about 24,000 cycles before outputs 1 and 2 switch again
+    second_at = ((cycle + 25000 + 2 * line_period) / frame_cycles() + 1) * frame_cycles() +
+                longint'(switch_absolute) * line_period + splice_cycles;
+    sources[3].audio_until = sources[3].line_index + (second_at - 24000 - cycle) / line_period;
+    sources[4].audio_until = sources[4].line_index + (second_at - 24000 - cycle) / line_period;
+    wait_until(second_at - 21000);
+    stop_three = model.last_packet[3];
+    stop_four = model.last_packet[4];
+    if (second_at - stop_three < 22000 || second_at - stop_three > 27120 || second_at - stop_four < 22000 ||
+        second_at - stop_four > 27120)
+      fail($sformatf("inputs 3 and 4 sent their last audio packets %0d and %0d cycles before the second switch, expected 22,000 to 27,120",
+                     second_at - stop_three, second_at - stop_four));
+    $display("[%s] inputs 3 and 4 sent their last audio packets at core cycles %0d and %0d, outputs 1 and 2 switch again near cycle %0d",
+             test_name, stop_three, stop_four, second_at);
+    check_status();
+
+    // Hold the first new samples to ages that the stamps alone misjudge on output 1 and judge right on output 2
+    wait_until(second_at - 2 * line_period - splice_cycles);
+    old_age_check_picks(1, 1, 1);
+    old_age_check_picks(2, 2, 0);
+    $display("[%s] outputs 1 and 2 faded from silence in nine sets of each group", test_name);
+    old_age_picks[1].delete();
+    old_age_picks[2].delete();
+    old_age_open[1].delete();
+    old_age_open[2].delete();
+
+    // Switch outputs 1 and 2 to input 6 at step 2048
+    c.source[1] = 6;
+    c.source[2] = 6;
+    c.fade_step[1] = step;
+    c.fade_step[2] = step;
+    commits[1] = model.outputs[1].commits;
+    commits[2] = model.outputs[2].commits;
+    write_outputs(c);
+    commit();
+    limit = second_at + line_period;
+    while (model.outputs[1].commits == commits[1] || model.outputs[2].commits == commits[2]) begin
+      wait_cycles(8);
+      if (cycle > limit) begin
+        fail("outputs 1 and 2 did not switch to input 6 in the model");
+        return;
+      end
+    end
+    expect_active(c, "switch outputs 1 and 2 again with a fade");
+    if (model.last_packet[3] != stop_three || model.last_packet[4] != stop_four)
+      fail("inputs 3 and 4 sent audio after they stopped");
+    $display("[%s] outputs 1 and 2 committed at core cycles %0d and %0d, %0d and %0d cycles after their old sources' last packets",
+             test_name, model.outputs[1].last_commit, model.outputs[2].last_commit,
+             model.outputs[1].last_commit - stop_three, model.outputs[2].last_commit - stop_four);
+
+    // Run every fade to its end
+    limit = cycle + 24 * frame_cycles();
+    while (!outputs_settled(16'hFFFF)) begin
+      wait_cycles(line_period);
+      check_status();
+      if (cycle > limit) begin
+        fail("the fades did not end within 24 frames in the model");
+        return;
+      end
+    end
+    $display("[%s] every output ended its fade by core cycle %0d", test_name, cycle);
 
     // Let the last faded sets, two behind the source, reach the outputs
     limit = cycle + 2 * frame_cycles();
@@ -272,13 +351,9 @@
     end
     old_age_watching = 0;
 
-    // Hold the first new samples to ages that the stamps alone misjudge on output 1 and judge right on output 2
-    old_age_check_picks(1, 1, 1);
-    old_age_check_picks(2, 2, 0);
-    $display("[%s] outputs 1 and 2 faded from silence in nine sets of each group", test_name);
-
-    // Hold output 5's ramp to input 5's last samples while recent and to silence once past the limit
-    old_age_check_handover(5, 5, model.outputs[5].last_commit, step);
-    $display("[%s] output 5 faded from input 5's last samples, and from silence once they were past the limit",
+    // Hold each ramp to its old input's last samples while recent and to silence once past the limit
+    for (int o = 0; o < OUTPUTS; o++)
+      old_age_check_handover(o, handover[o] ? 5 : o + 2, model.outputs[o].last_commit, step);
+    $display("[%s] every output faded from its old input's last samples, and from silence once they were past the limit",
              test_name);
   endtask
