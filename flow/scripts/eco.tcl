@@ -132,18 +132,24 @@ proc upsize_slew_drivers {} {
   return $resized
 }
 
+# Each signal pin of an instance with the net on it
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+
 # Each instance's master, location and orientation, and the nets on its signal pins
 proc placement_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [pin_nets $inst]]
   }
   return $snapshot
 }
@@ -189,21 +195,23 @@ if {$rounds_allowed > 0 && [eco_misses]} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location orient
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      lassign [dict get $before $name] master location orient pins
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]
+        && $pins eq [pin_nets $inst]} {
         continue
       }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
+      # A pin swap moves a net to another pin of the same cell, so the nets that it had before lose their wires too
+      foreach {- net_name} $pins {
+        dict set touched $net_name 1
       }
+    }
+    foreach {- net_name} [pin_nets $inst] {
+      dict set touched $net_name 1
     }
   }
   dict for {name record} $before {
     if {[$block findInst $name] eq "NULL"} {
-      foreach net_name [lindex $record 3] {
+      foreach {- net_name} [lindex $record 3] {
         dict set touched $net_name 1
       }
     }
