@@ -114,8 +114,8 @@ plan as it stood before its fix.
        after its EAV group. The output carries a packet without its header, and the next packet of that group
        drops one sample set.
      - medium
-     - The output commits just after the eighth active word of the old source's sub-stream 3, in the active part of
-       the switching line. The switching line's HANC then comes whole from the old source and the next line's,
+     - The output commits just after its commit word, the eighth valid word of sub-stream 3 after an SAV in the
+       words that it takes, in the active part of the switching line. The switching line's HANC then comes whole from the old source and the next line's,
        which carries no audio, from the new one. The tolerance is 32 words either way, and a window opened HALF
        plus the EAV-to-commit cycles after the strobe is centred on the commit point.
      - bench run ``test=offset`` (outputs 12 to 15 switch four times between sources 16 and 32 words ahead and

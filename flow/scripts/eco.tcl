@@ -171,7 +171,10 @@ if {$rounds_allowed > 0 && [eco_misses]} {
     puts "ECO: upsizing round $round resized $resized drivers, [sta::max_slew_violation_count] slew violations left"
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # Swap no pins: the extracted parasitics name each net's pins, so after a swap both nets are timed on the wires of
+  # the other pin. On run 29's partition two swaps took the estimate from -11.1 to +13.7 ps, and the extracted routes
+  # after the round read -7.1 ps.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
   repair_hold $::env(ECO_HOLD_MARGIN)
 
   # Legalize the new and resized cells only: every cell that kept its master stays where it is

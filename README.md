@@ -161,7 +161,7 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
 
     make test                  # what CI runs: function checks, four-state simulation, partition through placement,
                                # floorplan and scan check, failing-input tests, early checks
-    make bench                 # the bench's eight runs on the RTL with Verilator, as the signoff bench runs them
+    make bench                 # the bench's twelve runs on the RTL with Verilator, as the signoff bench runs them
     make bench-long            # the bench's line run at the 1125-line format's line length, also in make signoff
     make part-abstract         # the partition's LEF, from its grid database, which the top can start from
     make part-early-views      # the partition's Liberty at SS and FF from its global route, for the top's early stages
