@@ -58,15 +58,15 @@ xpt_partition,bench_latency_cycles_max,8
 xpt_partition,bench_latency_cycles_min,8
 xpt_partition,bench_output_words_per_cycle,0.5625
 xpt_partition,bench_words_lost,0
-xpt_partition,cell_area_um2,4647.58
-xpt_partition,core_area_um2,9398.38
+xpt_partition,cell_area_um2,4718.02
+xpt_partition,core_area_um2,9471.81
 xpt_partition,die_area_um2,9995.23
 xpt_partition,excepted_endpoints,0
 xpt_partition,exceptions,2
-xpt_partition,hold_slack_ns,0.009274
+xpt_partition,hold_slack_ns,0.009074
 xpt_partition,period_ns,0.941
-xpt_partition,power_mw,27.9976
-xpt_partition,setup_slack_ns,0.007635
-xpt_partition,synth_cells,30245
-xpt_partition,timed_endpoints,19726
-xpt_partition,wire_length_um,222984
+xpt_partition,power_mw,28.2164
+xpt_partition,setup_slack_ns,0.012798
+xpt_partition,synth_cells,30378
+xpt_partition,timed_endpoints,20178
+xpt_partition,wire_length_um,223197

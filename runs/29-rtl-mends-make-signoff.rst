@@ -1,0 +1,66 @@
+Four RTL mends through make signoff
+===================================
+
+Run 29 is ``make signoff`` in a fresh clone with an empty build folder and an empty HOME, on the RTL of commit
+d063c65, which mends four faults seen at the ports: the order of the ST 299 ECC words in the de-embedder and the
+re-embedder, the step of a fade that a later commit changed, a window opening inside an open one that cut the merged
+window short, and an old sample older than the stamps' 1,024-unit wrap that was faded in as recent. The fade lane
+(the partition) gains a held step for each output and a 3-bit age count for each lane's two records (113 flops),
+and the switch generator (the top) keeps the later end of two windows (68 flops). Both levels are built again from
+synthesis, the partition on 12 threads and the top on 12, with independent jobs side by side (``make -j4``).
+
+The clone followed the main line to commit 853e8bd while it ran. Between d063c65 and c07897a only the bench, the
+design files' bench lists and the documents changed, before any stage read them. Commits c881933 and 853e8bd
+changed the ECO stage, and the run was stopped and started again at the partition's ECO each time, from the same
+detailed route.
+
+ECO stage
+---------
+
+The partition's detailed route ended at 0 violations in 29.1 minutes, and its ECO stage found setup at -11.1 ps on
+output 3's ``stream_data[9]`` and ``stream_data[1]`` (a 17-load buffer after ``stream_sub[1]``, then a chain of wire
+buffers). ``repair_timing`` mended them on its estimate by swapping the inputs of two cells::
+
+    [INFO RSZ-0043] Swapped pins on 2 instances.
+    ECO: 0 nets touched, 0 routed nets to route again
+
+The stage compared each cell's master, location and orientation only, so it kept the old wires, which then ended on
+the pins that the nets had left. It now keeps each signal pin with its net and routes again the nets of a cell
+whose pins changed (c881933). In that round the router rerouted 3 nets, and the extracted routes read -7.1 ps: the
+parasitics read from the route stage's SPEF name each net's pins, so after a swap both nets are timed on the other
+pin's wires, and the estimate of +13.7 ps was false. The ECO's setup repair now swaps no pins (853e8bd). It then
+cloned one gate, touched 27 nets, rerouted 22 to 0 violations, and read setup +12.8 ps and hold +12.7 ps on the
+extracted routes.
+
+Partition
+---------
+
+=============================  ====================  ====================
+Figure                         Run 28                This run
+=============================  ====================  ====================
+cells after synthesis          30,245                30,378
+global route, setup / hold     +25.7 / +15.1 ps      +3.6 / +15.0 ps
+detailed route                 0 violations, 73.0    0 violations, 29.1 min
+                               min on 8 threads      on 12 threads
+ECO stage                      no round              1 gate cloned, 22 nets rerouted
+signoff setup (worst)          +18.6 ps              +12.8 ps
+signoff hold at FF             +5.6 ps               +9.1 ps
+static IR drop, VSS / VDD      0.250% / 0.252%       0.274% / 0.254%
+power on the workload          28.0 mW               28.2 mW
+cell area                      4,648 um2             4,718 um2
+=============================  ====================  ====================
+
+``signoff run --record`` passed::
+
+    SIGNOFF PASS xpt_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path runs from ``slot[7]`` to output 3's ``stream_data[9]`` (+12.8 ps), and the worst hold path at
+FF from a fade lane's sample register to its FIFO macro's write data (+9.1 ps). Bench, coverage and mutants passed on
+the twelve runs, which took 60 s in all on the loaded machine. Two mutants survive, as in run 25: a stuck bit of the
+lane arbiter's round robin and an inverted bit in the time-out counter's increment.
+
+Top
+---
+
+The top's stages started at 01:27 UTC on the partition's final views. The tree split two clock leaf nets whose
+registers spread over more than 35 um, and after the tree the flow read setup +23.8 ps and hold +5.1 ps.

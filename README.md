@@ -8,57 +8,49 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 26 and the routed partition of run 25. At the top, the four partitions are
+The pictures are the routed top of run 26 (RTL before the mends) and the routed partition of run 29. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the main line's RTL: the
-partition in run 25 and the top in run 26, both on commit f60dd27, each in a full `signoff run --record`. But the
-project's technology-rule report fails at both levels on the specification's rule on clock layers (710 clock wires
-off M5/M6 in the partition, 2,031 off M6/M7 at the top; see What is open), and no `make signoff` from a clean
-checkout has ended, which the specification asks for sign-off. Run 28, that release run on commit 5bd77a6, ended
-in 8 h 15 min: SIGNOFF PASS for the partition (27 checks), SIGNOFF FAIL for the top on clock slew alone (87.1 ps
-against 60 ps at TT on 3 of 7,834 clock pins of one audio queue entry, not traced yet), the technology-rule report
-failing at both levels, and every other own check passing (`runs/28-release-make-signoff.rst`). The outline is fixed at 222.156 x 297.72 um, which the top is built at.
+The design is **not signed off**. Commit d063c65 mends four faults of the RTL that are seen at the ports: the
+order of the ST 299 ECC words (the de-embedder dropped every packet of a source that follows the standard), a fade
+whose step a later commit changed, a window opening inside an open one that cut the merged window short, and an old
+sample older than the stamps' 1,024-unit wrap that was faded in as recent. Each has a directed bench run that
+fails on the RTL before the mend (`ecc_order`, `fade_step`, `window_merge`, `old_age`). The partition and the top
+are laid out again on that RTL in run 29, a `make signoff` in a fresh clone with an empty build folder and an empty
+HOME (`runs/29-rtl-mends-make-signoff.rst`).
 
-The RTL carries a second change after freeze, for the failing bench run `old_sets`: a fade lane that is still
-reading a set of the old source in the cycle of a commit now reads that word from the old source's ring, where it
-read the new source's (`rtl/fade_lane.sv`, commit 5298938). Both levels of record are built on it.
+In run 29 the partition gives SIGNOFF PASS with 27 checks: setup +12.8 ps at SS, hold +9.1 ps at FF, static IR drop
+0.274%, 28.2 mW on the workload, DRC and LVS passing. It needed one ECO round, in which two faults of the ECO stage
+showed and were mended (commits c881933 and 853e8bd): a pin swap left the swapped nets' old wires in place, and the
+swap's estimate on the extracted parasitics was false. At this commit the top of run 29 is still in its layout
+stages, so its `signoff`, the project's own checks across both levels and the technology-rule report have not run on
+the mended RTL. The top of record is run 26 on the RTL before the mends (commit f60dd27), which gave SIGNOFF PASS
+with 29 checks (`runs/26-top-signoff.rst`), and its figures below are of that RTL. The project's technology-rule
+report fails at both levels on the specification's rule on clock layers (see What is open).
 
-The partition of record is run 25 (commit f60dd27): `signoff run --record` gave SIGNOFF PASS with 28 checks
-(setup +7.6 ps at SS, hold +9.3 ps at FF, static IR drop 0.252%, 28.0 mW, DRC and LVS passing;
-`runs/25-partition-halo-straps.rst`), and `signoff run --release` on the same database passed 29. Run 22, the build
-before it, had failed static IR on VSS (0.58% against 0.5%) at a root clock buffer at the end of a row under a FIFO
-macro's halo, 3.2 um from the nearest VSS strap; the grid now extends the macro-edge M5 straps over the halo rows,
-and that buffer's pin reads 0.20%. Run 21's signoff had missed the output budget at `abuf_req_addr[5]` by 7.5 ps,
-because the ECO stage read the constraints before the routes and `at_mean_arrival` took its reference register on
-unloaded wires (`runs/21-partition-fade-fix.rst`); the ECO stage reads the extracted routes first since run 22.
-
-The top of record is run 26 (commit f60dd27): run 23's detailed route (0 violations in 156.6 minutes) through the
-ECO stage against run 25's partition views (126 hold buffers, 71.9 minutes of rerouting). `signoff run --record`
-gave SIGNOFF PASS with 29 checks, levels included (`runs/26-top-signoff.rst`): setup +35.8 ps at SS, hold +4.9 ps
-at FF in both modes, static IR drop 2.03% from the assumed bumps, 137.0 mW on the workload, DRC and LVS passing.
-The project's flat timing across the hierarchy passes in both modes at SS and FF, scan shift passes on all nine
-chains, and the target report passes.
+The outline is fixed at 222.156 x 297.72 um, which the top is built at. The RTL carries three changes after freeze:
+the fade lane's read of the old source in the cycle of a commit (commit 5298938, for the bench run `old_sets`), and
+the four mends of commit d063c65.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +7.6 ps at SS (`signoff`), +10.7 ps in the flow's own extraction | run 25 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.3 ps worst at FF (`signoff`), +12.8 ps in the flow | run 25 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +35.8 ps at SS, hold +4.9 ps at FF, in both modes. Flat in sta (own script, both netlists): setup +13.4 ps at SS (inside the partitions; +69.8 ps across their boundaries), hold +1.8 ps at FF (+6.9 ps across the boundaries), shift mode met | run 26 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +12.8 ps at SS (`signoff`), +12.8 ps in the flow's own extraction | run 29 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.1 ps worst at FF (`signoff`), +12.7 ps in the flow | run 29 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | RTL before the mends: met in `signoff`, setup +35.8 ps at SS, hold +4.9 ps at FF, in both modes. Flat in sta (own script, both netlists): setup +13.4 ps at SS (inside the partitions; +69.8 ps across their boundaries), hold +1.8 ps at FF (+6.9 ps across the boundaries), shift mode met | run 26 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.6% partition, routed; 16.6% top, routed; 18.1% over the whole block | run 25, run 26 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed (run 29); 16.6% top, routed (run 26) | run 29, run 26 |
 | Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 26 |
-| Partition start utilization | 56% | 55.8% (135.972 x 69.12 um core, 9,398.4 um2), 64.4% routed; die 9,995 um2 against 9,996 | run 25 |
+| Partition start utilization | 56% | 55.8% on the RTL before the mends (135.972 x 69.12 um core, 9,398.4 um2); 65% routed in run 29; die 9,995 um2 against 9,996 | run 25, run 29 |
 | Channels between partitions | at most 10 um | 1.944 um | run 26 |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 710 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 2,031 off M6/M7 at the top | run 25, run 26 |
-| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.252% (28.0 mW on the workload; run 22 had 0.58% on VSS at a row end); top met: 2.03% on VDD, 1.69% on VSS from the assumed bumps (137.0 mW) | run 25, run 26 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 25, run 26 |
-| Cells | about 26,000 per partition, 15,000 top | 30,245 and 34,138 after synthesis; 33,399 standard cells in the routed partition (run 25), 41,775 in the routed top (run 26); 175,371 in the whole block against about 119,000 | runs 25 and 26 |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 656 wires off M5/M6 over the 0.2 um of a pin drop in the partition (run 29), 2,031 off M6/M7 at the top (run 26) | run 29, run 26 |
+| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.274% on VSS, 0.254% on VDD (28.2 mW on the workload); top met on the RTL before the mends: 2.03% on VDD, 1.69% on VSS from the assumed bumps (137.0 mW) | run 29, run 26 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 29 (partition), run 26 (top) |
+| Cells | about 26,000 per partition, 15,000 top | partition 30,378 after synthesis and 33,814 standard cells routed (run 29); top 34,138 after synthesis and 41,775 routed (run 26, RTL before the mends) | runs 29 and 26 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
@@ -66,24 +58,32 @@ top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10,
 run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
 route with the ECO stage of commit 6a7639f, runs 21, 22 and 25 the partition on the fade-lane fix (commits 0b365e4,
 d494980 and f60dd27), run 23 the top on it (commit 0b365e4, through detailed routing), and runs 24 and 26 run 23's
-route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures come from the
-full signoff runs of record (run 25 for the partition, run 26 for the top), not from CI: all eight bench runs pass at
-both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are caught, in the partition
-28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench and 99.5% and 99.3% from
-the partition's, with no exclusion.
+route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures
+come from signoff runs on the mended RTL and the bench of commit 00fff3d, not from CI: the partition's `signoff run
+--record` of run 29 and a `signoff run --only lock,design,bench,mutants,coverage` of the top on that commit. All
+twelve bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
+caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
+and 99.5% and 99.3% from the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; both levels from synthesis to `signoff`'s
-SIGNOFF PASS (runs 25 and 26), with flat timing across the hierarchy clean in both modes at SS and FF; the
+coverage in CI; the constraints of both modes with their port budgets; the partition on the mended RTL from
+synthesis to `signoff`'s SIGNOFF PASS (run 29), and both levels on the RTL before the mends (runs 25 and 26), with
+flat timing across the hierarchy clean in both modes at SS and FF; the
 project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
 simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off read-back, pin map,
 clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
 
 What is open:
 
-- The technology rule on clock layers, at both levels: 710 wires off M5/M6 over 0.2 um in run 25's partition (662
-  in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
+- The layout of the top on the mended RTL (run 29, still running at this commit), its `signoff` and the own checks
+  that read both levels (scan shift of the top, flat timing, clock insertion, the top's target and technology-rule
+  reports). Run 28's top missed the clock slew limit at TT (87.1 ps against 60 ps on 3 of 7,834 clock pins) on a
+  clock leaf net below one audio queue entry's clock gate whose pins spread over 50.8 um; the top's tree now splits
+  leaf nets whose registers spread over more than 35 um, as the partition's does, and split 2 in run 29. Whether that
+  holds the limit is not known until the top's signoff runs.
+- The technology rule on clock layers, at both levels: 656 wires off M5/M6 over 0.2 um in run 29's partition (710
+  in run 25, 662 in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
   centred within 0.5 um of a pin of their net). In run 25's partition, 661 of the 710 pieces are centred within 0.6 um
   of a pin of their net (562 of them 0.2 to 0.6 um long) and 49 lie farther (131 um of them on M4), where the global
   router gave the net guides on M3 and M4 (`clknet_1_1__leaf_core_clk`, with 14.27 um on M3, has 55 of its 119
@@ -109,24 +109,18 @@ What is open:
   between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
   An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
-- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS at both levels on runs 25 and 26. Run 28 is
-  `make signoff` in a fresh clone of commit 5bd77a6 with an empty build folder and an empty HOME, started at 03:21 UTC
-  on 2026-12-23 on the Makefile's thread counts. It ended after 8 h 15 min with a peak of 25.7 GB. The partition
-  rebuilt in 1 h 41 min, needed no ECO round and passed `signoff` (27 checks, setup +18.6 ps, hold +5.6 ps at FF, IR
-  0.252%). The top's detailed route ended at 0 violations in 176.9 minutes, its ECO stage added 41 hold buffers (run
-  26: 126), and `signoff` passed 27 checks and failed `clocks`: the clock pins of
-  `u_audio_buffer/g_queue[3].u_queue/g_entry[3]` see an 87.1 ps edge at TT against 60 ps (setup +57.5 ps, hold +4.9
-  ps, 136.5 mW). The technology-rule report failed at both levels (702 and 1,924 clock wires off the clock layers),
-  and scan shift, four-state simulation, flat timing in both modes at SS and FF, the target reports and the long
-  bench run passed. The run takes longer than the six hours in which a session on this machine should land, and no
-  release notes are written. The top of record stays run 26 until the clock slew is mended.
+- Release 1.0 is not made, and no release notes are written. `make signoff` from a clean checkout has not yet ended
+  with SIGNOFF PASS at both levels. Run 28 (commit 5bd77a6, the RTL before the mends) took 8 h 15 min with the jobs
+  one after another, longer than a session on this machine; `make signoff` now runs independent jobs side by side
+  (`SIGNOFF_JOBS=4`), and in run 29 the partition's final views were ready 1 h 28 min after the start, two
+  restarts of its ECO stage included, with the top's synthesis beside it (`runs/28-release-make-signoff.rst`, `runs/29-rtl-mends-make-signoff.rst`).
 
-Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the eight
+Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the twelve
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
 line run, with the 1125-line format's lines of 15,741 cycles, carries audio of four groups on every switching line,
 but at about 16 s it does not fit the 40 s that signoff asks of all runs together, so only `make bench-long` and
-`make signoff` run it. The eight runs took 41 s (top) and 46 s (partition) in signoff's bench on a machine with a load
-of 11 to 15 from routing runs, and signoff notes that this slows its mutants and gate-level
+`make signoff` run it. The twelve runs took 56 s (top) and 60 s (partition) in signoff's bench on a machine with a
+load of 11 to 15 from routing runs, and signoff notes that this slows its mutants and gate-level
 runs. In the short lines a cut packet's checksum lands on the next EAV when the new source leads by more than eight
 words of a sub-stream, so the switching line's packet ends nine words before the line, which keeps it in the active
 part for splices within 32 words, as in a real line. CI runs signoff's mutants at both levels through
@@ -141,7 +135,11 @@ taken the waiting set before the commit came. The survivor stays listed; the run
 found the commit-cycle read fault of the fade lane instead. In the partition, a stuck bit of the lane arbiter's round robin changes only which lane's read is granted
 first, and an inverted bit in the increment of the fade time-out counter moves its tick every 65,536 cycles by 512
 cycles. The specification leaves both free (the order of a partition's reads, and a time-out anywhere from 65,536 to
-131,072 cycles after the last set), so no output shows them.
+131,072 cycles after the last set), so no output shows them. The reference model still finds an output's commit
+word on its active source's own words, where the RTL counts it in the words that the output takes; the two differ only
+when an output arms again in the window in which it has just committed and spliced, which no bench run does. No run
+loads a new FADE_STEP in exactly the cycle of the commit that starts a fade, where each output's held step takes the
+step that the switch control judged.
 
 Flat timing holds the test enable of clock gates at 0 in shift mode, because OpenSTA 3.1.0 drops the rising edge
 through the kit's ICG when SE or ENA is held at 1. The cell's fall-only arc under ENA + SE then disables its
