@@ -40,6 +40,26 @@ read_spef -corner fast $::env(LEVEL_DIR)/8_route.spef
 source $::env(PROJECT_DIR)/flow/scripts/partition_hold.tcl
 raise_partition_hold_uncertainty
 
+# Register and macro clock pins whose slew at the slow corner is over 55 ps. Signoff holds clock pins to 60 ps at TT,
+# a corner that this session does not load, and the slow corner's slew is the larger (36.5 ps against 32.6 ps at the
+# worst pin of run 29's partition). In run 28 a clock leaf net of the top gave three pins 87.1 ps at TT, which
+# Liberty's own limits let pass.
+set clock_slew_limit 55
+
+proc clock_slew_violators {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    sta::with_output_to_variable text [list report_slews -scenes slow $pin]
+    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+      error "no slew read for [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $::clock_slew_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 # Misses that the ECO repairs: setup at the slow corner and hold at the fast one, against the ECO's margins, and
 # slew and capacitance at the slow corner
 proc eco_misses {} {
@@ -47,9 +67,11 @@ proc eco_misses {} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "ECO misses: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-    $setup $hold $slews $caps]
-  return [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slews > 0 || $caps > 0}]
+  set clock_slews [llength [clock_slew_violators]]
+  puts [format "ECO misses: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock pins over %s ps" \
+    $setup $hold $slews $caps $clock_slews $::clock_slew_limit]
+  return [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slews > 0 || $caps > 0
+    || $clock_slews > 0}]
 }
 
 # Drive strength in an ASAP7 cell name: x1, x1p5, xp5 (0.5), x4f (4)
@@ -113,9 +135,9 @@ proc slew_violators {} {
 # read the extracted routes here (EST-0027: it falls back on wire-load models), and on run 07's routed database it
 # found 19 of the 46 pins over the limit. Three rounds of this upsizing took the 46 to 17 in a probe on that database,
 # timed on the same extraction; the rest sit on long nets whose own resistance dominates.
-proc upsize_slew_drivers {} {
+proc upsize_slew_drivers {pin_names} {
   set drivers {}
-  foreach pin_name [slew_violators] {
+  foreach pin_name $pin_names {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
       lappend drivers [get_name [get_cells -of_objects $driver]]
     }
@@ -167,8 +189,15 @@ if {$rounds_allowed > 0 && [eco_misses]} {
 
   global_route -start_incremental
   for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
-    set resized [upsize_slew_drivers]
+    set resized [upsize_slew_drivers [slew_violators]]
     puts "ECO: upsizing round $round resized $resized drivers, [sta::max_slew_violation_count] slew violations left"
+  }
+
+  # Upsize the drivers of clock leaf nets over the clock slew limit before the timing repair, which then sees the
+  # new clock arrivals
+  for {set round 1} {$round <= 3 && [llength [clock_slew_violators]] > 0} {incr round} {
+    set resized [upsize_slew_drivers [clock_slew_violators]]
+    puts "ECO: clock upsizing round $round resized $resized drivers, [llength [clock_slew_violators]] clock pins left"
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   # Swap no pins: the extracted parasitics name each net's pins, so after a swap both nets are timed on the wires of
