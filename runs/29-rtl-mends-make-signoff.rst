@@ -9,10 +9,12 @@ window short, and an old sample older than the stamps' 1,024-unit wrap that was 
 and the switch generator (the top) keeps the later end of two windows (68 flops). Both levels are built again from
 synthesis, the partition on 12 threads and the top on 12, with independent jobs side by side (``make -j4``).
 
-The clone followed the main line to commit 853e8bd while it ran. Between d063c65 and c07897a only the bench, the
+The clone followed the main line to commit e9729e3 while it ran. Between d063c65 and c07897a only the bench, the
 design files' bench lists and the documents changed, before any stage read them. Commits c881933 and 853e8bd
 changed the ECO stage, and the run was stopped and started again at the partition's ECO each time, from the same
-detailed route.
+detailed route. Commit e9729e3 added the clock slew repair to the ECO stage while the top was in detailed routing,
+before its ECO stage read the script; on the partition it finds no clock pin over its limit (36.5 ps at most at SS),
+so the partition's ECO round would be the same.
 
 ECO stage
 ---------

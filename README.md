@@ -80,8 +80,9 @@ What is open:
   that read both levels (scan shift of the top, flat timing, clock insertion, the top's target and technology-rule
   reports). Run 28's top missed the clock slew limit at TT (87.1 ps against 60 ps on 3 of 7,834 clock pins) on a
   clock leaf net below one audio queue entry's clock gate whose pins spread over 50.8 um; the top's tree now splits
-  leaf nets whose registers spread over more than 35 um, as the partition's does, and split 2 in run 29. Whether that
-  holds the limit is not known until the top's signoff runs.
+  leaf nets whose registers spread over more than 35 um, as the partition's does, and split 2 in run 29, and the ECO
+  stage upsizes the driver of any clock pin over 55 ps at SS (commit e9729e3). Whether that holds the limit is not
+  known until the top's signoff runs.
 - The technology rule on clock layers, at both levels: 656 wires off M5/M6 over 0.2 um in run 29's partition (710
   in run 25, 662 in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
   centred within 0.5 um of a pin of their net). In run 25's partition, 661 of the 710 pieces are centred within 0.6 um
