@@ -170,10 +170,11 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit 1d22bff, with the
-bench's seven runs, from an empty build folder and with an empty HOME, on the 15-core development machine with
-`FLOW_THREADS=3` while routing runs used four to eight of the other cores, it passed in 19.5 minutes. The function
-checks take most of it (the top's mutants 574 s, the partition's 360 s).
+committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit 2a31745, with the
+bench's twelve runs, from an empty build folder and with an empty HOME, on the 15-core development machine at a
+lowered priority while the top of run 29 was routed on twelve other threads, it passed in 10.5 minutes.
+`make signoff` runs up to `SIGNOFF_JOBS=4` jobs side by side, each layout stage on its own pinned thread count
+(`FLOW_THREADS=12` for the partition, `TOP_THREADS=12` for the top).
 
 ## Hand-off
 
