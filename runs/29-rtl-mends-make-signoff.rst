@@ -64,5 +64,31 @@ lane arbiter's round robin and an inverted bit in the time-out counter's increme
 Top
 ---
 
-The top's stages started at 01:27 UTC on the partition's final views. The tree split two clock leaf nets whose
-registers spread over more than 35 um, and after the tree the flow read setup +23.8 ps and hold +5.1 ps.
+The top's synthesis ran beside the partition's stages. Its floorplan, technology-rule, grid and scan stages ran at
+01:02 UTC in the run that was stopped for commit 853e8bd, on the partition's views from the ECO round with the pin
+swaps, and were not run again, because the flow reruns the top's stages up to detailed routing only when the
+partition's abstract changes, not its views. From placement on, the top read the partition's final views. The tree
+split two clock leaf nets whose registers spread over more than 35 um.
+
+=============================  ====================  ====================
+Figure                         Run 28                This run
+=============================  ====================  ====================
+tree, setup / hold             not recorded          +23.8 / +5.1 ps
+global route, setup / hold     +52.0 / +9.7 ps       +38.7 / +5.7 ps
+global route                   29.8 min              14.3 min
+detailed route                 0 violations, 176.9   0 violations, 70.1 min
+                               min
+ECO stage, before the round    +57.3 / -5.1 ps,      +22.9 / -20.7 ps, 5 slew
+                               4 slew violations     violations, 0 clock pins
+                                                     over 55 ps at SS
+ECO round                      41 hold buffers       104 hold buffers, 5 drivers
+                                                     upsized
+=============================  ====================  ====================
+
+The detailed route's passes left 13,408, 2,350, 1,669, 132 and 38 violations, then 34, 2 from the seventh pass to
+the twenty-second, and 0. The worst hold miss before the ECO round was at ``u_part1/scan_in[0]`` (-20.7 ps against
+the ECO's 5 ps margin), and 95 endpoints were under the margin. The round touched 1,183 nets and rerouted 1,075.
+That count is higher than the new cells alone need: since commit c881933 the stage takes every net of a cell whose
+pins changed nets, and a cell that only gained a hold buffer before one of its inputs is such a cell, so all its
+other nets lose their wires too. Only the pins whose net changed need it, and the stage does not yet tell them
+apart.
