@@ -103,12 +103,11 @@ What is open:
   12.3 ps apart at FF, and the old order was the cautious one for input hold, so it does not explain the ECO's
   misses of up to 14 ps at the top's `in_data` registers in runs 24 and 26; a session that reads the routed database
   as the ECO stage does found +5.0 ps there, and that difference is not traced (`runs/27-global-route-constraint-order.rst`).
-- Routing time: run 23's detailed route took 156.6 minutes and run 26's ECO stage 80.2 (71.9 of them rerouting 146
-  nets), and the top's signoff about 40 minutes on ten cores: about 4.6 hours against about three hours for
-  routing, ECO and signoff together. The detailed router tears up and routes every net in its first three passes,
-  whatever the count (run 23: 35.8, 45.3 and 24.0 minutes); after them the violations sit in the 10 um channel
-  between the east SRAM and the partitions (x 60 to 80 um), where the top's logic meets the partitions' west pins.
-  An ECO round starts the router again from a full pass (run 26: 33.4 minutes for the first pass over 146 nets).
+- Routing time: on twelve threads the top's detailed route took 70.1 minutes in run 29 (run 28: 176.9, run 23:
+  156.6), and the partition's 29.1 (run 28: 73.0 on eight threads). An ECO round starts the router again from a full
+  pass (run 29's top: 3,052 violations after the first). The ECO stage takes the wires off every net of a cell whose
+  pins changed nets, so a cell that only gained a hold buffer before one input loses the wires of all its nets: run
+  29's top round rerouted 1,075 nets for 104 hold buffers and 5 upsized drivers.
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
 - Release 1.0 is not made, and no release notes are written. `make signoff` from a clean checkout has not yet ended
   with SIGNOFF PASS at both levels. Run 28 (commit 5bd77a6, the RTL before the mends) took 8 h 15 min with the jobs
