@@ -92,3 +92,51 @@ That count is higher than the new cells alone need: since commit c881933 the sta
 pins changed nets, and a cell that only gained a hold buffer before one of its inputs is such a cell, so all its
 other nets lose their wires too. Only the pins whose net changed need it, and the stage does not yet tell them
 apart.
+
+The router's first attempt stopped after four minutes on a pin without an access point (DRT-1231, the scan enable of
+a de-embedder word register), whose net lost its wires too, and the second attempt ended at 0 violations. The
+stage took 48.8 minutes and read setup +23.3 ps and hold +2.8 ps against its 5 ps margin. It found no clock pin over
+55 ps at SS, so the new clock slew repair did nothing here.
+
+Verdicts
+--------
+
+``make signoff`` ended at 04:13 UTC, 3 h 07 min after its last start and 4 h 19 min after the first, with a peak
+resident set of 25.9 GB (the top's router). ``signoff run --record`` passed at both levels::
+
+    SIGNOFF PASS xpt_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS muhabura_xpt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=============================  ====================  ====================
+Top figure from signoff        Run 28                This run
+=============================  ====================  ====================
+setup, worst (SS)              +57.5 ps              +23.3 ps
+hold, worst (FF)               +4.9 ps               +6.3 ps
+clock pin slew at TT           87.1 ps, 3 pins over  44.6 ps, 0 of 7,902 over
+static IR drop, VDD / VSS      not recorded          2.05% / 1.75%
+power on the workload          136.5 mW              137.6 mW
+=============================  ====================  ====================
+
+The worst setup path ends at the enable of a de-embedder's clock gate and the worst hold path at the input register
+of ``sdi_in_data[294]``. Bench, coverage, mutants, gate-level simulation, equivalence, DRC and LVS passed at both
+levels; the top's mutant survivor is the fade lane's ``waiting_copy``, as before.
+
+``make`` listed one miss, ``make stopped on an error``, for two of the project's own checks:
+
+- The technology-rule report fails at both levels on the clock layers: 656 clock wires off M5/M6 in the partition and
+  1,954 off M6/M7 at the top, with padding 0 and kept-free M7 tracks 0.
+- Flat timing fails in func mode at SS::
+
+      u_part1/g_output[0].u_output/u_crc.g_bank[0].bank[34]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1387.4 1395.8   -8.4 (VIOLATED)
+      in_data[296]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1316.4 1316.9   -0.5 (VIOLATED)
+
+  The first path starts at ``scan_in[2]`` and passes six hold buffers that the top's ECO round added against hold at
+  ``u_part1/scan_in[0]``, and a hold buffer inside the partition. Both are input-port paths. The script puts their
+  external delay on a reference clock pin at 587.5 ps (an SRAM clock pin of ``u_part1``), where signoff counts the
+  port budgets from a mean core_clk arrival of 457.3 ps at SS and passes both. Flat timing passes in func mode at FF
+  (hold +1.7 ps) and in shift mode at both corners. Why the script's reference pin lies 130 ps after signoff's mean is
+  not traced.
+
+Scan shift (2 and 9 chains), the four-state simulation, both target reports, the clock insertion measurement and the
+long bench run ``line`` (11.8 s) passed. The design is therefore not signed off: the technology rule on clock layers
+stays pending with its figures, and the flat-timing miss is new and open.

@@ -41,6 +41,7 @@ Run   Date        Commit   Level          Stage        WNS (ps)  TNS      Hold  
 28    2026-12-23  5bd77a6  xpt_partition  signoff      +18.6     0        +5.6         0          pass    65%; make signoff from a clean checkout; no ECO round needed; SIGNOFF PASS; clock layers 702
 28    2026-12-23  5bd77a6  muhabura_xpt   signoff      +57.5     0        +4.9         0          pass    82%; same run; DR 177 min; ECO 41 hold buffers; SIGNOFF FAIL: clock slew 87.1 ps at TT (3 pins); clock layers 1,924
 29    2026-12-24  853e8bd  xpt_partition  signoff      +12.8     0        +9.1         0          pass    65%; RTL mends of d063c65; ECO without pin swaps, 1 gate cloned; SIGNOFF PASS; clock layers 656
+29    2026-12-24  e9729e3  muhabura_xpt   signoff      +23.3     0        +6.3         0          pass    82%; DR 70 min, 104 hold buffers; SIGNOFF PASS; flat timing func SS -8.4 ps; clock layers 1,954
 ====  ==========  =======  =============  ===========  ========  =======  ===========  =========  ======  ===================================
 
 Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-partition-layout`,
@@ -54,6 +55,6 @@ Records: :doc:`01-first-synthesis`, :doc:`03-first-placement`, :doc:`04-first-pa
 :doc:`27-global-route-constraint-order`, :doc:`28-release-make-signoff`, :doc:`29-rtl-mends-make-signoff`. Run 02 is described in
 the record of run 03, and the second row of run 04 (the first run on the review fixes) in the record of run 04. The
 setup figure of run 05 is a path that no mode has (see its record). ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run 29 (``xpt_partition``, in place of run 25's) and run 26 (``muhabura_xpt``, in place of run 20's), run 10 (``top10n``, the top's
+``signoff run --record`` wrote for run 29 (``xpt_partition`` and ``muhabura_xpt``, in place of runs 25 and 26), run 10 (``top10n``, the top's
 configuration copied with that build's database) and run 13 (``part13``, the partition's configuration copied with
 that build's files). Run 12 shows the flow's own figures for its repeated global route.

@@ -4,20 +4,20 @@ muhabura_xpt,bench_latency_cycles_max,8
 muhabura_xpt,bench_latency_cycles_min,8
 muhabura_xpt,bench_output_words_per_cycle,0.5625
 muhabura_xpt,bench_words_lost,0
-muhabura_xpt,cell_area_um2,6533.17
+muhabura_xpt,cell_area_um2,6494.02
 muhabura_xpt,core_area_um2,64982.4
 muhabura_xpt,die_area_um2,66140.3
 muhabura_xpt,excepted_endpoints,2880
 muhabura_xpt,exceptions,10
-muhabura_xpt,hold_slack_ns,0.004932
+muhabura_xpt,hold_slack_ns,0.006271
 muhabura_xpt,latency_spread_cycles,0
 muhabura_xpt,max_delays_ns,10.941
 muhabura_xpt,period_ns,0.941
-muhabura_xpt,power_mw,136.972
-muhabura_xpt,setup_slack_ns,0.035769
-muhabura_xpt,synth_cells,34138
-muhabura_xpt,timed_endpoints,37350
-muhabura_xpt,wire_length_um,478760
+muhabura_xpt,power_mw,137.622
+muhabura_xpt,setup_slack_ns,0.023287
+muhabura_xpt,synth_cells,33993
+muhabura_xpt,timed_endpoints,37622
+muhabura_xpt,wire_length_um,467378
 part13,bench_cycles,40010
 part13,bench_latency_cycles_max,8
 part13,bench_latency_cycles_min,8

@@ -8,7 +8,7 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top of run 26 (RTL before the mends) and the routed partition of run 29. At the top, the four partitions are
+The pictures are the routed top and partition of run 29. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
@@ -23,14 +23,16 @@ fails on the RTL before the mend (`ecc_order`, `fade_step`, `window_merge`, `old
 are laid out again on that RTL in run 29, a `make signoff` in a fresh clone with an empty build folder and an empty
 HOME (`runs/29-rtl-mends-make-signoff.rst`).
 
-In run 29 the partition gives SIGNOFF PASS with 27 checks: setup +12.8 ps at SS, hold +9.1 ps at FF, static IR drop
-0.274%, 28.2 mW on the workload, DRC and LVS passing. It needed one ECO round, in which two faults of the ECO stage
-showed and were mended (commits c881933 and 853e8bd): a pin swap left the swapped nets' old wires in place, and the
-swap's estimate on the extracted parasitics was false. At this commit the top of run 29 is still in its layout
-stages, so its `signoff`, the project's own checks across both levels and the technology-rule report have not run on
-the mended RTL. The top of record is run 26 on the RTL before the mends (commit f60dd27), which gave SIGNOFF PASS
-with 29 checks (`runs/26-top-signoff.rst`), and its figures below are of that RTL. The project's technology-rule
-report fails at both levels on the specification's rule on clock layers (see What is open).
+In run 29 both levels give SIGNOFF PASS in `signoff run --record`: the partition with 27 checks (setup +12.8 ps at
+SS, hold +9.1 ps at FF, static IR drop 0.274%, 28.2 mW) and the top with 28, levels included (setup +23.3 ps, hold
++6.3 ps, clock pin slew 44.6 ps at TT against 60 ps, static IR drop 2.05% from the assumed bumps, 137.6 mW), DRC and
+LVS passing at both. The partition's ECO round showed two faults of the ECO stage, mended in commits c881933 and
+853e8bd (a pin swap left the swapped nets' old wires in place, and the swap's estimate on the extracted parasitics
+was false). The design is still not signed off, because two of the project's own checks fail on run 29: the
+technology-rule report on the specification's rule on clock layers at both levels (656 and 1,954 clock wires off the
+clock layers, see What is open), and flat timing in func mode at SS, which misses setup by 8.4 ps on an input-port
+path from `scan_in[2]` into a partition's scan chain and by 0.5 ps at `in_data[296]`. Scan shift, the four-state
+simulation, the target reports, the clock insertion measurement and the long bench run pass.
 
 The outline is fixed at 222.156 x 297.72 um, which the top is built at. The RTL carries three changes after freeze:
 the fade lane's read of the old source in the cycle of a commit (commit 5298938, for the bench run `old_sets`), and
@@ -40,17 +42,17 @@ the four mends of commit d063c65.
 |---|---|---|---|
 | Core clock, partition | 941 ps at SS, 5% OCV | met: +12.8 ps at SS (`signoff`), +12.8 ps in the flow's own extraction | run 29 |
 | Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.1 ps worst at FF (`signoff`), +12.7 ps in the flow | run 29 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | RTL before the mends: met in `signoff`, setup +35.8 ps at SS, hold +4.9 ps at FF, in both modes. Flat in sta (own script, both netlists): setup +13.4 ps at SS (inside the partitions; +69.8 ps across their boundaries), hold +1.8 ps at FF (+6.9 ps across the boundaries), shift mode met | run 26 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +23.3 ps at SS, hold +6.3 ps at FF, in both modes. Flat in sta (own script, both netlists): func at SS missed, -8.4 ps from `scan_in[2]` into `u_part1`'s scan chain and -0.5 ps at `in_data[296]`; hold +1.7 ps at FF; shift mode met | run 29 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed (run 29); 16.6% top, routed (run 26) | run 29, run 26 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 26 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.1% top, routed | run 29 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 29 |
 | Partition start utilization | 56% | 55.8% on the RTL before the mends (135.972 x 69.12 um core, 9,398.4 um2); 65% routed in run 29; die 9,995 um2 against 9,996 | run 25, run 29 |
-| Channels between partitions | at most 10 um | 1.944 um | run 26 |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 656 wires off M5/M6 over the 0.2 um of a pin drop in the partition (run 29), 2,031 off M6/M7 at the top (run 26) | run 29, run 26 |
-| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.274% on VSS, 0.254% on VDD (28.2 mW on the workload); top met on the RTL before the mends: 2.03% on VDD, 1.69% on VSS from the assumed bumps (137.0 mW) | run 29, run 26 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 29 (partition), run 26 (top) |
-| Cells | about 26,000 per partition, 15,000 top | partition 30,378 after synthesis and 33,814 standard cells routed (run 29); top 34,138 after synthesis and 41,775 routed (run 26, RTL before the mends) | runs 29 and 26 |
+| Channels between partitions | at most 10 um | 1.944 um | runs 26 and 29 (one floorplan) |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 656 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 1,954 off M6/M7 at the top | run 29 |
+| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.274% on VSS, 0.254% on VDD (28.2 mW on the workload); top met: 2.05% on VDD, 1.75% on VSS from the assumed bumps (137.6 mW) | run 29 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 29 |
+| Cells | about 26,000 per partition, 15,000 top | partition 30,378 after synthesis and 33,814 standard cells routed; top 33,993 after synthesis | run 29 |
 
 Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
 views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
@@ -59,32 +61,31 @@ run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of co
 route with the ECO stage of commit 6a7639f, runs 21, 22 and 25 the partition on the fade-lane fix (commits 0b365e4,
 d494980 and f60dd27), run 23 the top on it (commit 0b365e4, through detailed routing), and runs 24 and 26 run 23's
 route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures
-come from signoff runs on the mended RTL and the bench of commit 00fff3d, not from CI: the partition's `signoff run
---record` of run 29 and a `signoff run --only lock,design,bench,mutants,coverage` of the top on that commit. All
-twelve bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
+come from run 29's `signoff run --record` at both levels, not from CI. All twelve bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
 and 99.5% and 99.3% from the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; the partition on the mended RTL from
-synthesis to `signoff`'s SIGNOFF PASS (run 29), and both levels on the RTL before the mends (runs 25 and 26), with
-flat timing across the hierarchy clean in both modes at SS and FF; the
+coverage in CI; the constraints of both modes with their port budgets; both levels on the mended RTL from
+synthesis to `signoff`'s SIGNOFF PASS in one `make signoff` from a clean checkout (run 29); the
 project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
 simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off read-back, pin map,
 clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
 
 What is open:
 
-- The layout of the top on the mended RTL (run 29, still running at this commit), its `signoff` and the own checks
-  that read both levels (scan shift of the top, flat timing, clock insertion, the top's target and technology-rule
-  reports). Run 28's top missed the clock slew limit at TT (87.1 ps against 60 ps on 3 of 7,834 clock pins) on a
-  clock leaf net below one audio queue entry's clock gate whose pins spread over 50.8 um; the top's tree now splits
-  leaf nets whose registers spread over more than 35 um, as the partition's does, and split 2 in run 29, and the ECO
-  stage upsizes the driver of any clock pin over 55 ps at SS (commit e9729e3). Whether that holds the limit is not
-  known until the top's signoff runs.
+- Flat timing across the hierarchy in func mode at SS (own script, run 29): setup -8.4 ps from `scan_in[2]` to the
+  scan input of `u_part1/g_output[0].u_output/u_crc.g_bank[0].bank[34]`, through six hold buffers that the top's ECO
+  round added against hold at `u_part1/scan_in[0]`, and -0.5 ps at `in_data[296]`. The script puts these input-port
+  paths' external delay on a reference clock pin at 587.5 ps, an SRAM clock pin of `u_part1`, where signoff counts
+  the port budgets from a mean core_clk arrival of 457.3 ps and passes them; why the reference lies there is not
+  traced. Run 26 passed this check on the RTL before the mends.
+- Run 28's top missed the clock slew limit at TT on a leaf net below one audio queue entry's clock gate. The top's
+  tree now splits leaf nets whose registers spread over more than 35 um, and the ECO stage upsizes the driver of any
+  clock pin over 55 ps at SS (commit e9729e3); run 29's top reads 44.6 ps at most at TT.
 - The technology rule on clock layers, at both levels: 656 wires off M5/M6 over 0.2 um in run 29's partition (710
-  in run 25, 662 in run 16) and 2,031 off M6/M7 in run 26's top (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
+  in run 25, 662 in run 16) and 1,954 off M6/M7 in run 29's top (2,031 in run 26) (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
   centred within 0.5 um of a pin of their net). In run 25's partition, 661 of the 710 pieces are centred within 0.6 um
   of a pin of their net (562 of them 0.2 to 0.6 um long) and 49 lie farther (131 um of them on M4), where the global
   router gave the net guides on M3 and M4 (`clknet_1_1__leaf_core_clk`, with 14.27 um on M3, has 55 of its 119
@@ -109,11 +110,11 @@ What is open:
   pins changed nets, so a cell that only gained a hold buffer before one input loses the wires of all its nets: run
   29's top round rerouted 1,075 nets for 104 hold buffers and 5 upsized drivers.
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
-- Release 1.0 is not made, and no release notes are written. `make signoff` from a clean checkout has not yet ended
-  with SIGNOFF PASS at both levels. Run 28 (commit 5bd77a6, the RTL before the mends) took 8 h 15 min with the jobs
-  one after another, longer than a session on this machine; `make signoff` now runs independent jobs side by side
-  (`SIGNOFF_JOBS=4`), and in run 29 the partition's final views were ready 1 h 28 min after the start, two
-  restarts of its ECO stage included, with the top's synthesis beside it (`runs/28-release-make-signoff.rst`, `runs/29-rtl-mends-make-signoff.rst`).
+- Release 1.0 is not made, and no release notes are written, since the own checks above fail. Run 29's `make
+  signoff` took 3 h 07 min from its last start (4 h 19 min from the first, with two restarts at the partition's ECO
+  stage), running independent jobs side by side (`SIGNOFF_JOBS=4`), where run 28 took 8 h 15 min with the jobs one
+  after another (`runs/28-release-make-signoff.rst`, `runs/29-rtl-mends-make-signoff.rst`). The hand-off sets below
+  are built from runs 25 and 26, on the RTL before the mends; run 29's are not built.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the twelve
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
