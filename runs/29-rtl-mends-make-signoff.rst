@@ -134,8 +134,9 @@ levels; the top's mutant survivor is the fade lane's ``waiting_copy``, as before
   ``u_part1/scan_in[0]``, and a hold buffer inside the partition. Both are input-port paths. The script puts their
   external delay on a reference clock pin at 587.5 ps (an SRAM clock pin of ``u_part1``), where signoff counts the
   port budgets from a mean core_clk arrival of 457.3 ps at SS and passes both. Flat timing passes in func mode at FF
-  (hold +1.7 ps) and in shift mode at both corners. Why the script's reference pin lies 130 ps after signoff's mean is
-  not traced.
+  (hold +1.7 ps) and in shift mode at both corners. The flat session's ``at_mean_arrival`` averages over the registers of both
+  levels, whose partition registers sit later in the tree (548.7 ps against the top's 491.3 ps at SS in the flow's
+  figures), which would account for part of the 130 ps between the two references; the rest is not traced.
 
 Scan shift (2 and 9 chains), the four-state simulation, both target reports, the clock insertion measurement and the
 long bench run ``line`` (11.8 s) passed. The design is therefore not signed off: the technology rule on clock layers

@@ -79,8 +79,9 @@ What is open:
   scan input of `u_part1/g_output[0].u_output/u_crc.g_bank[0].bank[34]`, through six hold buffers that the top's ECO
   round added against hold at `u_part1/scan_in[0]`, and -0.5 ps at `in_data[296]`. The script puts these input-port
   paths' external delay on a reference clock pin at 587.5 ps, an SRAM clock pin of `u_part1`, where signoff counts
-  the port budgets from a mean core_clk arrival of 457.3 ps and passes them; why the reference lies there is not
-  traced. Run 26 passed this check on the RTL before the mends.
+  the port budgets from a mean core_clk arrival of 457.3 ps and passes them. The flat session's `at_mean_arrival` averages over the registers of both levels, and the
+  partitions' registers sit later in the tree (mean 548.7 ps against the top's 491.3 ps at SS in the flow's figures),
+  which would account for part of the 130 ps; the rest is not traced. Run 26 passed this check on the RTL before the mends.
 - Run 28's top missed the clock slew limit at TT on a leaf net below one audio queue entry's clock gate. The top's
   tree now splits leaf nets whose registers spread over more than 35 um, and the ECO stage upsizes the driver of any
   clock pin over 55 ps at SS (commit e9729e3); run 29's top reads 44.6 ps at most at TT.
