@@ -80,9 +80,19 @@ item link [expr {[llength $partition_names] == $partition_count && $hollow eq {}
   [expr {$hollow eq {} ? {none empty} : "empty: [join $hollow {, }]"}],\
   [llength $twice] modules defined in both netlists[expr {$twice eq {} ? {} : " ([join [lrange $twice 0 4] {, }])"}]"
 
-# Read the constraints as on a routed database, with its clock tree built
+# Read the parasitics before the constraints, as signoff does, so that at_mean_arrival takes its reference register
+# on the extracted wires, and again after them, because a load set later would be timed without them
+proc read_parasitics {} {
+  return [read_hierarchy_parasitics [dict get $::inputs "top SPEF"] [dict get $::inputs "partition SPEF"] \
+    $::partition_names]
+}
+set parasitics [read_parasitics]
+
+# Read the constraints as on a routed database, with its clock tree built. The port budgets count from a register of
+# the top itself, as in signoff's session of the top, where the partitions are blocks.
 progress "Reading $sdc_file"
 set ::clock_tree_built 1
+take_reference_from_top_registers $partition_names [macro_cells]
 set sdc_text [captured {read_sdc $sdc_file}]
 puts -nonewline $sdc_text
 set sdc_warnings [regexp -all -line {^(Warning|Error)} $sdc_text]
@@ -93,9 +103,14 @@ if {[regexp -line {^Error} $sdc_text]} {
 set_propagated_clock [all_clocks]
 
 # Hold the clock gates' test enables at 0 where the mode ties them to 1, and count the gates whose enable is
-# still constant 1, since OpenSTA drops their rising edge
+# still constant 1, since OpenSTA drops their rising edge. Those that the constraints tied before at_mean_arrival
+# took its reference were held then.
 set gates [hold_gate_test_enables]
-puts "Note: [dict get $gates held] of [dict get $gates enables] clock gate test enables held at 0 in place of 1"
+set held [dict get $gates held]
+if {[gate_hold_counts] ne {}} {
+  incr held [dict get [gate_hold_counts] held]
+}
+puts "Note: $held of [dict get $gates enables] clock gate test enables held at 0 in place of 1"
 set stuck_gates [dict get $gates stuck]
 item clock_gates [expr {$stuck_gates eq {}}] "[llength $stuck_gates] of [dict get $gates gates] clock gates with ENA\
   constant 1, whose registers OpenSTA leaves untimed[expr {$stuck_gates eq {} ? {} :
@@ -106,9 +121,9 @@ item clock_gates [expr {$stuck_gates eq {}}] "[llength $stuck_gates] of [dict ge
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
-# Read the parasitics after the constraints, because a load set later would be timed without them
-set parasitics [read_hierarchy_parasitics [dict get $inputs "top SPEF"] [dict get $inputs "partition SPEF"] \
-  $partition_names]
+# Read the parasitics again, after the constraints
+set parasitics [read_parasitics]
+report_port_references
 puts -nonewline [dict get $parasitics text]
 dict with parasitics {}
 set spef_warnings $warnings

@@ -155,3 +155,76 @@ proc read_hierarchy_parasitics {top_spef partition_spef partition_names} {
   return [dict create text $spef_text warnings [regexp -all -line {^(Warning|Error)} $spef_text] \
     missing $missing partial $partial unloaded $unloaded unannotated $unannotated]
 }
+
+# Take the port budgets' reference register from the top's own registers, as signoff does at the top. The SDC's
+# at_mean_arrival (signoff's /opt/signoff/sdc.tcl) leaves out the instances of the database's block masters, which at
+# the top are the partitions and the SRAMs. In sta there is no database, so it finds no block and takes the mean over
+# every register of the flat design, the partitions' among them. Once the SDC has sourced that file, its register
+# list is narrowed here to the clock pins of the top's own standard cells: not inside one of partition_names, nor
+# on one of macro_cells. The narrowing is put back each time the file is sourced. Before the first narrowing, the
+# clock gates' test enables that the mode ties to 1 are held at 0 (hold_gate_test_enables), so that the registers
+# behind the gates have clock arrivals when the reference is taken, as signoff times them; gate_hold_counts returns
+# what that call held.
+proc take_reference_from_top_registers {partition_names macro_cells} {
+  set ::reference_partitions $partition_names
+  set ::reference_macro_cells $macro_cells
+  set ::reference_gate_hold {}
+  trace add execution source leave narrow_reference_registers
+}
+
+proc gate_hold_counts {} {
+  return [expr {[info exists ::reference_gate_hold] ? $::reference_gate_hold : {}}]
+}
+
+proc narrow_reference_registers {command code result operation} {
+  if {[info commands ::clock_arrival::latencies] eq {} || [info commands ::clock_arrival::narrowed] ne {}} {
+    return
+  }
+  if {$::reference_gate_hold eq {}} {
+    set ::reference_gate_hold [hold_gate_test_enables]
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[reference_register $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  proc ::clock_arrival::reference_register {pin} {
+    if {[lindex [split [sta::get_full_name $pin] /] 0] in $::reference_partitions} {
+      return 0
+    }
+    return [expr {[[[$pin instance] cell] name] ni $::reference_macro_cells}]
+  }
+  # Mark the narrowing, which sourcing the file again removes with the procedures that it defines anew
+  proc ::clock_arrival::narrowed {} {}
+  trace add command ::clock_arrival::latencies delete {apply {{args} {
+    catch {rename ::clock_arrival::narrowed {}}
+    catch {rename ::clock_arrival::all_latencies {}}
+  }}}
+}
+
+# Report the reference pin that at_mean_arrival took for each clock, with its arrival, and the mean arrival over
+# the registers that it took it from, at the session's one corner
+proc report_port_references {} {
+  if {[info commands ::clock_arrival::measure] eq {} || ![array exists ::clock_arrival::chosen]} {
+    puts "Note: the constraints take no port reference from at_mean_arrival"
+    return
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    lassign [::clock_arrival::measure $clock] name pins means
+    set pin $::clock_arrival::chosen($key)
+    set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set arrival [expr {[dict exists $at $clock] ? [sta::time_sta_ui [lindex [dict get $at $clock] 1]] : "none"}]
+    set mean [expr {[dict size $means] ? [sta::time_sta_ui [lindex $means 1]] : "none"}]
+    puts [format "Note: port reference of %s: %s at %s ps, mean over %d registers %s ps" $clock $label \
+      [expr {$arrival eq "none" ? $arrival : [format %.1f $arrival]}] [dict size $pins] \
+      [expr {$mean eq "none" ? $mean : [format %.1f $mean]}]]
+  }
+}

@@ -1,5 +1,10 @@
 # Kit and macro Liberty
 
+# SRAM macros of both levels
+proc macro_cells {} {
+  return {fakeram7_2048x39 fakeram7_256x32}
+}
+
 # Return the Liberty files of one corner (slow for SS, fast for FF): every Vt flavor that the flow may use, then
 # the SRAM macros, whose only view is typical and serves both corners
 proc liberty_files {corner} {
@@ -15,7 +20,9 @@ proc liberty_files {corner} {
       lappend files $directory/asap7sc7p5t_[format $group ${vt}VT_${process}_nldm]
     }
   }
-  lappend files $directory/fakeram7_2048x39.lib $directory/fakeram7_256x32.lib
+  foreach cell [macro_cells] {
+    lappend files $directory/$cell.lib
+  }
   foreach file $files {
     if {![file readable $file]} {
       error "no Liberty file $file"

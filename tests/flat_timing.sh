@@ -11,7 +11,8 @@ failed=0
 # Write the parasitics of one module of the case, less one net if a third argument names it
 write_spef() {
   local module=$1 file=$2 drop=${3:-}
-  if ! SPEF_MODULE=$module SPEF_FILE=$file SPEF_DROP_NET=$drop sta -no_init -exit $cases/write_spef.tcl \
+  shift 2; [ $# -gt 0 ] && shift
+  if ! env SPEF_MODULE=$module SPEF_FILE=$file SPEF_DROP_NET=$drop "$@" sta -no_init -exit $cases/write_spef.tcl \
     > "$file.log" 2>&1; then
     echo "FAIL the case's SPEF for $module did not build"
     tail -3 "$file.log"
@@ -43,6 +44,10 @@ echo "Building the case's parasitics"
 write_spef case_top "$work/top.spef"
 write_spef case_partition "$work/partition.spef"
 write_spef case_partition "$work/missing_net.spef" n_in
+# The port reference case: a slow wire on the top's clock branch clk_slow, and on the partitions' gated clock, which
+# puts the partitions' registers about 230 ps after the top's
+write_spef case_top "$work/reference_top.spef" "" SPEF_TOP_NETLIST=$cases/reference_top.v SPEF_SLOW_NET="clk_slow 2 50"
+write_spef case_partition "$work/reference_partition.spef" "" SPEF_SLOW_NET="gated_clk 0.6 30"
 
 # Hold the clock gates' test enables at 1 as in shift mode, hold one gate's enable at 1, name a port that does not
 # exist, and shorten the period below the paths
@@ -57,6 +62,7 @@ sed 's/-period 500/-period 120/' $cases/case.sdc > "$work/short_period.sdc"
 sed 's/module case_partition/module other_partition/' $cases/partition.v > "$work/renamed.v"
 sed 's/INVx2_ASAP7_75t_L/INVx2_ASAP7_75t_Q/' $cases/partition.v > "$work/unknown_cell.v"
 sed 's/u_part1 (.clk(clk_leaf)/u_part1 (.clk()/' $cases/top.v > "$work/no_clock.v"
+sed 's/-max 368/-max 400/' $cases/reference.sdc > "$work/reference_miss.sdc"
 for level in top partition; do
   (cat $cases/$level.v; echo "module shared (a); input a; endmodule") > "$work/shared_$level.v"
 done
@@ -74,6 +80,15 @@ check shared_module 1 "^FAIL link: .*1 modules defined in both netlists" FLAT_TO
 check renamed 2 "^FAIL cannot run: the partition netlist must define case_partition" \
   FLAT_PARTITION_NETLIST="$work/renamed.v"
 check unlinked 2 "^FAIL cannot run: case_top does not link" FLAT_PARTITION_NETLIST="$work/unknown_cell.v"
+# The port budgets count from the top's own register nearest the mean on the extracted wires, as signoff takes it
+# at the top, and they can still miss
+reference=(FLAT_TOP_NETLIST=$cases/reference_top.v FLAT_TOP_SPEF="$work/reference_top.spef"
+  FLAT_PARTITION_SPEF="$work/reference_partition.spef")
+check reference_top_registers 0 "^Note: port reference of clk: u_mid/CLK .*mean over 4 registers" \
+  "${reference[@]}" FLAT_SDC=$cases/reference.sdc
+check reference_passes 0 "^FLAT TIMING PASS: func slow" "${reference[@]}" FLAT_SDC=$cases/reference.sdc
+check reference_input_miss 1 "^FAIL setup func slow: worst slack -[0-9]" "${reference[@]}" \
+  FLAT_SDC="$work/reference_miss.sdc"
 check missing_file 2 "^FAIL cannot run: no top SPEF" FLAT_TOP_SPEF="$work/missing.spef"
 
 echo "$passed passed, $failed failed"
