@@ -44,6 +44,8 @@ ci-rule-tests: part-place
 	tests/check_merge_log.sh
 	tests/icg_test_enable.sh
 	tests/handoff.sh
+	tests/flat_timing.sh
+	tests/port_slack.sh
 
 # Check constraints and taps before routing
 ci-early: part-place top-synth

@@ -32,7 +32,8 @@ TARGETS_TOP_DB  ?= $(CHECKS_BUILD)/muhabura_xpt/final.odb
 CLOCK_RUNS  := $(subst flat-timing,clock-insertion,$(FLAT_RUNS))
 CLOCK_LABEL ?= the routed netlists and parasitics of both levels
 
-.PHONY: flat-timing $(FLAT_RUNS) targets-part targets-top checks-tests clock-insertion $(CLOCK_RUNS) pin-map
+.PHONY: flat-timing $(FLAT_RUNS) targets-part targets-top checks-tests clock-insertion $(CLOCK_RUNS) pin-map \
+  port-slack
 
 # Keep each run's log, and fail the recipe on the tool's status rather than on tee's
 $(FLAT_RUNS) $(CLOCK_RUNS) targets-part targets-top: SHELL := /bin/bash
@@ -68,6 +69,16 @@ pin-map:
 	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_RUN="$(PIN_MAP_RUN)" PIN_MAP_CSV=doc/pins/muhabura_xpt.csv \
 	PIN_MAP_TABLE=doc/pins/muhabura_xpt.inc openroad -exit -no_init scripts/pin_map.tcl
 
+# Write the port-group slack tables of the integration notes from each level's signoff timing check
+PORT_SLACK_SIGNOFF ?= $(SIGNOFF_RUNS)
+PORT_SLACK_RUN     ?= the current build
+
+port-slack:
+	python3 scripts/port_slack.py --level muhabura_xpt --signoff $(PORT_SLACK_SIGNOFF)/muhabura_xpt \
+	  --run "$(PORT_SLACK_RUN)" --out doc/slack/muhabura_xpt.inc
+	python3 scripts/port_slack.py --level xpt_partition --signoff $(PORT_SLACK_SIGNOFF)/xpt_partition \
+	  --run "$(PORT_SLACK_RUN)" --out doc/slack/xpt_partition.inc
+
 # Judge the targets of each level on its routed database
 targets-part:
 	@mkdir -p $(CHECKS_OUT)
@@ -86,4 +97,5 @@ checks-tests:
 	tests/targets_report.sh
 	tests/clock_insertion.sh
 	tests/pin_map.sh
+	tests/port_slack.sh
 	tests/estimated_parasitics.sh
