@@ -132,7 +132,7 @@ proc arc {arcs pin type {load ""}} {
 # Read what signoff timed in func mode at one corner: constraints in ns, and each endpoint's worst slack
 proc read_signoff {path} {
   set facts [dict create periods {} setup_uncertainty {} hold_uncertainty {} input_max {} input_min {} output_max {} \
-    load {} output_setup {} input_setup {} input_hold {}]
+    load {} output_setup {} input_setup {} input_hold {} late_derate 1.0]
   foreach line [split [slurp $path] "\n"] {
     set fields [split $line "\t"]
     lassign $fields kind command
@@ -156,6 +156,12 @@ proc read_signoff {path} {
         }
         set_load {
           dict set facts load $port [lindex $fields 3]
+        }
+        set_timing_derate {
+          # The design-wide late derate, which a timer applies to the view's delay arcs as to any cell's
+          if {[llength $fields] == 4 && [lindex $fields 2] eq "-late"} {
+            dict set facts late_derate [lindex $fields 3]
+          }
         }
       }
     } elseif {$kind eq "slack"} {
@@ -198,7 +204,10 @@ foreach {corner signoff_corner} $corners {
   set offsets [dict create]
   set missing {}
 
-  # Clock-to-output at each output's load against the arrival that its output slack implies
+  # Clock-to-output at each output's load, with the late derate, against the arrival that its output slack implies.
+  # write_timing_model ignores set_timing_derate, so the view's arcs are underated, and a timer that reads the view
+  # derates its delay arcs (not its setup and hold arcs) as signoff derated the paths inside the level.
+  set late [dict get $facts late_derate]
   dict for {port value} [dict get $facts output_setup] {
     if {![dict exists $arcs $port]} {
       lappend missing $port
@@ -213,6 +222,7 @@ foreach {corner signoff_corner} $corners {
       lappend missing $port
       continue
     }
+    set delay [expr {$late * $delay}]
     dict lappend offsets [list output $clock] [list [expr {$delay - $implied}] $port]
   }
 

@@ -81,6 +81,18 @@ sed -i 's/values("624.00000, 634.00000, 664.00000")/values("649.00000, 659.00000
   s/values("622.00000, 632.00000, 662.00000")/values("647.00000, 657.00000, 687.00000")/' "$work/arc_moved/tiny_typical.lib"
 expect arc_moved 1 "^FAIL typical output clk: 3 ports, .*1 over 10 ps" readback arc_moved
 
+# Derate the slow corner by 5% late, as the constraints do, with q[1]'s clock-to-output 200 ps shorter than the
+# others: signoff's slacks are those of the derated paths, so the underated view's offsets part by 5% of each arc
+# (q[1] 11 ps from the median) unless the check derates the view's arcs too
+copy derated
+sed -i 's/values("639.00000, 649.00000, 679.00000")/values("439.00000, 449.00000, 479.00000")/;
+  s/values("637.00000, 647.00000, 677.00000")/values("437.00000, 447.00000, 477.00000")/' "$work/derated/tiny_slow.lib"
+sed -i 's/^\(slack\tmax\toutput setup\t1\t\)0.120000\tq\[1\]/\10.336250\tq[1]/;
+  s/^\(slack\tmax\toutput setup\t1\t\)0.090000\tq\[2\]/\10.091600\tq[2]/;
+  $a sdc\tset_timing_derate\t-early\t0.950000\nsdc\tset_timing_derate\t-late\t1.050000' \
+  "$work/derated/signoff/timing/func/SS/sta.tsv"
+expect derated 0 "^PASS slow output clk: 3 ports, offset 235.7 ps, largest deviation 0.0 ps" readback derated
+
 # Name a port that the netlist lacks in the shift constraints
 copy sdc_port
 echo "set_false_path -to [get_ports spare]" >> "$work/sdc_port/tiny.shift.sdc"
