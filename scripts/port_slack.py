@@ -149,6 +149,7 @@ def main():
     except Failure as failure:
         print(f"PORT SLACK FAIL: {failure}")
         return 1
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)
     print(text, end="")
