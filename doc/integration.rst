@@ -6,18 +6,18 @@ Muhabura-XPT comes to you as one hardened block, ``muhabura_xpt``, with four har
 freeze. It uses M1 to M7 for signals, and M8 and M9 carry its power mesh. The function at the ports and the register
 map are in :doc:`interface`, and the design behind these notes is in :doc:`specification`.
 
-The partition of record is run 25 (commit f60dd27), and its signoff gave SIGNOFF PASS. The top of record is run 26
-(commit f60dd27), which takes run 23's detailed route through the ECO stage, fill and GDS against run 25's partition
-views. Its signoff gave SIGNOFF PASS with 29 checks, the levels check against run 25's partition included. The design
-is not signed off: the project's technology-rule report fails at both levels on the clock-layer rule, a target of the
-specification, and no ``make signoff`` run from a clean checkout has been made (see Known misses). Every figure below names its run, and a figure that was not measured is stated as such.
+The partition and the top of record are run 30 (commit 7326182), one ``make signoff`` from a clean checkout that
+built both levels from synthesis. Signoff gave SIGNOFF PASS at both: the partition with 27 checks and the top with 28,
+the levels check against the partition's report included. The design is not signed off: the project's
+technology-rule report fails at both levels on the clock-layer rule, a target of the specification (see Known
+misses). Every figure below names its run, and a figure that was not measured is stated as such.
 
 Pins
 ----
 
 The table gives each pin group with its edge, layer and span along the edge. The full list, with every pin's centre,
 is ``doc/pins/muhabura_xpt.csv``. Both files are written by ``scripts/pin_map.tcl`` from a database of the top, here
-from run 26's routed database. To write them again from another build, run ``make pin-map PIN_MAP_DB=DATABASE
+from run 30's routed database. To write them again from another build, run ``make pin-map PIN_MAP_DB=DATABASE
 PIN_MAP_RUN=RUN``. The script stops when a signal pin has no shape or touches no edge of the outline.
 
 .. include:: pins/muhabura_xpt.inc
@@ -25,7 +25,7 @@ PIN_MAP_RUN=RUN``. The script stops when a signal pin has no shape or touches no
 The stream pins are ordered by input and output. The 23 pins of input i (20 data bits, valid and the 2-bit tag) lie
 together, input 0 at the south end of the west edge (y 1.5 to 19.2 um) and input 15 at the north end (y 278.5 to
 296.2 um). M4 and M6 alternate along each edge. Outputs 4p to 4p+3 lie on the east edge beside ``u_part`` p, output 0
-at y 3.7 to 20.2 um and output 15 at y 278.4 to 295.0 um. Every south-edge pin lies within the west column
+at y 3.1 to 19.8 um and output 15 at y 278.3 to 295.0 um. Every south-edge pin lies within the west column
 (x < 80 um), because ``u_part0`` fills the rest of the south edge.
 
 Port budgets and slack
@@ -54,32 +54,20 @@ In functional mode ``core_rst_n`` has no budget. It is bounded by one core perio
 core reset synchronizer, without a hold check. In shift mode the synchronizer is bypassed, so ``core_rst_n`` is timed
 as a tester input like ``scan_in[7:0]``.
 
-The slack of each group below was taken from run 26's signoff timing check, with the extracted parasitics of each
-corner, in the same way as the partition's (next section). Each figure is the worst slack of the endpoints whose
-worst path starts at an input of the group or ends at an output of it, and the count is that of the setup check at
-SS. The two clear pins of the AHB-Lite reset synchronizer, which ``hresetn`` reaches, count with the AHB-Lite inputs.
-Every row but the last is from functional mode.
+The slack of each group below is from run 30's signoff timing check, with the extracted parasitics of each corner,
+as ``scripts/port_slack.py`` writes it (``make port-slack``). Each figure is the worst slack of the endpoints whose
+worst path starts at an input of the group or ends at an output of it, the setup columns from the max-side checks
+(setup, recovery) and the hold columns from the min-side ones (hold, removal), and the count is that of the max side
+at SS. The two clear pins of the AHB-Lite reset synchronizer, which ``hresetn`` reaches, count with the AHB-Lite
+inputs. Every row but the last is from functional mode.
 
-==================  =========  ===========  ===========  ===========  ===========
-Group               Endpoints  Setup, SS    Setup, FF    Hold, SS     Hold, FF
-==================  =========  ===========  ===========  ===========  ===========
-stream inputs       368        +50.9 ps     +275.3 ps    +13.1 ps     +5.5 ps
-stream outputs      368        +216.7 ps    +360.8 ps    +150.9 ps    +74.7 ps
-genlock             8          +154.8 ps    +300.2 ps    +52.7 ps     +6.7 ps
-AHB-Lite inputs     653        +1,571.6 ps  +1,745.1 ps  +17.8 ps     +7.2 ps
-AHB-Lite outputs    34         +1,127.5 ps  +1,495.2 ps  +152.7 ps    +77.0 ps
-scan inputs         8          +131.0 ps    +271.8 ps    +72.0 ps     +23.5 ps
-scan outputs        8          +212.3 ps    +372.5 ps    +115.5 ps    +57.9 ps
-scan chain 8        2          +1,780.1 ps  +1,869.5 ps  +17.5 ps     +8.1 ps
-core reset, shift   2,025      +8,744.8 ps  +9,038.9 ps  +68.3 ps     +41.0 ps
-==================  =========  ===========  ===========  ===========  ===========
+.. include:: slack/muhabura_xpt.inc
 
 In shift mode the hold figures of the other groups are the same, and every setup slack is above 5.5 ns. In
-functional mode ``core_rst_n`` meets its bound to the clear pins of the core reset synchronizer by 915.2 ps at SS.
-The least slack at the ports is at the stream inputs, +50.9 ps of setup at SS (``sdi_in_data[225]``) and +5.5 ps of
-hold at FF (``sdi_in_data[236]``). The block's worst paths are internal. Its worst setup slack at SS, +35.8 ps, is on
-a path from a stream register of the audio buffer to a clock gate in a de-embedder, and its worst hold slack at FF,
-+4.9 ps, is on a scan path into a stream input register.
+functional mode ``core_rst_n`` meets its bound to the clear pins of the core reset synchronizer by 906.7 ps at SS.
+The least slack at the ports is at the stream inputs, +97.5 ps of setup at SS (``sdi_in_data[296]``) and +6.3 ps of
+hold at FF (``sdi_in_data[294]``), which is also the block's worst hold slack. Its worst setup slack at SS, +23.3 ps,
+is internal, from a de-embedder's word register to the enable of a clock gate.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -98,31 +86,27 @@ west outputs   600 ps       0 ps         313 ps               ``scan_out``, ``ab
 east outputs   450 ps       0 ps         463 ps               ``out_*``
 =============  ===========  ===========  ===================  =======================================================
 
-The slack of each group was taken from run 25's signoff timing check in functional mode, with the extracted
-parasitics of each corner. Each figure is the worst slack of the endpoints whose worst path starts at an input of the
-group or ends at an output of it. In shift mode the hold figures are the same and every setup slack is above 9 ns.
+The slack of each group is from run 30's signoff timing check in functional mode, with the extracted parasitics
+of each corner, written by ``scripts/port_slack.py`` as for the top. In shift mode the hold figures are the same and
+every setup slack is above 9 ns.
 
-=======================  =========  ==========  ==========  ==========  ==========
-Ports                    Endpoints  Setup, SS   Setup, FF   Hold, SS    Hold, FF
-=======================  =========  ==========  ==========  ==========  ==========
-``rst_n``                1          +166.4 ps   +239.3 ps   +43.8 ps    +17.9 ps
-``scan_in``              2          +168.9 ps   +234.6 ps   +36.3 ps    +16.6 ps
-``in_*``                 368        +119.0 ps   +217.6 ps   +22.3 ps    +10.6 ps
-``abuf_note_*``          26         +112.9 ps   +205.2 ps   +26.2 ps    +12.3 ps
-``abuf_rsp_*``           39         +86.9 ps    +184.7 ps   +27.7 ps    +15.1 ps
-``sw_*``                 48         +140.7 ps   +224.4 ps   +30.6 ps    +12.5 ps
-``cfg_*``                88         +64.0 ps    +176.6 ps   +26.2 ps    +11.5 ps
-``scan_out``             2          +104.8 ps   +199.8 ps   +137.2 ps   +65.9 ps
-``abuf_req_*``           13         +7.6 ps     +145.9 ps   +127.0 ps   +63.7 ps
-``stat_*``               16         +13.0 ps    +144.4 ps   +127.5 ps   +63.4 ps
-``out_*``                92         +177.1 ps   +310.7 ps   +123.7 ps   +62.3 ps
-=======================  =========  ==========  ==========  ==========  ==========
+.. include:: slack/xpt_partition.inc
 
-The worst output slack, +7.6 ps at ``abuf_req_addr[2]``, is also the partition's worst setup slack at SS. Note that
-these figures hold each partition alone against its budget. Whether the top meets the other side of each budget is
-known from flat timing of the routed top (``make flat-timing``). Run 26's top with run 25's partition, timed flat on
-the flow's netlists and extraction of both levels, meets every path across a partition boundary, with +69.8 ps of
-setup at SS and +6.9 ps of hold at FF in functional mode (see Known misses).
+The worst output slack, +26.2 ps at ``stat_underflow[2]`` at SS, lies above the partition's worst setup slack,
++12.8 ps inside it. These figures hold each partition alone against its budget. Whether the top meets the other side
+of each budget is known from flat timing of the routed top (``make flat-timing``). Run 30's top with its partition,
+timed flat on the flow's netlists and extraction of both levels, meets every path across a partition boundary, with
++89.6 ps of setup at SS and +1.7 ps of hold at FF in functional mode (see Known misses).
+
+The partition's timing views carry no on-chip variation: ``write_timing_model`` ignores ``set_timing_derate``, so
+each arc is the path's delay without the 5% derates that signoff applies inside the partition. A timer that reads a
+view derates its clock-to-output arcs with the top's own derates, as any cell's delay, but not its setup and hold
+arcs, which are timing checks. At the top, signoff therefore times the paths into the partitions without the derate
+of their part inside the partition. Flat timing times them with it, and it is the figure to use for those paths. In
+run 30 the worst hold path across a partition boundary runs from ``u_config_crossing/shadow_fade_step[111]`` to the
+``fade_step[47]`` register of ``u_part1``: +1.7 ps flat at FF, where the top's signoff reads +16.2 ps at
+``u_part1/cfg_fade_step[47]`` against the view's hold arc. How much of the 14.5 ps is the missing derate and how much
+the partition's clock arrival (next section) was not traced.
 
 Clocks
 ------
@@ -146,46 +130,49 @@ partitions, across the hierarchy, for each clock, mode and corner (``make clock-
 arrival at SS and the early arrival at FF, and stops without a figure on a missing file, missing parasitics, or a
 register clock pin without an arrival. Signoff's own clock figures count the registers of one level only.
 
-The figures below were measured on run 26's routed netlist, linked with run 25's partition netlist, each with the
-flow's extraction of its level. The arrival counts from the ``core_clk`` or ``hclk`` pin, with no driver outside
-the block. The SRAMs' clock pins, 2 at the top and 4 in each partition, are counted apart and are not in the "all"
-rows. The top's own figures are the same as the flow's report after run 26's ECO stage.
+The figures below were measured on run 30's routed netlists of the top and the partition, each with the flow's
+extraction of its level. The arrival counts from the ``core_clk`` or ``hclk`` pin, with no driver outside the block.
+The SRAMs' clock pins, 2 at the top and 4 in each partition, are counted apart and are not in the "all" rows. The
+top's own figures are the same as the project's target report on run 30's top.
 
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
 Clock       Mode  Corner  Level      Pins     Min, ps   Max, ps   Mean, ps  Skew, ps
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
-core_clk    func  SS      top        6,381    531.8     618.0     581.2     86.2
-core_clk    func  SS      u_part0    4,748    581.4     625.4     602.0     44.0
-core_clk    func  SS      u_part1    4,748    559.6     603.6     580.2     44.0
-core_clk    func  SS      u_part2    4,748    574.9     618.9     595.5     44.0
-core_clk    func  SS      u_part3    4,748    575.4     619.4     596.0     44.0
-core_clk    func  SS      all        25,373   531.8     625.4     590.3     93.6
-core_clk    func  SS      SRAMs      18       582.1     613.1     597.9     31.0
-core_clk    func  FF      top        6,381    268.9     312.4     295.3     43.5
-core_clk    func  FF      u_part0    4,748    292.7     321.3     309.2     28.6
-core_clk    func  FF      u_part1    4,748    275.9     304.4     292.4     28.6
-core_clk    func  FF      u_part2    4,748    286.7     315.3     303.2     28.6
-core_clk    func  FF      u_part3    4,748    290.8     319.3     307.3     28.6
-core_clk    func  FF      all        25,373   268.9     321.3     301.1     52.4
-core_clk    func  FF      SRAMs      18       296.7     318.3     309.4     21.6
-hclk        func  SS      top        1,453    283.7     317.1     297.3     33.4
-hclk        func  FF      top        1,453    136.9     159.9     144.2     23.0
+core_clk    func  SS      top        6,449    449.5     535.8     491.3     86.3
+core_clk    func  SS      u_part0    4,861    507.8     564.9     537.9     57.0
+core_clk    func  SS      u_part1    4,861    537.6     594.7     567.7     57.0
+core_clk    func  SS      u_part2    4,861    513.7     570.7     543.8     57.0
+core_clk    func  SS      u_part3    4,861    515.2     572.2     545.3     57.0
+core_clk    func  SS      all        25,893   449.5     594.7     534.4     145.2
+core_clk    func  SS      SRAMs      18       498.0     587.5     553.5     89.5
+core_clk    func  FF      top        6,449    224.4     278.3     253.8     53.9
+core_clk    func  FF      u_part0    4,861    260.5     294.6     279.1     34.1
+core_clk    func  FF      u_part1    4,861    284.1     318.3     302.7     34.1
+core_clk    func  FF      u_part2    4,861    260.4     294.5     279.0     34.1
+core_clk    func  FF      u_part3    4,861    263.8     297.9     282.3     34.1
+core_clk    func  FF      all        25,893   224.4     318.3     277.8     93.8
+core_clk    func  FF      SRAMs      18       265.9     317.9     293.0     51.9
+hclk        func  SS      top        1,453    283.5     346.1     298.2     62.5
+hclk        func  FF      top        1,453    135.5     181.2     144.6     45.7
 ==========  ====  ======  =========  =======  ========  ========  ========  ========
 
 Shift mode (``make clock-insertion``, all four runs measured) gave the same figures at both corners. The script holds
 each clock gate's test enable at 0 in place of 1, because OpenSTA drops the rising edge through the ICG with it at 1
 (see Known misses), and the gate's clock arc is then the one that functional mode uses.
 
-On average, the registers of ``u_part0``, ``u_part2`` and ``u_part3`` are clocked 14 to 21 ps later than the top's at
-SS and 8 to 14 ps later at FF, and those of ``u_part1`` 1 to 3 ps earlier. ``u_part0`` is the latest at both
-corners. The clock tree stage delays each partition's clock pin so that the insertion delay of the partition's timing
-view brings its registers to the top's mean arrival (:doc:`specification`, Clock). Run 26 keeps the tree of run 23,
-which was built against the early timing views of run 21's partition, written from its global route. Only run 26's
-ECO stage read run 25's final views. The offset measured here was not traced further.
+On average, the partitions' registers are clocked 46.6 to 76.4 ps later than the top's at SS and 25.2 to 48.9 ps
+later at FF, ``u_part1`` the latest at both corners. The clock tree stage delays each partition's clock pin so that
+the insertion delay of the partition's timing view brings its registers to the top's mean arrival
+(:doc:`specification`, Clock), and in run 30 it read the partition's final views. The figure that the stage takes from the
+slow view, the midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path``, is 206.8 ps, where the partition's
+registers are clocked 233.1 ps after its clock pin on average (late arrival at SS, the 38.6 ps of the driving cell
+taken off the target report's figure below). That accounts for 26.3 ps of the offset, part of it the view's missing
+derate (see Partition port budgets); the rest, 20 to 50 ps, was not traced. Flat timing, which sees these arrivals, meets every path across a partition boundary
+in both modes at SS and FF.
 
-Alone, with the flow's extraction and the driving cell of its constraints on ``core_clk``, run 25's partition gives
-278.0 ps of mean insertion delay at SS (257.3 to 301.3 ps, 44.0 ps of skew over 4,748 register clock pins) and 137.2
-ps at FF (120.7 to 149.3 ps), as the project's target report measured it. Signoff gave 41.6 ps of skew and 12.5 ps
+Alone, with the flow's extraction and the driving cell of its constraints on ``core_clk``, run 30's partition gives
+271.7 ps of mean insertion delay at SS (241.5 to 298.5 ps, 57.0 ps of skew over 4,861 register clock pins) and 134.5
+ps at FF (115.9 to 150.0 ps), as the project's target report measured it. Signoff gave 54.6 ps of skew and 17.1 ps
 at the port registers.
 
 Resets and modes
@@ -246,7 +233,7 @@ Latency and the switching line
 A word that is on ``sdi_in_*`` in cycle t leaves on ``sdi_out_*`` in cycle t+8, on every one of the 256 routes, with
 its valid bit and tag (:doc:`interface`, Latency). The latency is fixed. It does not depend on the route, the switch
 state or the audio path, and there is no back-pressure. The specification's limit is 10 cycles, and the two spare
-cycles are not used. When ``sdi_out_valid`` is low, ``sdi_out_data`` and ``sdi_out_sub`` are zero. In run 26's
+cycles are not used. When ``sdi_out_valid`` is low, ``sdi_out_data`` and ``sdi_out_sub`` are zero. In run 30's
 signoff, the top-level testbench measured 8 cycles in each of its runs, with no spread between routes.
 
 The genlock strobes are sampled like the stream inputs: a strobe high on the port in cycle t counts for the words
@@ -272,7 +259,7 @@ One M7 track in four is kept free over the whole outline for your nets that cros
 specification, section Technology rules). These are the tracks whose index on the kit's M7 grid is a multiple of
 four. The grid starts 0.016 um from the block's west edge at a pitch of 0.064 um, so the kept-free tracks lie at
 x = 0.016 + 0.256k um (k = 0, 1, 2 and so on). Of the 3,471 M7 tracks over the outline, 868 are kept free (count
-from run 26's database). The block leaves them empty. Its M7 power straps lie on the three tracks between two
+from run 30's database). The block leaves them empty. Its M7 power straps lie on the three tracks between two
 kept-free tracks (:doc:`specification`, Power). M7 is vertical, so your nets can cross the block only from south to
 north on these tracks.
 
@@ -285,14 +272,14 @@ M8, M9            the block's power mesh (1.6 um straps, a VDD and VSS pair ever
                   your signals off them
 ================  =================================================================================
 
-The project's technology-rule report counts any shape of the block on a kept-free track. It read 0 on run 25's
-partition and on run 26's routed top.
+The project's technology-rule report counts any shape of the block on a kept-free track. It read 0 on run 30's
+routed partition and top.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. Its power pins are the straps of its M9
-mesh, 42 for each net in run 26's database, where your bumps or your grid connect. The static drop from the bumps to
+mesh, 42 for each net in run 30's database, where your bumps or your grid connect. The static drop from the bumps to
 any cell is limited to 3% of the supply, shared out as 2.5% in the top level and 0.5% in each partition
 (:doc:`specification`, Power).
 
@@ -315,16 +302,16 @@ measured drops are these:
 ===============================  =============  ========================  ========================
 Level and database               Sources        VDD                       VSS
 ===============================  =============  ========================  ========================
-partition, run 25 (signoff)      its M6 straps  0.252% (1.76 mV)          0.250% (1.75 mV)
-top, run 26 (signoff)            assumed bumps  2.03% (14.2 mV)           1.69% (11.8 mV)
+partition, run 30 (signoff)      its M6 straps  0.254% (1.78 mV)          0.274% (1.92 mV)
+top, run 30 (signoff)            assumed bumps  2.05% (14.3 mV)           1.75% (12.3 mV)
 ===============================  =============  ========================  ========================
 
 Both figures are from signoff's static IR check on the routed database of the run named. The partition's worst drop is
-at the FIFO macro of output 0. The top's worst drops are in ``u_part3`` on VDD and in ``u_part1`` on VSS, both at x
-149.0 um. The partition limit is 0.5% and the top's 2.5%. The drops are estimates, because signoff takes the SRAMs'
+on VSS at a clock buffer near its centre (x 89.4 um, y 50.8 um), and on VDD at the FIFO macro of output 0. The top's
+worst drops are in ``u_part0`` on VDD and in ``u_part2`` on VSS, both at x 149.0 um. The partition limit is 0.5% and the top's 2.5%. The drops are estimates, because signoff takes the SRAMs'
 power only from their Liberty views and the specification's figures (3 mW for each 2048x39 macro, 1.5 mW for each
-256x32 macro). Each partition counts in the top's analysis with the 28.0 mW of run 25, and the whole block draws 137.0
-mW on the workload at TT (run 26).
+256x32 macro). Each partition counts in the top's analysis with the 28.2 mW of run 30, and the whole block draws 137.6
+mW on the workload at TT (run 30).
 
 Targets that signoff does not measure
 -------------------------------------
@@ -332,86 +319,85 @@ Targets that signoff does not measure
 ``scripts/targets_report.tcl`` gives the specification's targets that signoff does not measure, from a level's
 database (``make targets-part``, ``make targets-top``). It stops without a figure on a missing database, SPEF or
 partition view, and on a figure it cannot form, such as a register clock pin without a clock arrival. The partition
-was measured on run 25's routed database and its floorplan database, and the top on run 26's routed database with
-run 25's partition database and final timing views. Both reports passed.
+was measured on run 30's routed database and its floorplan database, and the top on run 30's routed database with
+the partition's routed database and final timing views of the same run. Both reports passed.
 
 =====================================  =================================  =========================================
-Figure                                 Partition, run 25 (routed)         Top, run 26 (routed)
+Figure                                 Partition, run 30 (routed)         Top, run 30 (routed)
 =====================================  =================================  =========================================
-utilization at the start               55.8% (target 56%)
-utilization, final                     64.4%, 67.4% with the padding      82.0% of the core with partitions and
-                                                                          SRAMs; 53.2% of the core beside the
-                                                                          partitions (54.6% with the padding)
+utilization at the start               55.7% (target 56%)
+utilization, final                     64.6%, 67.6% with the padding      81.9% of the core with partitions and
+                                                                          SRAMs; 53.1% of the core beside the
+                                                                          partitions (54.4% with the padding)
 outline and aspect ratio               138.132 x 72.36 um                 222.156 x 297.72 um, 1.340
                                                                           (target 1.2 to 1.4)
 channels between partitions                                               3 of 1.944 um (limit 10 um)
-SLVT share of instances                18.6% of 33,399 (limit 28%)        16.6% of 41,775; 18.1% of the whole
-                                                                          block, 175,371 (limit 28%)
-standard cells, own                    33,399 (estimate about 26,000)     41,775 (estimate about 15,000)
-``core_clk`` insertion, mean at SS     278.0 ps, skew 44.0 ps             581.2 ps, skew 86.2 ps
-``core_clk`` insertion, mean at FF     137.2 ps, skew 28.6 ps             295.3 ps, skew 43.5 ps
-``hclk`` insertion, mean at SS                                            297.3 ps, skew 33.4 ps
-``hclk`` insertion, mean at FF                                            144.2 ps, skew 23.0 ps
+SLVT share of instances                18.1% of 33,814 (limit 28%)        17.1% of 41,222; 17.9% of the whole
+                                                                          block, 176,478 (limit 28%)
+standard cells, own                    33,814 (estimate about 26,000)     41,222 (estimate about 15,000)
+``core_clk`` insertion, mean at SS     271.7 ps, skew 57.0 ps             491.3 ps, skew 86.3 ps
+``core_clk`` insertion, mean at FF     134.5 ps, skew 34.1 ps             253.8 ps, skew 53.9 ps
+``hclk`` insertion, mean at SS                                            298.2 ps, skew 62.5 ps
+``hclk`` insertion, mean at FF                                            144.6 ps, skew 45.7 ps
 =====================================  =================================  =========================================
 
-The cell counts leave out fill, decap and tap cells and include the clock tree and the hold buffers (1,533 added
-after the tree and 37 at global route in run 25's partition, and at the top 3,347 after the tree and 242 at global
-route in run 23 and 126 in run 26's ECO stage), which the specification's estimates do not hold. The whole block has
-175,371 standard cells against the specification's estimate of about 119,000. The partition's outline is from run
-25's signoff report. The clock figures of each level count its own registers only. The figures across the hierarchy
-are under Clocks.
+The cell counts leave out fill, decap and tap cells and include the clock tree and the hold buffers (1,810 added
+after the tree and 21 at global route in run 30's partition, and at the top 2,763 after the tree, 379 at global route
+and 104 in the ECO stage), which the specification's estimates do not hold. The whole block has 176,478 standard
+cells against the specification's estimate of about 119,000. The partition's outline is from run 30's signoff report.
+The clock figures of each level count its own registers only. The figures across the hierarchy are under Clocks.
 
 Known misses
 ------------
 
-Signoff passed at both levels (runs 25 and 26), so the top's earlier misses are closed. The project's
-technology-rule report still fails at both levels on the clock-layer rule, a target of the specification that signoff
-does not judge, and the top's hand-off Liberty check fails. The open items stand in ``signoff/pending`` and in the
-table below.
+Signoff passed at both levels in run 30. The project's technology-rule report still fails at both levels on the
+clock-layer rule, a target of the specification that signoff does not judge, and the top's hand-off Liberty check
+fails. The open items stand in ``signoff/pending`` and in the table below.
 
 ==========================  ================  ========================================================================
 Item                        State             Figure
 ==========================  ================  ========================================================================
-technology rules            open              The clock-layer rule is not met at either level. Run 25's partition has
-                                              710 clock trunk wires off M5/M6 and run 26's top 2,031 off M6/M7, each
+technology rules            open              The clock-layer rule is not met at either level. Run 30's partition has
+                                              656 clock trunk wires off M5/M6 and its top 1,954 off M6/M7, each
                                               longer than the 0.2 um that a drop to a pin takes. Padding and kept-free
                                               M7 tracks read 0 at both levels. The pieces lie where the detailed
                                               router climbs from the clock pins, and the flow has no setting left that
                                               makes it drop straight to them.
 flat timing of clock gates  open, tool fault  OpenSTA 3.1.0 drops the rising edge through the ICG when the test enable
                                               is held at 1. The project's flat timing and clock insertion scripts hold
-                                              it at 0 in shift mode instead (562 of 562 gates in run 26's shift runs).
-flat timing                 closed            Run 26 with run 25's partition was timed flat in sta on the flow's
-                                              netlists and extraction. In functional mode it gave +13.4 ps of setup at
-                                              SS (+69.8 ps across a partition boundary) and +1.8 ps of hold at FF
-                                              (+6.9 ps across a boundary), and in shift mode +5,541.1 ps and +4.9 ps.
-                                              Every net was annotated, and no endpoint was unconstrained. The worst
-                                              hold path runs from ``ahb_hwdata[7]`` into the register file, where
-                                              signoff's extraction gives +7.2 ps.
-top slack                   closed            Run 26's signoff gave +35.8 ps of setup at SS and +4.9 ps of hold at FF,
+                                              it at 0 in shift mode instead (562 of 562 gates in run 30's shift runs).
+flat timing                 closed            Run 30 was timed flat in sta on the flow's netlists and extraction of
+                                              both levels, with the port budgets counted from the same reference
+                                              registers as the top's signoff. In functional mode it gave +12.8 ps of
+                                              setup at SS (+89.6 ps across a partition boundary) and +1.7 ps of hold
+                                              at FF (+1.7 ps across a boundary), and in shift mode +5,518.0 ps and
+                                              +1.7 ps. Every net was annotated, and no endpoint was unconstrained.
+partition views             open              The views carry no derate (see Partition port budgets), so the top's
+                                              signoff times the paths into the partitions without the derate of their
+                                              part inside. Flat timing covers those paths.
+top slack                   closed            Run 30's signoff gave +23.3 ps of setup at SS and +6.3 ps of hold at FF,
                                               in both modes.
-top IR drop                 closed            Run 26's signoff gave 2.03% on VDD and 1.69% on VSS from the assumed
+top IR drop                 closed            Run 30's signoff gave 2.05% on VDD and 1.75% on VSS from the assumed
                                               bumps, against 2.5% (estimates, see Power).
-top grid and macros         closed            Run 26's grid and macro checks passed, with every supply pin and shape
+top grid and macros         closed            Run 30's grid and macro checks passed, with every supply pin and shape
                                               connected.
-top electrical              closed            Run 26's signoff found no slew or capacitance violation at any corner in
-                                              either mode (worst slew 0.301 ns against 0.32 ns).
-top routing                 closed            Run 23's detailed route and run 26's ECO route ended with 0 violations,
-                                              and signoff's routing check passed.
-top constraints,            closed            Run 26's SDC, constraint coverage, exception, crossing and structure
+top electrical              closed            Run 30's signoff found no slew or capacitance violation at any corner in
+                                              either mode.
+top routing                 closed            Run 30's detailed route and ECO route ended with 0 violations, and
+                                              signoff's routing check passed.
+top constraints,            closed            Run 30's SDC, constraint coverage, exception, crossing and structure
 crossings, structure                          checks passed.
-top levels                  closed            Run 26's levels check passed on run 25's partition signoff report.
-top hand-off Liberty        open              ``make handoff-top`` on run 26: the Liberty read-back check fails. On
-                                              ``core_clk`` 2 to 8 of 384 inputs' setup or hold arcs stand 10 to 17 ps
-                                              off their median, on ``hclk`` 1 to 3 ports a kind up to 64 ps
-                                              (``ahb_hwdata[0]``, ``ahb_hsel``, ``scan_out[8]``, ``ahb_hresp``), and
-                                              the insertion ranges of ``hclk`` (SS) and of ``core_clk`` (FF) do not
-                                              hold the views' clock-to-output offsets. Traced in part (see Hand-off
-                                              views).
-top layout, DRC, LVS        closed            In run 26's signoff the GDS and the database agree and LVS passed. DRC
-                                              found no violation beyond the 16 rules that stock blocks also break
-                                              (103,016 markers, not judged). The DRC deck ran on 138 of the die's 690
-                                              windows, as drawn by signoff.
+top levels                  closed            Run 30's levels check passed on the partition's signoff report of the
+                                              same run.
+top hand-off Liberty        open              ``make handoff-top`` on run 30: the Liberty read-back check fails. On
+                                              ``hclk`` the setup arcs of ``ahb_hwdata[1]`` and ``ahb_hsel`` stand up
+                                              to 54 ps off their median at each corner, and at each corner the view's
+                                              ``core_clk`` insertion range is inverted (SS: 357.8 ps at least, 310.5
+                                              ps at most) and does not hold the clock-to-output offset. Traced in part
+                                              (see Hand-off views).
+top layout, DRC, LVS        closed            In run 30's signoff the GDS and the database agree and LVS passed. DRC
+                                              found no violation beyond the rules that stock blocks also break
+                                              (103,167 markers, not judged).
 ==========================  ================  ========================================================================
 
 Hand-off views
@@ -421,23 +407,20 @@ The hand-over holds the GDS, the signed-off partition and top databases, the con
 (``constraints/muhabura_xpt.func.sdc``, ``constraints/muhabura_xpt.shift.sdc``), each partition's port budgets (above
 and in ``constraints/xpt_partition.common.sdc``), and the technology-rule report, whose three counts must be zero at
 both levels. The Makefile builds the views from the project's checkout and the installed tools (``make handoff-part``,
-``make handoff-top``). The partition's set has been built from run 25, with its manifest, and its views were read
-back. The top's set has been built from run 26: its views read back in OpenROAD and Yosys, their ports match the LEF
-and both modes' SDC read cleanly, but its Liberty check fails (some ``hclk`` ports' arcs stand up to 64 ps off the
-median of their kind, ``hclk``'s clock-to-output offset lies under its insertion, and the fast view gives
-``core_clk`` a minimum insertion above its maximum), so no manifest is written and the top's Liberty views are not
-handed over until that is traced.
+``make handoff-top``). The partition's set is built from run 30, and its views read back in OpenROAD, Yosys and sta,
+their ports match the LEF, both modes' SDC read cleanly, and its Liberty arcs agree with signoff's slacks within 10
+ps of the median offset of their kind (7.4 ps at most, at SS), so it has its manifest (``runs/30-partition-handoff.rst``).
+The top's set is built from run 30 as well: its views read back in OpenROAD and Yosys, their ports match the LEF and
+both modes' SDC read cleanly, but its Liberty check fails, so no manifest is written and the top's Liberty views are
+not handed over until that is traced.
 
-Part of it has been traced in sta on run 26's routed top with signoff's SS extraction. The check takes each input's
-slack from signoff's per-endpoint report, which lists a port only where its path is an endpoint's worst. The worst
-path from ``ahb_hwdata[1]`` ends at the enable of the configuration crossing's clock gate with +1,584.9 ps, where the
-best entry for that port reads +1,644.6 ps, so 59.7 of its 64.1 ps come from the check's reference. The scan inputs
-that stand 10 to 15 ps off end at the partitions' scan pins, where the partitions' own setup and hold arcs take the
-place of a top register's. The ``hclk`` outputs that stand off start on other branches of ``hclk``'s tree than most
-(``scan_out[8]`` behind the crossing's clock gate, 292.1 ps of insertion at SS, ``ahb_hresp`` behind the register
-branch's seven delay buffers, 309.6 ps), and the size of their offsets is not explained. In the fast view,
-``write_timing_model`` counts the partitions' own minimum insertion into ``core_clk``'s ``min_clock_tree_path``
-(258.5 ps, close to the earliest partition clock pin at 150.6 ps plus the partition view's 107.1 ps) but stops its
-``max_clock_tree_path`` at the partitions' clock pins (179.8 ps, the latest pin's 188.7 ps without the 5% late
-derate), so the view's insertion range is not the block's. Use the insertion figures above, which
-``scripts/clock_insertion.tcl`` measures across the hierarchy. ``hclk``'s clock-to-output offset is not traced.
+The Liberty check compares each view's arcs with the figures that signoff's slacks imply. It derates the views'
+clock-to-output arcs by signoff's late derate before the comparison, because ``write_timing_model`` writes no derate
+and a timer that reads the view derates those arcs; the setup and hold arcs, which a timer does not derate, are
+compared as written. Two kinds of miss remain at the top. The check takes each input's slack from signoff's
+per-endpoint report, which lists a port only where its path is an endpoint's worst, and on run 26's top the worst
+path from ``ahb_hwdata[1]`` ended at the enable of the configuration crossing's clock gate 59.7 ps short of the best
+entry for that port, which accounts for most of its offset (``ahb_hsel``'s was not traced). In each view,
+``write_timing_model`` counts the partitions' own minimum insertion into ``core_clk``'s ``min_clock_tree_path`` but
+stops its ``max_clock_tree_path`` at the partitions' clock pins, so the view's insertion range is not the block's.
+Use the insertion figures above, which ``scripts/clock_insertion.tcl`` measures across the hierarchy.

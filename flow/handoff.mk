@@ -7,11 +7,11 @@ HANDOFF_MODES   := func shift
 
 # Runs whose routed results the views come from, and signoff's output folder of each, for the manifests and the
 # Liberty check
-HANDOFF_PART_RUN     ?= run 25
-HANDOFF_PART_COMMIT  ?= f60dd27
+HANDOFF_PART_RUN     ?= run 30
+HANDOFF_PART_COMMIT  ?= 7326182
 HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_RUNS)/xpt_partition
-HANDOFF_TOP_RUN      ?= run 26
-HANDOFF_TOP_COMMIT   ?= f60dd27
+HANDOFF_TOP_RUN      ?= run 30
+HANDOFF_TOP_COMMIT   ?= 7326182
 HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_RUNS)/muhabura_xpt
 
 # Liberty check tolerance, in ps: see scripts/handoff_liberty_timing.tcl

@@ -8,31 +8,28 @@ own 250 MHz clock.
 
 <img src="runs/muhabura_xpt_route.png" alt="Routed top" width="360"> <img src="runs/xpt_partition_route.png" alt="Routed partition" width="480">
 
-The pictures are the routed top and partition of run 29. At the top, the four partitions are
+The pictures are the routed top and partition of run 30. At the top, the four partitions are
 stacked along the east side, and the west column holds the two audio SRAMs and the top's own logic. In the
 partition, the four FIFO macros sit in a row against the north edge, the stream enters on the west edge and leaves
 on the east edge.
 
 ## Status
 
-The design is **not signed off**. Commit d063c65 mends four faults of the RTL that are seen at the ports: the
-order of the ST 299 ECC words (the de-embedder dropped every packet of a source that follows the standard), a fade
-whose step a later commit changed, a window opening inside an open one that cut the merged window short, and an old
-sample older than the stamps' 1,024-unit wrap that was faded in as recent. Each has a directed bench run that
-fails on the RTL before the mend (`ecc_order`, `fade_step`, `window_merge`, `old_age`). The partition and the top
-are laid out again on that RTL in run 29, a `make signoff` in a fresh clone with an empty build folder and an empty
-HOME (`runs/29-rtl-mends-make-signoff.rst`).
+The design is **not signed off**: one target of the specification, the technology rule on clock layers, is not met
+at either level (see What is open). Everything else that signing off asks for passes on the layout of record, run 30
+(`runs/30-make-signoff-flat-reference.rst`): a `make signoff` at commit 7326182 in a fresh clone with an empty
+build folder and an empty HOME, which built both levels from synthesis on the RTL with the four mends of commit
+d063c65 (the order of the ST 299 ECC words, a fade's step held against a later commit, a window opening inside an
+open one, an old sample older than the stamps' 1,024-unit wrap).
 
-In run 29 both levels give SIGNOFF PASS in `signoff run --record`: the partition with 27 checks (setup +12.8 ps at
+In run 30 both levels give SIGNOFF PASS in `signoff run --record`: the partition with 27 checks (setup +12.8 ps at
 SS, hold +9.1 ps at FF, static IR drop 0.274%, 28.2 mW) and the top with 28, levels included (setup +23.3 ps, hold
 +6.3 ps, clock pin slew 44.6 ps at TT against 60 ps, static IR drop 2.05% from the assumed bumps, 137.6 mW), DRC and
-LVS passing at both. The partition's ECO round showed two faults of the ECO stage, mended in commits c881933 and
-853e8bd (a pin swap left the swapped nets' old wires in place, and the swap's estimate on the extracted parasitics
-was false). The design is still not signed off, because two of the project's own checks fail on run 29: the
-technology-rule report on the specification's rule on clock layers at both levels (656 and 1,954 clock wires off the
-clock layers, see What is open), and flat timing in func mode at SS, which misses setup by 8.4 ps on an input-port
-path from `scan_in[2]` into a partition's scan chain and by 0.5 ps at `in_data[296]`. Scan shift, the four-state
-simulation, the target reports, the clock insertion measurement and the long bench run pass.
+LVS passing at both. The project's own checks pass but one: flat timing across the hierarchy in both modes at SS and
+FF, scan shift through all chains, the four-state simulation, the target reports, the clock insertion measurement
+and the bench's long run. The technology-rule report fails on the clock-layer rule (656 clock wires off the clock
+layers in the partition, 1,954 at the top). The partition's hand-off set passes its read-back checks and has its
+manifest; the top's set fails its Liberty check (see Hand-off).
 
 The outline is fixed at 222.156 x 297.72 um, which the top is built at. The RTL carries three changes after freeze:
 the fade lane's read of the old source in the cycle of a commit (commit 5298938, for the bench run `old_sets`), and
@@ -40,89 +37,69 @@ the four mends of commit d063c65.
 
 | Target (block implementation specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 941 ps at SS, 5% OCV | met: +12.8 ps at SS (`signoff`), +12.8 ps in the flow's own extraction | run 29 |
-| Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.1 ps worst at FF (`signoff`), +12.7 ps in the flow | run 29 |
-| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +23.3 ps at SS, hold +6.3 ps at FF, in both modes. Flat in sta (own script, both netlists): func at SS missed, -8.4 ps from `scan_in[2]` into `u_part1`'s scan chain and -0.5 ps at `in_data[296]`; hold +1.7 ps at FF; shift mode met | run 29 |
+| Core clock, partition | 941 ps at SS, 5% OCV | met: +12.8 ps at SS (`signoff`), +12.8 ps in the flow's own extraction | run 30 |
+| Hold, partition | 8 ps uncertainty, at SS and FF | met: +9.1 ps worst at FF (`signoff`), +12.7 ps in the flow | run 30 |
+| Core clock and hold, top | as above, and hclk at 4.0 ns | met in `signoff`: setup +23.3 ps at SS, hold +6.3 ps at FF, in both modes. Flat in sta (own script, both netlists): setup +12.8 ps at SS, hold +1.7 ps at FF in func mode; shift mode met | run 30 |
 | Route latency | fixed, equal on all 256 routes, at most 10 cycles | 8 cycles on every route (min = max) | bench workload run |
 | Throughput | 0.56 words per cycle, no word lost | 0.5625 words per cycle per output, 0 lost (40,010 cycles) | bench workload run |
-| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.1% top, routed | run 29 |
-| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 29 |
-| Partition start utilization | 56% | 55.8% on the RTL before the mends (135.972 x 69.12 um core, 9,398.4 um2); 65% routed in run 29; die 9,995 um2 against 9,996 | run 25, run 29 |
-| Channels between partitions | at most 10 um | 1.944 um | runs 26 and 29 (one floorplan) |
-| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 656 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 1,954 off M6/M7 at the top | run 29 |
-| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.274% on VSS, 0.254% on VDD (28.2 mW on the workload); top met: 2.05% on VDD, 1.75% on VSS from the assumed bumps (137.6 mW) | run 29 |
-| DRC and LVS | no error beyond a stock block's | met at both levels | run 29 |
-| Cells | about 26,000 per partition, 15,000 top | partition 30,378 after synthesis and 33,814 standard cells routed; top 33,993 after synthesis | run 29 |
+| SLVT share | at most 28% of instances | 18.1% partition, routed; 17.1% top, routed | run 30 |
+| Outline aspect | 1.2 to 1.4 | 222.156 x 297.72 um, 1.340 (66,141 um2, the locked die area) | run 30 |
+| Partition start utilization | 56% | 55.7% (135.972 x 69.66 um core); 64.6% routed; die 9,995 um2 against 9,996 | run 30 |
+| Channels between partitions | at most 10 um | 1.944 um | run 30 |
+| Technology rules | 0 violations each | padding 0 and kept-free M7 tracks 0 at both levels; clock layers not met: 656 wires off M5/M6 over the 0.2 um of a pin drop in the partition, 1,954 off M6/M7 at the top | run 30 |
+| Static IR drop | 0.5% partition, 2.5% top | partition met: 0.274% on VSS, 0.254% on VDD (28.2 mW on the workload); top met: 2.05% on VDD, 1.75% on VSS from the assumed bumps (137.6 mW) | run 30 |
+| DRC and LVS | no error beyond a stock block's | met at both levels | run 30 |
+| Cells | about 26,000 per partition, 15,000 top | partition 30,378 after synthesis and 33,814 standard cells routed; top 33,993 after synthesis and 41,222 routed | run 30 |
 
-Layout figures come from the runs named, which are described in `runs/`: run 10 is the top on run 07's partition
-views (flow of commit 077539c to global routing, 5f03305 for detailed routing, fe22290 for fill and GDS), run 12 the
-top on commit 60021f1 to global routing, run 16 the partition on commit 68a6a10, run 17 the top on commit 68a6a10
-run 18 the top on commit 238658c, run 19 the top on that RTL with the flow of commit 54c278f, run 20 run 19's
-route with the ECO stage of commit 6a7639f, runs 21, 22 and 25 the partition on the fade-lane fix (commits 0b365e4,
-d494980 and f60dd27), run 23 the top on it (commit 0b365e4, through detailed routing), and runs 24 and 26 run 23's
-route through the ECO stage against the views of runs 22 and 25 (commits 5b9b852 and f60dd27). Bench, coverage and mutant figures
-come from run 29's `signoff run --record` at both levels, not from CI. All twelve bench runs pass at both levels; at the top 30 of 30 mutants over all modules and 19 of 20 in control logic are
-caught, in the partition 28 of 30 and 20 of 20; line and branch coverage are 99.7% and 99.6% from the top's bench
-and 99.5% and 99.3% from the partition's, with no exclusion.
+Layout figures come from run 30, described in `runs/30-make-signoff-flat-reference.rst`; the run table
+(`runs/runs.rst`) lists the earlier runs and their records. Bench, coverage and mutant figures come from run 30's
+`signoff run --record` at both levels, not from CI. All twelve bench runs pass at both levels; at the top 30 of 30
+mutants over all modules and 19 of 20 in control logic are caught, in the partition 28 of 30 and 20 of 20; line and
+branch coverage are 99.7% and 99.6% from the top's bench and 99.5% and 99.3% from the partition's, with no exclusion.
 
 What is closed: the interface specification and the RTL of both levels, with the four cases of the second review
 of the plan tested (findings 13 to 16 of the design review, two of them fixed); the reference model and the bench;
-coverage in CI; the constraints of both modes with their port budgets; both levels on the mended RTL from
-synthesis to `signoff`'s SIGNOFF PASS in one `make signoff` from a clean checkout (run 29); the
-project's own checks (floorplan and scan check, technology-rule report, scan shift simulation, four-state
-simulation, flat timing, target report, GDS merge-log check, clock-gate case in sta, hand-off read-back, pin map,
-clock insertion across the hierarchy), each shown to fail on bad inputs; `make signoff`.
+coverage in CI; the constraints of both modes with their port budgets; both levels from synthesis to `signoff`'s
+SIGNOFF PASS in one `make signoff` from a clean checkout (run 30); flat timing across the hierarchy in both modes at
+SS and FF; the partition's hand-off set with its manifest; the project's own checks (floorplan and scan check,
+technology-rule report, scan shift simulation, four-state simulation, flat timing, target report, GDS merge-log
+check, clock-gate case in sta, hand-off read-back, pin map, port slack tables, clock insertion across the
+hierarchy), each shown to fail on bad inputs.
 
 What is open:
 
-- Flat timing across the hierarchy in func mode at SS (own script, run 29): setup -8.4 ps from `scan_in[2]` to the
-  scan input of `u_part1/g_output[0].u_output/u_crc.g_bank[0].bank[34]`, through six hold buffers that the top's ECO
-  round added against hold at `u_part1/scan_in[0]`, and -0.5 ps at `in_data[296]`. The script puts these input-port
-  paths' external delay on a reference clock pin at 587.5 ps, an SRAM clock pin of `u_part1`, where signoff counts
-  the port budgets from a mean core_clk arrival of 457.3 ps and passes them. The flat session's `at_mean_arrival` averages over the registers of both levels, and the
-  partitions' registers sit later in the tree (mean 548.7 ps against the top's 491.3 ps at SS in the flow's figures),
-  which would account for part of the 130 ps; the rest is not traced. Run 26 passed this check on the RTL before the mends.
-- Run 28's top missed the clock slew limit at TT on a leaf net below one audio queue entry's clock gate. The top's
-  tree now splits leaf nets whose registers spread over more than 35 um, and the ECO stage upsizes the driver of any
-  clock pin over 55 ps at SS (commit e9729e3); run 29's top reads 44.6 ps at most at TT.
-- The technology rule on clock layers, at both levels: 656 wires off M5/M6 over 0.2 um in run 29's partition (710
-  in run 25, 662 in run 16) and 1,954 off M6/M7 in run 29's top (2,031 in run 26) (run 20: 2,035 on 627 of its 671 trunk nets; 1,615 of the pieces
-  centred within 0.5 um of a pin of their net). In run 25's partition, 661 of the 710 pieces are centred within 0.6 um
-  of a pin of their net (562 of them 0.2 to 0.6 um long) and 49 lie farther (131 um of them on M4), where the global
-  router gave the net guides on M3 and M4 (`clknet_1_1__leaf_core_clk`, with 14.27 um on M3, has 55 of its 119
-  guides there). In the partition, 88 of the nets run from a clock gate to the one
-  buffer that the tree builder puts beside it and get no M5/M6 wire at all; on the longer nets the pieces sit at the
-  pins. Routed alone on an empty partition, the clock trunks still leave 639 pieces, so congestion and routing
-  order are not the cause: the global router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and
-  the detailed router climbs from the pin wherever that cell's tracks suit it. Guides cut down to the pins are
-  refused by the detailed router (DRT-0229), and via stacks built at the pins before it runs are taken for finished
-  routing: it left the nets that had them unrouted (run 21's record). Global-route cells are not sized per net in
-  this OpenROAD, so no way of making the router drop straight to the pins is left in the flow. This target of the
-  specification is not met, at either level; `signoff` does not judge it.
-- The top's input hold rests on the ECO stage. Since commit 5bd77a6 the global-route stage reads the constraints after
-  its placement estimate, so that `at_mean_arrival` takes its reference register on estimated wires, as the tree
-  stage does. Runs 25 and 26 were built before that change. On run 23's tree the two orders take reference registers
-  12.3 ps apart at FF, and the old order was the cautious one for input hold, so it does not explain the ECO's
-  misses of up to 14 ps at the top's `in_data` registers in runs 24 and 26; a session that reads the routed database
-  as the ECO stage does found +5.0 ps there, and that difference is not traced (`runs/27-global-route-constraint-order.rst`).
-- Routing time: on twelve threads the top's detailed route took 70.1 minutes in run 29 (run 28: 176.9, run 23:
-  156.6), and the partition's 29.1 (run 28: 73.0 on eight threads). An ECO round starts the router again from a full
-  pass (run 29's top: 3,052 violations after the first). The ECO stage takes the wires off every net of a cell whose
-  pins changed nets, so a cell that only gained a hold buffer before one input loses the wires of all its nets: run
-  29's top round rerouted 1,075 nets for 104 hold buffers and 5 upsized drivers.
+- The technology rule on clock layers, at both levels: 656 wires off M5/M6 over 0.2 um in run 30's partition and
+  1,954 off M6/M7 in run 30's top. In the partition, most pieces are centred within 0.6 um of a pin of their net,
+  and the rest lie where the global router gave the net guides on M3 and M4; 88 of the nets run from a clock gate to
+  the one buffer that the tree builder puts beside it and get no M5/M6 wire at all. Routed alone on an empty
+  partition, the clock trunks still leave 639 pieces, so congestion and routing order are not the cause: the global
+  router gives each pin's global-route cell (0.57 um) guides on M1 to M5, and the detailed router climbs from the pin
+  wherever that cell's tracks suit it. Guides cut down to the pins are refused by the detailed router (DRT-0229), and
+  via stacks built at the pins before it runs are taken for finished routing: it left the nets that had them
+  unrouted (run 21's record). Global-route cells are not sized per net in this OpenROAD, so no way of making the
+  router drop straight to the pins is left in the flow. This target of the specification is not met, at either
+  level; `signoff` does not judge it.
 - The top's hand-off set: its Liberty read-back check fails (see Hand-off), so it has no manifest.
-- Release 1.0 is not made, and no release notes are written, since the own checks above fail. Run 29's `make
-  signoff` took 3 h 07 min from its last start (4 h 19 min from the first, with two restarts at the partition's ECO
-  stage), running independent jobs side by side (`SIGNOFF_JOBS=4`), where run 28 took 8 h 15 min with the jobs one
-  after another (`runs/28-release-make-signoff.rst`, `runs/29-rtl-mends-make-signoff.rst`). The hand-off sets below
-  are built from runs 25 and 26, on the RTL before the mends; run 29's are not built.
+- The partition's timing views carry no on-chip variation, because `write_timing_model` ignores
+  `set_timing_derate`. The top's signoff derates their clock-to-output arcs like any cell's delay, but not their
+  setup and hold arcs, so it times the paths into the partitions without the derate of their part inside. On run
+  30's worst hold path across a boundary (from `u_config_crossing/shadow_fade_step[111]` into `u_part1`) the top's
+  signoff reads +16.2 ps at FF and flat timing +1.7 ps. Flat timing is the check of record for those paths.
+- The partitions' registers are clocked 46.6 to 76.4 ps later than the top's at SS and 25.2 to 48.9 ps at FF (means,
+  `make clock-insertion` on run 30), where the tree stage aims to bring them to the top's mean. The slow view's
+  insertion figure that the tree stage uses (206.8 ps) lies 26.3 ps under the partition's mean register arrival from
+  its clock pin (233.1 ps), part of it the missing derate; the rest, 20 to 50 ps, is not traced. Flat timing, which sees these arrivals, passes.
+- The top's input hold rests on the ECO stage (run 30's top round: 104 hold buffers). The ECO stage takes the wires
+  off every net of a cell whose pins changed nets, so a cell that only gained a hold buffer before one input loses
+  the wires of all its nets, and each round starts the router again from a full pass.
+- Release 1.0 is not made, and no release notes are written, since the clock-layer rule is not met.
 
 Known weaknesses of the bench and checks: the bench's lines are 30 to 50 times shorter than real ones, so the twelve
 runs that CI runs keep audio away from the switching windows, but for the inputs that the offset run splices. The
 line run, with the 1125-line format's lines of 15,741 cycles, carries audio of four groups on every switching line,
 but at about 16 s it does not fit the 40 s that signoff asks of all runs together, so only `make bench-long` and
-`make signoff` run it. The twelve runs took 56 s (top) and 60 s (partition) in signoff's bench on a machine with a
-load of 11 to 15 from routing runs, and signoff notes that this slows its mutants and gate-level
+`make signoff` run it. The twelve runs took 53 s (top) and 58 s (partition) in run 30's signoff bench on a machine
+loaded by routing runs, and signoff notes that this slows its mutants and gate-level
 runs. In the short lines a cut packet's checksum lands on the next EAV when the new source leads by more than eight
 words of a sub-stream, so the switching line's packet ends nine words before the line, which keeps it in the active
 part for splices within 32 words, as in a real line. CI runs signoff's mutants at both levels through
@@ -169,43 +146,41 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make top-route             # the top to GDS on the partition's final views (TOP_THREADS=12 by default;
                                # TOP_PARTITION_VIEWS=early starts it from the partition's global routes)
     make signoff               # both levels from a clean checkout, signoff on each, the own checks and the long run
+    make handoff               # both levels' hand-off sets from the routed results, with their read-back checks
+    make port-slack            # the integration notes' port slack tables from each level's signoff timing check
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit 2a31745, with the
-bench's twelve runs, from an empty build folder and with an empty HOME, on the 15-core development machine at a
-lowered priority while the top of run 29 was routed on twelve other threads, it passed in 10.5 minutes.
+committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit b21a844, from an empty build folder and
+with an empty HOME, on the 15-core development machine at a lowered priority while run 30's partition was routed on
+twelve other threads, it passed in 19.8 minutes.
 `make signoff` runs up to `SIGNOFF_JOBS=4` jobs side by side, each layout stage on its own pinned thread count
 (`FLOW_THREADS=12` for the partition, `TOP_THREADS=12` for the top).
 
 ## Hand-off
 
 `make handoff-part` builds the partition's hand-off set in `build/handoff/xpt_partition/` from its routed results in
-`build/xpt_partition/` (run 25, whose manifest is `runs/25-partition-handoff.rst`): GDS, DEF, LEF, Liberty and SPEF
-at SS, TT and FF, the netlist with and without physical cells, the SDC of the func and shift modes (the project's
-SDC read on the routed database and written out whole by OpenSTA's `write_sdc`), and the scan chains. It then reads
-the views back in OpenROAD, Yosys and sta, checks the netlists' and the Liberty's ports against the LEF, and holds
-each Liberty arc at the ports to signoff's slack at its corner within 10 ps of the median offset of its kind and
-clock, before it writes a manifest of every file with its run, commit and SHA-256. The partition's set passes every
-read-back check. `make handoff-top` builds the top's set from run 26 with its own abstract and Liberty; its views
-read back in OpenROAD and Yosys, their ports match the LEF and both modes' SDC read cleanly, but the Liberty check
-fails, so no manifest is written: on core_clk the setup and hold arcs of 2 to 8 of 384 inputs stand 10 to 17 ps off
-their median, on hclk the arcs of 1 to 3 ports per kind stand up to 64 ps off (`ahb_hwdata[0]`, `ahb_hsel`,
-`scan_out[8]`, `ahb_hresp`), hclk's clock-to-output offset lies under its clock insertion (185.2 ps against 198.0 to
-271.0 ps at SS), and the fast view gives core_clk a minimum insertion above its maximum. Part of it has been
-traced in sta on run 26's routed top with signoff's SS extraction. The check takes each input's slack from signoff's
-per-endpoint report, which lists a port only where its path is an endpoint's worst. The worst path from
-`ahb_hwdata[1]` ends at the enable of the configuration crossing's clock gate with +1,584.9 ps, where the report's
-best entry for it reads +1,644.6 ps, which accounts for 59.7 of its 64.1 ps. The scan inputs over 10 ps end at the
-partitions' scan pins, where the partitions' own setup and hold arcs take the place of a top register's. The hclk
-outputs over 10 ps start on other branches of hclk's tree than most (`scan_out[8]` behind the crossing's clock gate,
-292.1 ps of insertion at SS, and `ahb_hresp` behind the register branch's seven delay buffers, 309.6 ps), and the
-size of their offsets is not explained. In the fast view, `write_timing_model` counts the partitions' own minimum
-insertion into core_clk's `min_clock_tree_path` (258.5 ps, close to the earliest partition clock pin at 150.6 ps plus
-the partition view's 107.1 ps) but stops `max_clock_tree_path` at the partitions' clock pins (179.8 ps, the latest
-pin's 188.7 ps without the 5% late derate); the integration notes give the insertion measured across the hierarchy
-instead. hclk's clock-to-output offset is not traced. The check
-stays as it is, and the top's set has no manifest. `tests/handoff.sh` shows each read-back check failing on a broken
-view.
+`build/xpt_partition/`: GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without physical
+cells, the SDC of the func and shift modes (the project's SDC read on the routed database and written out whole by
+OpenSTA's `write_sdc`), and the scan chains. It then reads the views back in OpenROAD, Yosys and sta, checks the
+netlists' and the Liberty's ports against the LEF, and holds each Liberty arc at the ports to signoff's slack at its
+corner within 10 ps of the median offset of its kind and clock, before it writes a manifest of every file with its
+run, commit and SHA-256. The clock-to-output arcs are derated by signoff's late derate before that comparison,
+because `write_timing_model` writes no derate and a timer that reads the view derates them. The partition's set of
+run 30 passes every read-back check (largest Liberty deviation 7.4 ps, at SS), and its manifest is
+`runs/30-partition-handoff.rst`.
+
+`make handoff-top` builds the top's set from run 30 with its own abstract and Liberty. Its views read back in
+OpenROAD and Yosys, their ports match the LEF and both modes' SDC read cleanly, but the Liberty check fails, so no
+manifest is written: on hclk the setup arcs of `ahb_hwdata[1]` and `ahb_hsel` stand up to 54 ps off their median
+at each corner, and each view's core_clk insertion range is inverted (at SS 357.8 ps at least and 310.5 ps at most)
+and does not hold the clock-to-output offset (445.4 ps at SS). The check takes each input's slack from signoff's
+per-endpoint report, which lists a port only where its path is an endpoint's worst; on run 26's top the worst path
+from `ahb_hwdata[1]` ended at the enable of the configuration crossing's clock gate 59.7 ps short of the report's
+best entry for it. `write_timing_model` counts the partitions' own minimum insertion into core_clk's
+`min_clock_tree_path` but stops `max_clock_tree_path` at the partitions' clock pins, so the view's range is not the
+block's; the integration notes give the insertion measured across the hierarchy instead. `ahb_hsel`'s offset is not
+traced. The check stays as it is, and the top's set has no manifest. `tests/handoff.sh` shows each read-back check
+failing on a broken view.
 
 ## Contents
 
