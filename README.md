@@ -16,8 +16,8 @@ on the east edge.
 ## Status
 
 The design is **not signed off**: one target of the specification, the technology rule on clock layers, is not met
-at either level (see What is open). Everything else that signing off asks for passes on the layout of record, run 30
-(`runs/30-make-signoff-flat-reference.rst`): a `make signoff` at commit 7326182 in a fresh clone with an empty
+at either level, and the top's hand-off Liberty check fails (see What is open). The layout of record is run 30
+(`runs/30-make-signoff-flat-reference.rst`), a `make signoff` at commit 7326182 in a fresh clone with an empty
 build folder and an empty HOME, which built both levels from synthesis on the RTL with the four mends of commit
 d063c65 (the order of the ST 299 ECC words, a fade's step held against a later commit, a window opening inside an
 open one, an old sample older than the stamps' 1,024-unit wrap).
@@ -25,7 +25,7 @@ open one, an old sample older than the stamps' 1,024-unit wrap).
 In run 30 both levels give SIGNOFF PASS in `signoff run --record`: the partition with 27 checks (setup +12.8 ps at
 SS, hold +9.1 ps at FF, static IR drop 0.274%, 28.2 mW) and the top with 28, levels included (setup +23.3 ps, hold
 +6.3 ps, clock pin slew 44.6 ps at TT against 60 ps, static IR drop 2.05% from the assumed bumps, 137.6 mW), DRC and
-LVS passing at both. The project's own checks pass but one: flat timing across the hierarchy in both modes at SS and
+LVS passing at both. The project's own checks on the layout pass but one: flat timing across the hierarchy in both modes at SS and
 FF, scan shift through all chains, the four-state simulation, the target reports, the clock insertion measurement
 and the bench's long run. The technology-rule report fails on the clock-layer rule (656 clock wires off the clock
 layers in the partition, 1,954 at the top). The partition's hand-off set passes its read-back checks and has its
