@@ -150,9 +150,9 @@ kit in `$FLOW_HOME/platforms/asap7`, GNU make and Python 3.
     make port-slack            # the integration notes' port slack tables from each level's signoff timing check
 
 `build/` is a link to a folder under `/var/cache` on the development machine. Every result is rebuilt from the
-committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit b21a844, from an empty build folder and
-with an empty HOME, on the 15-core development machine at a lowered priority while run 30's partition was routed on
-twelve other threads, it passed in 19.8 minutes.
+committed files. CI calls `.ci/run`, which runs `make -j3 test`. In a fresh clone of commit 161e61b, from an empty build folder and
+with an empty HOME, on the 15-core development machine with no other run beside it, it passed in 11.0 minutes (19.8
+minutes for commit b21a844 at a lowered priority while run 30's partition was routed on twelve other threads).
 `make signoff` runs up to `SIGNOFF_JOBS=4` jobs side by side, each layout stage on its own pinned thread count
 (`FLOW_THREADS=12` for the partition, `TOP_THREADS=12` for the top).
 
